@@ -106,7 +106,7 @@ the enables of the AXI output registers.
    * - ``fence_valid``
      - in
      - core
-     - one-cycle pulse, one reclamation fence per pulse
+     - each cycle with ``fence_valid`` high is one reclamation fence
    * - ``ring_in_valid``
      - in
      - ring
@@ -183,7 +183,8 @@ Primitive
 
 The tile rectangle of a primitive is x from ``xmin >> 5`` to ``xmax >> 5`` and
 y from ``ymin >> 5`` to ``ymax >> 5``, cut to the region (``0 <= x < width``,
-``0 <= y < height``). A primitive whose box has ``xmin > xmax`` or
+``0 <= y < height``) of the region in which its block is granted, whatever
+region was open when the primitive was taken. A primitive whose box has ``xmin > xmax`` or
 ``ymin > ymax``, or whose rectangle lies wholly outside the region, covers no
 tile. It is still stored in its block, and no tile list refers to it.
 
@@ -252,7 +253,8 @@ would take more than the free chunks. The grants are:
      - region start
    * - lane spare
      - 1
-     - region start (one for each lane), and when a lane uses its spare
+     - region start (three for each lane), and whenever a lane holds fewer
+       than three spares
    * - block
      - ``2 + ceil(V / 2)``, for ``V`` vertices
      - block close
@@ -280,7 +282,8 @@ Header line 0 (chunk ``R``), written at region close:
    * - ``[13:8]``
      - height, tiles
    * - ``[16]``
-     - partial: the region was closed by the fence threshold
+     - partial: the region was closed by the fence threshold (a block with
+       ``prim_last`` closes its region without this mark)
    * - ``[63:32]``
      - blocks in the region
    * - ``[85:64]``
@@ -318,7 +321,9 @@ A tile's list starts in its first chunk and is a chain of chunks of eight
 64-bit slots. Slots 0 to 6 hold entries, and slot 7 links to the next chunk.
 The list ends at the tail chunk's next free slot, as the header gives it. An
 entry written into slot 6 fills the chunk, and the link is written in the same
-line, with the lane's spare chunk as the next chunk.
+line, with the oldest of the lane's spare chunks as the next chunk. Each lane
+holds up to three spares, because up to three of its appends can be issued
+before the first of them reads its tile's state.
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +370,7 @@ word ``p mod 16`` of chunk ``B + p / 16``:
    * - other
      - 0
 
-Both table chunks are written in full. Chunk ``B + 2 + k`` holds the records
+Both table chunks and every header line are written with all strobes set. Chunk ``B + 2 + k`` holds the records
 of slots ``2k`` (bits ``[255:0]``) and ``2k + 1`` (bits ``[511:256]``). When
 the block has an odd number of vertices, the last chunk is written with only
 its low 32 strobes.
@@ -397,9 +402,9 @@ Register ring
 
 The ring node passes every word from ``ring_in`` to ``ring_out`` one
 ``clk_ring`` cycle later. Words come in pairs, a command and then its data.
-After ``rst_ring_n`` rises, the first word of a pair must not arrive before
-the fourth rising edge of ``clk_ring``, and words that arrive during or before
-that are dropped.
+Counting from the first rising edge of ``clk_ring`` at which ``rst_ring_n``
+is seen high, a word present at the fourth edge or later is taken, and words
+before that are dropped.
 
 Command word:
 
@@ -422,7 +427,8 @@ Command word:
 A command for this node to a register in the table below, with done clear,
 is served: a write loads the register from the data word, and a read replaces
 the data word with the register's value. The node then sets done. Any other
-pair is forwarded unchanged.
+pair is forwarded unchanged. Words dropped after a ring reset are not
+forwarded.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +441,8 @@ pair is forwarded unchanged.
    * - ``0x00``
      - ``CONTROL``
      - RW
-     - ``[0]`` enable. ``[1]`` clear sticky status, reads 0.
+     - ``[0]`` enable. ``[1]`` writing 1 clears ``index_mismatch``,
+       ``stray_fence`` and ``axi_error``, reads 0.
    * - ``0x04``
      - ``RING_BASE``
      - RW
@@ -456,7 +463,8 @@ pair is forwarded unchanged.
    * - ``0x14``
      - ``STATUS``
      - RO
-     - ``[0]`` region open, ``[1]`` ``index_mismatch``, ``[2]``
+     - ``[0]`` region open (from its start until its fence entry is pushed),
+       ``[1]`` ``index_mismatch``, ``[2]``
        ``stray_fence``, ``[3]`` ``axi_error``, ``[4]``
        ``last_region_failed``, ``[5]`` last region partial, ``[12:8]``
        fence entries outstanding
@@ -506,13 +514,16 @@ Resets
 Each reset port is synchronised in its own domain by two flops. Inside a
 domain, the handshake flops of each port enter reset one cycle before the
 logic behind them and leave it one cycle after, so no port completes a
-transfer on an edge at which the logic behind it is in reset.
+transfer on an edge at which the logic behind it is in reset. A reset must be
+held low for at least three rising edges of its clock. Edges below are counted
+from the first rising edge at which the reset port is seen at its new level,
+so a change just before an edge can add one.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-``vtx_ready`` and ``prim_ready`` fall within three ``clk_core`` edges of
-``rst_core_n`` falling. A beat that transfers before they fall is discarded
+``vtx_ready`` and ``prim_ready`` are low after the third rising edge of
+``clk_core`` once ``rst_core_n`` is low. A beat that transfers before they fall is discarded
 with the rest of the core state: the open block, the tile states, the combiner
 lines, the queues and the fence queue. ``fence_valid`` is ignored.
 
@@ -524,9 +535,12 @@ been accepted and which is not yet valid is sent with ``axi_wstrb`` 0.
 response has been taken.
 
 After the core reset ends, the core keeps its configuration at 0, so it stays
-idle until ``CONTROL`` is written again through the ring. Then the ring
+idle until a configuration register is written again through the ring. Each
+such write carries all five registers as the ring node holds them, ``enable``
+included. Then the ring
 restarts at offset 0. The first beat on either stream can transfer at the
-fourth rising edge of ``clk_core`` after ``rst_core_n`` rises, and no earlier.
+fifth rising edge of ``clk_core`` after ``rst_core_n`` rises, and no earlier.
+A reset of both domains at once acts as the two resets alone.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~

@@ -1,0 +1,525 @@
+#!/usr/bin/env python3
+import copy
+import os
+import random
+import sys
+
+import tiler_model as tm
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+STAMP = "// made by model/gen_cases.py\n"
+
+OP = {"prim": 0x01, "delay": 0x02, "write": 0x03, "fence": 0x04, "stray": 0x05,
+      "wait": 0x06, "check": 0x07, "error": 0x08, "core_reset": 0x09, "resume": 0x0A,
+      "ring_reset": 0x0B, "latency": 0x0C, "forward": 0x0D, "mode": 0x0E, "end": 0xFF}
+
+WORKLOAD = 1
+SCREEN_WIDTH = 2048
+SCREEN_HEIGHT = 1024
+
+
+# smallest threshold and ring of the plan, section Fence threshold and the smallest ring
+def threshold(width, height):
+    return 34 + width * height + 2 * tm.region_chunks(width, height) - 1 + tm.LANES
+
+
+def smallest_ring(width, height):
+    chunks = 2 * tm.region_chunks(width, height) - 1 + tm.LANES + 34 + threshold(width, height)
+    return -(-chunks // tm.CHUNKS_PER_PAGE)
+
+
+def box(x0, y0, x1, y1):
+    return max(0, min(x0, 4095)), max(0, min(y0, 4095)), max(0, min(x1, 4095)), max(0, min(y1, 4095))
+
+
+class Case:
+    def __init__(self, name, seed, serialized=False):
+        self.name = name
+        self.random = random.Random(seed)
+        self.serialized = serialized
+        self.events = []
+        self.vertices = []
+        self.mismatches = []
+        variants = [v for v in tm.VARIANTS if v[2] or not serialized]
+        self.machines = [tm.Machine(v, self.vertices, plan=(k == 0)) for k, v in enumerate(variants)]
+        self.machine = self.machines[0]
+        self.fenced = 0
+
+    def add(self, *event):
+        self.events.append(event)
+        for machine in self.machines:
+            machine.step(event)
+
+    def snapshot(self):
+        return copy.deepcopy((self.events, self.vertices, self.mismatches, self.machines, self.fenced))
+
+    def restore(self, state):
+        self.events, self.vertices, self.mismatches, self.machines, self.fenced = state
+        self.machine = self.machines[0]
+
+    def agree(self):
+        shapes = set()
+        for m in self.machines:
+            shapes.add((m.pushed, tuple((r.number, r.partial, len(r.blocks)) for r in m.regions)))
+        return len(shapes) == 1
+
+    def mode(self, gap, aw_low, w_low, b_delay, flags=0):
+        self.add("mode", gap, aw_low, w_low, b_delay, flags)
+
+    def configure(self, base_page, pages, threshold, width, height, enable=True):
+        self.add("write", tm.RING_BASE, base_page)
+        self.add("write", tm.RING_SIZE, pages)
+        self.add("write", tm.FENCE_THRESHOLD, threshold)
+        self.add("write", tm.REGION_SIZE, width | height << 8)
+        if enable:
+            self.add("write", tm.CONTROL, 1)
+
+    def prim(self, indices, rect, last=False):
+        self.add("prim", tm.prim_data(*indices, *rect), bool(last))
+
+    def check(self, offset, mask):
+        self.add("check", offset, mask)
+
+    def wait(self, count):
+        self.add("wait", count)
+
+    def fence(self):
+        self.add("fence")
+        self.fenced += 1
+
+    def fence_all(self):
+        while self.fenced < self.machine.pushed:
+            self.fence()
+
+    def mismatch_next_vertex(self):
+        self.mismatches.append(self.machine.vertex_pointer)
+
+    def delay(self, cycles):
+        self.add("delay", cycles)
+
+    def strip(self, count, start_index, x, y, step=12, height=24, last=False):
+        # zig-zag strip, one new vertex per primitive
+        for k in range(count):
+            a = start_index + k
+            px = x + step * (k // 2)
+            rect = box(px, y, px + step + step // 2, y + height)
+            self.prim((a & 0xFFFF, (a + 1) & 0xFFFF, (a + 2) & 0xFFFF), rect,
+                      last and k == count - 1)
+
+    def random_rect(self, width, height):
+        r = self.random.random()
+        w_px = width * 32
+        h_px = height * 32
+        if r < 0.05:
+            x = self.random.randrange(0, 4000)
+            return box(x + 10, 5, x, 20)
+        if r < 0.10:
+            return box(w_px + 5, 0, w_px + 60, 40)
+        if r < 0.15:
+            return box(0, 0, 4095, 4095)
+        if r < 0.50:
+            x = self.random.randrange(0, w_px)
+            y = self.random.randrange(0, h_px)
+            return box(x, y, x + self.random.randrange(0, 24), y + self.random.randrange(0, 24))
+        x = self.random.randrange(0, w_px)
+        y = self.random.randrange(0, h_px)
+        return box(x, y, x + self.random.randrange(0, 160), y + self.random.randrange(0, 120))
+
+    def random_prims(self, count, width, height, pool, last=True):
+        for k in range(count):
+            if self.random.random() < 0.5:
+                indices = [self.random.randrange(pool) for _ in range(3)]
+            else:
+                base = self.random.randrange(pool)
+                indices = [base, (base + 1) % pool, (base + 2) % pool]
+            if self.random.random() < 0.08:
+                indices[1] = indices[0]
+            self.prim(indices, self.random_rect(width, height), last and k == count - 1)
+
+    def write(self):
+        for beat in self.mismatches:
+            self.vertices[beat] ^= 0x8000
+        resumes = iter(self.machine.resume_points)
+        events = []
+        for event in self.events:
+            if event[0] == "resume" and event[1] is None:
+                event = ("resume", next(resumes))
+            events.append(event)
+        self.events = events
+        result = tm.run(self.events, self.vertices, self.serialized)
+        if result.vertex_pointer != len(self.vertices):
+            raise tm.StimulusError("%s: %d vertex beats offered, %d taken"
+                                   % (self.name, len(self.vertices), result.vertex_pointer))
+        checks = iter(result.checks)
+        stim = []
+        for event in self.events:
+            kind = event[0]
+            word = OP[kind] << 120
+            if kind == "prim":
+                word |= event[1] | int(event[2]) << 96
+            elif kind in ("delay", "wait", "error", "resume"):
+                word |= event[1]
+            elif kind == "write":
+                word |= event[1] << 64 | event[2]
+                if len(event) > 3:
+                    word |= 1 << 100 | event[3] << 88
+            elif kind == "check":
+                offset, mask, value = next(checks)
+                word |= offset << 64 | mask << 32 | value
+            elif kind == "core_reset":
+                word |= event[1]
+            elif kind == "latency":
+                word |= event[2] << 32 | event[1]
+            elif kind == "mode":
+                gap, aw_low, w_low, b_delay, flags = event[1:]
+                word |= flags << 32 | b_delay << 24 | w_low << 16 | aw_low << 8 | gap
+            stim.append(word)
+        stim.append(OP["end"] << 120)
+        expected = [0xE0 << 56 | len(result.regions)]
+        for r in result.regions:
+            expected.append(0xA1 << 56 | r.epoch << 48 | r.number << 32 | int(r.partial) << 16
+                            | r.height << 8 | r.width)
+            expected.append(0xA2 << 56 | len(r.blocks) << 32 | len(r.tiles))
+            for b in r.blocks:
+                expected.append(0xB1 << 56 | len(b.prims) << 8 | len(b.beats))
+                for s0, s1, s2 in b.prims:
+                    expected.append(s0 | s1 << 8 | s2 << 16)
+                expected.extend(b.beats)
+            for t in sorted(r.tiles):
+                entries = r.tiles[t]
+                expected.append(0xC1 << 56 | t << 32 | len(entries))
+                for ordinal, mask in entries:
+                    expected.append(ordinal << 32 | mask)
+        expected.append(0xF2 << 56 | len(self.vertices))
+        os.makedirs(CASES, exist_ok=True)
+        with open(os.path.join(CASES, self.name + ".stim"), "w") as f:
+            f.write(STAMP)
+            f.writelines("%032x\n" % w for w in stim)
+        with open(os.path.join(CASES, self.name + ".vtx"), "w") as f:
+            f.write(STAMP)
+            f.writelines("%04x\n" % v for v in self.vertices)
+        with open(os.path.join(CASES, self.name + ".exp"), "w") as f:
+            f.write(STAMP)
+            f.writelines("%016x\n" % w for w in expected)
+        entries = sum(len(e) for r in result.regions for e in r.tiles.values())
+        prims = sum(1 for e in self.events if e[0] == "prim")
+        print("%-12s %5d events %5d primitives %5d vertices %3d regions %6d entries %2d wrapped blocks"
+              % (self.name, len(stim), prims, len(self.vertices), len(result.regions), entries,
+                 result.wrapped))
+        return result
+
+
+# sustained strip over the whole screen, fabric always ready
+def workload():
+    c = Case("workload", 1)
+    c.mode(0, 0, 0, 2, WORKLOAD)
+    c.configure(0x00100, 256, threshold(64, 32), 64, 32)
+    count = 3072
+    index = 0
+    row = 0
+    per_row = 2 * (SCREEN_WIDTH // 12) - 4
+    done = 0
+    while done < count:
+        n = min(per_row, count - done)
+        y = (row * 52 + 7) % (SCREEN_HEIGHT - 30)
+        c.strip(n, index, 3 + (row % 3) * 5, y, last=(done + n == count))
+        index += n + 2
+        done += n
+        row += 1
+    c.wait(1)
+    c.check(tm.STATUS, 0x3E)
+    c.check(tm.REGIONS, 0xFFFFFFFF)
+    c.fence()
+    return c
+
+
+# region start and close, sticky bits, configuration in mid-region, back-pressure
+def regions():
+    c = Case("regions", 2)
+    c.mode(30, 30, 30, 20)
+    c.add("stray")
+    c.check(tm.STATUS, 0x3E)
+    c.configure(0x0ABCD, 192, threshold(64, 32), 8, 4)
+    c.check(tm.REGION_SIZE, 0xFFFFFFFF)
+    c.random_prims(40, 8, 4, 60)
+    c.wait(1)
+    c.check(tm.STATUS, 0x1F3E)
+    c.check(tm.REGIONS, 0xFFFFFFFF)
+    c.fence()
+    c.random_prims(30, 8, 4, 50, last=False)
+    c.mismatch_next_vertex()
+    c.random_prims(10, 8, 4, 50, last=False)
+    c.add("write", tm.REGION_SIZE, 5 | 3 << 8)
+    c.delay(300)
+    c.random_prims(30, 8, 4, 50)
+    # the next region follows at once, in its own size
+    for k in range(25):
+        c.prim((3 * k, 3 * k + 1, 3 * k + 2), c.random_rect(8, 4))
+    c.wait(2)
+    c.check(tm.STATUS, 0x1F3E)
+    c.fence()
+    c.add("write", tm.CONTROL, 3)
+    c.delay(200)
+    c.check(tm.STATUS, 0x1F3E)
+    c.add("forward")
+    # a block of 21 primitives with three new vertices each, then one of 32
+    for k in range(40):
+        c.prim((500 + k % 4, 501 + k % 4, 502), c.random_rect(5, 3))
+    c.add("write", tm.REGION_SIZE, 64 | 32 << 8)
+    c.delay(300)
+    c.random_prims(20, 5, 3, 40)
+    c.prim((1, 2, 3), box(2016, 992, 2047, 1023))
+    c.prim((2, 3, 4), box(2000, 980, 4095, 4095))
+    c.prim((4, 5, 6), box(0, 0, 4095, 31))
+    c.prim((6, 7, 8), box(0, 0, 31, 4095))
+    c.wait(3)
+    c.fence()
+    c.add("write", tm.CONTROL, 0)
+    c.delay(300)
+    c.random_prims(30, 64, 32, 80)
+    c.wait(4)
+    c.delay(300)
+    c.check(tm.STATUS, 0x1F3F)
+    c.check(tm.CONTROL, 0xFFFFFFFF)
+    c.fence()
+    c.check(tm.STATUS, 0x1F3F)
+    return c
+
+
+# partial regions on a small ring that laps, with a block granted at its end
+def smallring():
+    c = Case("smallring", 3, serialized=True)
+    c.mode(10, 20, 20, 10)
+    width, height = 4, 4
+    c.configure(0x00200, smallest_ring(width, height), threshold(width, height), width, height)
+    index = 0
+    block = 0
+    finished = False
+    while not finished:
+        # pick a block size that every allocator order closes alike
+        for strip in (32, 26, 20, 29, 23, 14, 8):
+            state = c.snapshot()
+            try:
+                pushed = c.machine.pushed
+                for k in range(32):
+                    a = index + min(k, strip - 1)
+                    if k % 4 == 3:
+                        rect = box(0, 0, 4095, 4095)
+                    else:
+                        x = c.random.randrange(0, 100)
+                        y = c.random.randrange(0, 100)
+                        rect = box(x, y, x + c.random.randrange(0, 40), y + c.random.randrange(0, 40))
+                    c.prim((a, a + 1, a + 2), rect)
+                    if k == 0:
+                        if c.machine.pushed > pushed:
+                            c.wait(c.machine.pushed)
+                            c.fence_all()
+                        c.delay(150)
+                        if block >= 40 and c.machine.pushed > pushed:
+                            c.prim((a, a + 1, a + 2), box(0, 0, 4095, 4095), last=True)
+                            finished = True
+                            break
+                if not finished:
+                    probe = c.snapshot()
+                    c.prim((index + 40, index + 41, index + 42), box(0, 0, 1, 1))
+                    settled = c.agree()
+                    c.restore(probe)
+                else:
+                    settled = c.agree()
+            except (tm.StimulusError, tm.Ambiguous):
+                settled = False
+                finished = False
+            if settled:
+                break
+            finished = False
+            c.restore(state)
+        else:
+            raise tm.StimulusError("no block size closes alike in every allocator order")
+        index += 40
+        block += 1
+    c.wait(c.machine.pushed)
+    c.check(tm.STATUS, 0x1F3E)
+    c.fence_all()
+    return c
+
+
+# sixteen fences outstanding, and a region close that waits for the seventeenth
+def fences16():
+    c = Case("fences16", 4)
+    c.mode(10, 10, 10, 8)
+    c.configure(0x00300, 16, threshold(2, 2), 2, 2)
+    for r in range(17):
+        c.random_prims(1 + r % 3, 2, 2, 9)
+    c.wait(16)
+    c.check(tm.STATUS, 0x1F00)
+    c.delay(600)
+    c.check(tm.REGIONS, 0xFFFFFFFF)
+    c.check(tm.STATUS, 0x1F00)
+    c.fence()
+    c.wait(17)
+    c.check(tm.STATUS, 0x1F00)
+    c.random_prims(3, 2, 2, 9)
+    c.fence()
+    c.wait(18)
+    c.fence_all()
+    c.check(tm.STATUS, 0x1F3E)
+    return c
+
+
+# error response on the first write of a region
+def axierror():
+    c = Case("axierror", 5)
+    c.mode(20, 20, 20, 15)
+    c.add("error", 1)
+    c.configure(0x01000, 32, threshold(8, 8), 8, 8)
+    c.random_prims(30, 8, 8, 40)
+    c.wait(1)
+    c.check(tm.STATUS, 0x3E)
+    c.fence()
+    c.random_prims(20, 8, 8, 40)
+    c.wait(2)
+    c.check(tm.STATUS, 0x3E)
+    c.add("write", tm.CONTROL, 3)
+    c.delay(200)
+    c.check(tm.STATUS, 0x3E)
+    c.fence()
+    return c
+
+
+# diagonal strip, 8 x 8 patches, same-slot evictions and the close latency
+def binning():
+    c = Case("binning", 6)
+    c.mode(0, 0, 0, 4)
+    c.configure(0x02000, 192, threshold(64, 32), 32, 32)
+    # diagonal strip of one-tile triangles
+    for k in range(32):
+        a = k
+        rect = box(32 * k + 4, 32 * k + 4, 32 * k + 20, 32 * k + 24)
+        c.prim((a, a + 1, a + 2), rect)
+    for k in range(32):
+        a = 100 + k
+        t = 31 - k
+        c.prim((a, a + 1, a + 2), box(32 * t + 2, 32 * k + 2, 32 * t + 30, 32 * k + 30))
+    # 8 x 8 tile patches, aligned and not
+    for k in range(64):
+        a = 200 + k
+        ox = (k % 4) * 3 * 32 + (k % 3) * 5
+        oy = (k // 8) * 32 + 7
+        c.prim((a, a + 1, a + 2), box(ox, oy, ox + 255, oy + 255))
+    # tiles sharing one combiner slot, appended in turn
+    for k in range(96):
+        a = 300 + (k % 3)
+        tx = [0, 8, 16, 24][k % 4]
+        ty = [0, 8, 16][(k // 4) % 3]
+        c.prim((a, a + 1, a + 2), box(32 * tx + 1, 32 * ty + 1, 32 * tx + 3, 32 * ty + 3))
+    c.prim((1, 2, 3), box(0, 0, 10, 10), last=True)
+    c.wait(1)
+    c.fence()
+    # close latency: the seventh block that covers tile 0 fills its first chunk
+    c.add("write", tm.REGION_SIZE, 64 | 32 << 8)
+    c.delay(300)
+    off = box(50, 50, 40, 40)
+    for b in range(7):
+        base = 1000 + 3 * b
+        covering = 10 + b if b < 6 else 5
+        for p in range(32):
+            c.prim((base, base + 1, base + 2), box(4, 4, 8, 8) if p == covering else off)
+    c.delay(200)
+    c.add("latency", 1 << 5, 36)
+    c.prim((1500, 1501, 1502), off)
+    c.delay(100)
+    c.prim((2000, 2001, 2002), box(3000, 3000, 3001, 3001), last=True)
+    c.wait(2)
+    c.fence()
+    return c
+
+
+def reset_case(name, seed, kind):
+    c = Case(name, seed)
+    c.mode(20, 20, 20, 12 if kind == 1 else 4)
+    c.configure(0x04000, 64, threshold(16, 8), 16, 8)
+    c.random_prims(30, 16, 8, 40)
+    c.wait(1)
+    c.fence()
+    c.add("core_reset", kind)
+    c.random_prims(200, 16, 8, 64, last=False)
+    c.add("resume", None)
+    # the core must stay idle until CONTROL is written, so that write comes late
+    if kind == 3:
+        for offset, value in ((tm.RING_BASE, 0x04400), (tm.RING_SIZE, 64), (tm.FENCE_THRESHOLD, threshold(16, 8)),
+                              (tm.REGION_SIZE, 10 | 7 << 8)):
+            c.add("write", offset, value, 0)
+    c.add("write", tm.CONTROL, 1, 0 if kind == 1 else 40)
+    c.random_prims(60, 16, 8, 40)
+    c.wait(1)
+    c.check(tm.REGIONS, 0xFFFFFFFF)
+    c.check(tm.STATUS, 0x1F3E)
+    c.fence()
+    c.random_prims(20, 16, 8, 40)
+    c.wait(2)
+    c.fence()
+    return c
+
+
+# ring reset in mid-region: the core finishes the region and then stays idle
+def rst_ring():
+    c = Case("rst_ring", 9)
+    c.mode(20, 20, 20, 10)
+    c.configure(0x05000, 64, threshold(8, 8), 8, 8)
+    c.random_prims(40, 8, 8, 40, last=False)
+    c.add("ring_reset")
+    c.random_prims(40, 8, 8, 40)
+    c.wait(1)
+    c.delay(300)
+    c.check(tm.STATUS, 0x1F3F)
+    c.check(tm.REGIONS, 0xFFFFFFFF)
+    c.check(tm.CONTROL, 0xFFFFFFFF)
+    c.check(tm.RING_BASE, 0xFFFFFFFF)
+    c.check(tm.REGION_SIZE, 0xFFFFFFFF)
+    c.fence()
+    c.configure(0x05000, 64, threshold(8, 8), 6, 5)
+    c.random_prims(40, 6, 5, 40)
+    c.wait(2)
+    c.fence()
+    return c
+
+
+# mixed traffic, and a move of the ring once every region is fenced
+def mixed():
+    c = Case("mixed", 10)
+    c.mode(40, 40, 40, 30)
+    c.configure(0x06000, 48, threshold(12, 6), 12, 6)
+    c.random_prims(150, 12, 6, 90)
+    c.random_prims(100, 12, 6, 30, last=False)
+    c.add("write", tm.CONTROL, 0)
+    c.delay(300)
+    c.random_prims(20, 12, 6, 30)
+    c.wait(2)
+    c.fence_all()
+    c.add("stray")
+    c.configure(0x07000, 40, threshold(20, 10), 20, 10)
+    c.random_prims(120, 20, 10, 100)
+    c.wait(3)
+    c.fence_all()
+    c.check(tm.STATUS, 0x1F3E)
+    c.add("write", tm.CONTROL, 3)
+    c.delay(200)
+    c.check(tm.STATUS, 0x1F3E)
+    return c
+
+
+def main():
+    names = sys.argv[1:]
+    makers = [workload, regions, smallring, fences16, axierror, binning,
+              lambda: reset_case("rst_core_w", 7, 1), lambda: reset_case("rst_core_b", 8, 2),
+              lambda: reset_case("rst_both", 11, 3),
+              rst_ring, mixed]
+    for make in makers:
+        case = make()
+        if names and case.name not in names:
+            continue
+        case.write()
+
+
+if __name__ == "__main__":
+    main()

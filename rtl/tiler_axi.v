@@ -1,0 +1,228 @@
+module tiler_axi (
+  input              clk,
+  input              rst_port,
+  input              rst,
+  input              full_reset,
+  input      [27:0]  ring_base,
+
+  input              block_line_valid,
+  output             block_line_ready,
+  input      [21:0]  block_line_offset,
+  input      [511:0] block_line_data,
+  input      [63:0]  block_line_strobe,
+
+  input              tile_line_valid,
+  output             tile_line_ready,
+  input      [21:0]  tile_line_offset,
+  input      [511:0] tile_line_data,
+  input      [63:0]  tile_line_strobe,
+
+  input              header_line_valid,
+  output             header_line_ready,
+  input      [21:0]  header_line_offset,
+  input      [511:0] header_line_data,
+  input      [63:0]  header_line_strobe,
+
+  output reg         axi_awvalid,
+  input              axi_awready,
+  output reg [39:0]  axi_awaddr,
+  output     [7:0]   axi_awlen,
+  output     [3:0]   axi_awcache,
+  output     [2:0]   axi_awprot,
+  output reg         axi_wvalid,
+  input              axi_wready,
+  output     [511:0] axi_wdata,
+  output     [63:0]  axi_wstrb,
+  output             axi_wlast,
+  input              axi_bvalid,
+  output             axi_bready,
+  input      [1:0]   axi_bresp,
+
+  output reg         writes_idle,
+  output reg         bresp_error
+);
+
+  reg         draining;
+  reg  [1:0]  count;
+  reg         write_pointer;
+  reg         aw_pointer;
+  reg         w_pointer;
+  reg  [1:0]  aw_waiting;
+  reg  [1:0]  credit;
+  reg  [7:0]  outstanding;
+  reg  [1:0]  last_source;
+  reg         response_valid;
+  reg  [1:0]  response_code;
+
+  reg  [33:0]  line_address [0:1];
+  reg  [511:0] line_data [0:1];
+  reg  [63:0]  line_strobe [0:1];
+  reg  [511:0] w_data;
+  reg  [63:0]  w_strobe;
+
+  // a both-domain reset clears the master, since then the fabric is taken to be in reset too
+  wire clear = rst & full_reset;
+  wire hold = rst_port | draining;
+
+  // round robin over block, tile-list and header lines
+  wire [2:0] requests = {header_line_valid, tile_line_valid, block_line_valid};
+  reg  [1:0] source;
+  always @(*) begin
+    case (last_source)
+      2'd0: source = requests[1] ? 2'd1 : (requests[2] ? 2'd2 : 2'd0);
+      2'd1: source = requests[2] ? 2'd2 : (requests[0] ? 2'd0 : 2'd1);
+      default: source = requests[0] ? 2'd0 : (requests[1] ? 2'd1 : 2'd2);
+    endcase
+  end
+
+  wire accept = ~hold & ~count[1] & (|requests);
+  assign block_line_ready = accept & (source == 2'd0);
+  assign tile_line_ready = accept & (source == 2'd1);
+  assign header_line_ready = accept & (source == 2'd2);
+
+  reg [21:0]  in_offset;
+  reg [511:0] in_data;
+  reg [63:0]  in_strobe;
+  always @(*) begin
+    case (source)
+      2'd0: begin
+        in_offset = block_line_offset;
+        in_data = block_line_data;
+        in_strobe = block_line_strobe;
+      end
+      2'd1: begin
+        in_offset = tile_line_offset;
+        in_data = tile_line_data;
+        in_strobe = tile_line_strobe;
+      end
+      default: begin
+        in_offset = header_line_offset;
+        in_data = header_line_data;
+        in_strobe = header_line_strobe;
+      end
+    endcase
+  end
+
+  wire [33:0] in_address = {ring_base + {12'd0, in_offset[21:6]}, in_offset[5:0]};
+
+  // address and data handshakes
+  wire aw_accept = axi_awvalid & axi_awready;
+  wire aw_free = ~axi_awvalid | axi_awready;
+  wire aw_room = (outstanding != 8'hff);
+  wire aw_buffered = (aw_waiting != 2'd0);
+  wire aw_load = ~hold & aw_free & aw_room & (aw_buffered | accept);
+  wire w_free = ~axi_wvalid | axi_wready;
+  wire w_owed = (credit != 2'd0) | aw_accept;
+  wire w_load = w_free & w_owed;
+  wire pop = w_load & (count != 2'd0);
+  wire response = response_valid;
+
+  // line buffer
+  always @(posedge clk) begin
+    if (accept) begin
+      line_address[write_pointer] <= in_address;
+      line_data[write_pointer] <= in_data;
+      line_strobe[write_pointer] <= in_strobe;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (clear) begin
+      count <= 2'd0;
+      write_pointer <= 1'b0;
+      aw_pointer <= 1'b0;
+      w_pointer <= 1'b0;
+      aw_waiting <= 2'd0;
+      last_source <= 2'd2;
+    end else if (hold) begin
+      // lines without an address issued are dropped
+      count <= 2'd0;
+      write_pointer <= 1'b0;
+      aw_pointer <= 1'b0;
+      w_pointer <= 1'b0;
+      aw_waiting <= 2'd0;
+    end else begin
+      if (accept) begin
+        write_pointer <= ~write_pointer;
+        last_source <= source;
+      end
+      if (aw_load)
+        aw_pointer <= ~aw_pointer;
+      if (pop)
+        w_pointer <= ~w_pointer;
+      count <= count + {1'b0, accept} - {1'b0, pop};
+      aw_waiting <= aw_waiting + {1'b0, accept} - {1'b0, aw_load};
+    end
+  end
+
+  // address register
+  always @(posedge clk) begin
+    if (clear)
+      axi_awvalid <= 1'b0;
+    else if (aw_free)
+      axi_awvalid <= aw_load;
+  end
+
+  always @(posedge clk) begin
+    if (aw_load)
+      axi_awaddr <= {aw_buffered ? line_address[aw_pointer] : in_address, 6'd0};
+  end
+
+  // data register, with zero strobes for beats owed during a drain
+  always @(posedge clk) begin
+    if (clear)
+      axi_wvalid <= 1'b0;
+    else if (w_free)
+      axi_wvalid <= w_load;
+  end
+
+  always @(posedge clk) begin
+    if (w_load) begin
+      w_data <= line_data[w_pointer];
+      w_strobe <= hold ? 64'd0 : line_strobe[w_pointer];
+    end
+  end
+
+  assign axi_wdata = w_data;
+  assign axi_wstrb = w_strobe;
+
+  // responses
+  always @(posedge clk) begin
+    if (clear) begin
+      response_valid <= 1'b0;
+      credit <= 2'd0;
+      outstanding <= 8'd0;
+      bresp_error <= 1'b0;
+    end else begin
+      response_valid <= axi_bvalid;
+      response_code <= axi_bresp;
+      credit <= credit + {1'b0, aw_accept} - {1'b0, w_load};
+      outstanding <= outstanding + {7'd0, aw_load} - {7'd0, response};
+      bresp_error <= response & (response_code != 2'b00) & ~hold;
+    end
+  end
+
+  // the master leaves reset once every address, beat and response of the drain is done
+  always @(posedge clk) begin
+    if (clear)
+      draining <= 1'b0;
+    else if (rst_port)
+      draining <= 1'b1;
+    else if (~axi_awvalid & ~axi_wvalid & (credit == 2'd0) & (outstanding == 8'd0))
+      draining <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (clear)
+      writes_idle <= 1'b0;
+    else
+      writes_idle <= ~hold & (count == 2'd0) & ~axi_awvalid & ~axi_wvalid & (credit == 2'd0) & (outstanding == 8'd0) & ~accept;
+  end
+
+  assign axi_awlen = 8'd0;
+  assign axi_awcache = 4'b0011;
+  assign axi_awprot = 3'b000;
+  assign axi_wlast = 1'b1;
+  assign axi_bready = 1'b1;
+
+endmodule

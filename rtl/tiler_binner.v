@@ -1,0 +1,358 @@
+module tiler_binner #(
+  parameter LANES = 4
+) (
+  input                     clk,
+  input                     rst,
+
+  input      [6:0]          region_width,
+  input      [5:0]          region_height,
+
+  input                     commit_valid,
+  input      [4:0]          commit_number,
+  input      [5:0]          commit_x0,
+  input      [5:0]          commit_x1,
+  input      [4:0]          commit_y0,
+  input      [4:0]          commit_y1,
+  input                     commit_empty,
+  input                     close_valid,
+
+  input                     block_grant_valid,
+  input      [21:0]         block_grant_offset,
+
+  output reg                binner_ready_for_close,
+
+  output reg [LANES-1:0]    issue_valid,
+  output reg [6*LANES-1:0]  issue_x,
+  output reg [5*LANES-1:0]  issue_y,
+  output reg [32*LANES-1:0] issue_mask,
+  output reg [21:0]         issue_block,
+
+  input      [7:0]          bank_ready,
+  input      [3:0]          line_ready,
+  input      [LANES-1:0]    lane_ready,
+
+  output                    binner_idle
+);
+
+  // commit and close, registered
+  reg       entry_valid;
+  reg [4:0] entry_number;
+  reg [5:0] entry_x0;
+  reg [5:0] entry_x1;
+  reg [4:0] entry_y0;
+  reg [4:0] entry_y1;
+  reg       entry_empty;
+  reg       entry_close;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      entry_valid <= 1'b0;
+      entry_close <= 1'b0;
+    end else begin
+      entry_valid <= commit_valid;
+      entry_close <= close_valid;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (commit_valid) begin
+      entry_number <= commit_number;
+      entry_x0 <= commit_x0;
+      entry_x1 <= commit_x1;
+      entry_y0 <= commit_y0;
+      entry_y1 <= commit_y1;
+      entry_empty <= commit_empty;
+    end
+  end
+
+  // clamp to the region
+  wire [6:0] width_last = region_width - 7'd1;
+  wire [5:0] height_last = region_height - 6'd1;
+  wire       outside = entry_empty | ({1'b0, entry_x0} >= region_width) | ({1'b0, entry_y0} >= region_height);
+  wire [5:0] clamped_x1 = ({1'b0, entry_x1} >= region_width) ? width_last[5:0] : entry_x1;
+  wire [4:0] clamped_y1 = ({1'b0, entry_y1} >= region_height) ? height_last[4:0] : entry_y1;
+  wire       covers = entry_valid & ~outside;
+
+  // open block
+  reg         open_used;
+  reg [31:0]  open_valid;
+  reg [191:0] open_x0;
+  reg [191:0] open_x1;
+  reg [159:0] open_y0;
+  reg [159:0] open_y1;
+  reg [31:0]  open_row;
+  reg [191:0] open_span_x0;
+  reg [191:0] open_span_x1;
+
+  // A commit of primitive 0 that meets a close belongs to the next block,
+  // any other commit in that cycle to the closing one.
+  wire close_first = entry_close & entry_valid & (entry_number == 5'd0) & open_used;
+
+  wire [31:0]  next_valid;
+  wire [191:0] next_x0;
+  wire [191:0] next_x1;
+  wire [159:0] next_y0;
+  wire [159:0] next_y1;
+  wire [31:0]  next_row;
+  wire [191:0] next_span_x0;
+  wire [191:0] next_span_x1;
+
+  genvar p;
+  genvar r;
+  generate
+    for (p = 0; p < 32; p = p + 1) begin : rect
+      wire own = entry_valid & (entry_number == p);
+      assign next_valid[p] = (open_valid[p] & ~close_first) | (own & covers);
+      assign next_x0[6*p +: 6] = own ? entry_x0 : open_x0[6*p +: 6];
+      assign next_x1[6*p +: 6] = own ? clamped_x1 : open_x1[6*p +: 6];
+      assign next_y0[5*p +: 5] = own ? entry_y0 : open_y0[5*p +: 5];
+      assign next_y1[5*p +: 5] = own ? clamped_y1 : open_y1[5*p +: 5];
+    end
+
+    for (r = 0; r < 32; r = r + 1) begin : row
+      wire hit = covers & (entry_y0 <= r) & (clamped_y1 >= r);
+      wire held = open_row[r] & ~close_first;
+      wire [5:0] span_x0 = open_span_x0[6*r +: 6];
+      wire [5:0] span_x1 = open_span_x1[6*r +: 6];
+      assign next_row[r] = held | hit;
+      assign next_span_x0[6*r +: 6] = (hit & ~(held & (span_x0 < entry_x0))) ? entry_x0 : span_x0;
+      assign next_span_x1[6*r +: 6] = (hit & ~(held & (span_x1 > clamped_x1))) ? clamped_x1 : span_x1;
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (rst) begin
+      open_used <= 1'b0;
+      open_valid <= 32'd0;
+      open_row <= 32'd0;
+    end else if (entry_close & ~close_first) begin
+      open_used <= 1'b0;
+      open_valid <= 32'd0;
+      open_row <= 32'd0;
+    end else begin
+      open_used <= close_first | open_used | entry_valid;
+      open_valid <= next_valid;
+      open_row <= next_row;
+    end
+  end
+
+  always @(posedge clk) begin
+    open_x0 <= next_x0;
+    open_x1 <= next_x1;
+    open_y0 <= next_y0;
+    open_y1 <= next_y1;
+    open_span_x0 <= next_span_x0;
+    open_span_x1 <= next_span_x1;
+  end
+
+  // closed block
+  reg         closed_valid;
+  reg         walking;
+  reg [31:0]  closed_valid_rect;
+  reg [191:0] closed_x0;
+  reg [191:0] closed_x1;
+  reg [159:0] closed_y0;
+  reg [159:0] closed_y1;
+  reg [191:0] closed_span_x0;
+  reg [191:0] closed_span_x1;
+  reg [31:0]  rows_left;
+  reg         granted;
+  reg [21:0]  grant_offset;
+  reg [21:0]  walk_block;
+
+  always @(posedge clk) begin
+    if (entry_close) begin
+      closed_valid_rect <= close_first ? open_valid : next_valid;
+      closed_x0 <= close_first ? open_x0 : next_x0;
+      closed_x1 <= close_first ? open_x1 : next_x1;
+      closed_y0 <= close_first ? open_y0 : next_y0;
+      closed_y1 <= close_first ? open_y1 : next_y1;
+      closed_span_x0 <= close_first ? open_span_x0 : next_span_x0;
+      closed_span_x1 <= close_first ? open_span_x1 : next_span_x1;
+    end
+  end
+
+  // walk position
+  reg         place_valid;
+  reg [4:0]   place_y;
+  reg [5:0]   place_x;
+  reg [5:0]   place_end;
+  reg [31:0]  place_rows;
+  wire        advance;
+
+  wire        grant_here = granted | block_grant_valid;
+  wire        walk_start = closed_valid & ~walking & grant_here;
+  wire        walk_on = walking | walk_start;
+  wire [6:0]  place_next_x = {1'b0, place_x} + LANES;
+  wire        place_last = (place_next_x > {1'b0, place_end});
+  wire        need_row = walk_on & (~place_valid | (advance & place_last));
+  wire        row_found = (rows_left != 32'd0);
+
+  wire [31:0] row_first = rows_left & ~(rows_left - 32'd1);
+  reg  [4:0]  row_y;
+  reg  [5:0]  row_x0;
+  reg  [5:0]  row_x1;
+  integer i;
+  always @* begin
+    row_y = 5'd0;
+    row_x0 = 6'd0;
+    row_x1 = 6'd0;
+    for (i = 0; i < 32; i = i + 1) begin
+      if (row_first[i]) begin
+        row_y = i;
+        row_x0 = closed_span_x0[6*i +: 6];
+        row_x1 = closed_span_x1[6*i +: 6];
+      end
+    end
+  end
+
+  wire [31:0] row_cover;
+  generate
+    for (p = 0; p < 32; p = p + 1) begin : coverage
+      assign row_cover[p] = closed_valid_rect[p] & (closed_y0[5*p +: 5] <= row_y) & (closed_y1[5*p +: 5] >= row_y);
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    if (rst) begin
+      closed_valid <= 1'b0;
+      walking <= 1'b0;
+      granted <= 1'b0;
+      place_valid <= 1'b0;
+      rows_left <= 32'd0;
+    end else begin
+      if (entry_close) begin
+        closed_valid <= 1'b1;
+        rows_left <= close_first ? open_row : next_row;
+      end else if (need_row) begin
+        rows_left <= rows_left & ~row_first;
+        if (~row_found)
+          closed_valid <= 1'b0;
+      end
+      walking <= walk_on & ~(need_row & ~row_found);
+      granted <= grant_here & ~walk_start;
+      if (need_row)
+        place_valid <= row_found;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (block_grant_valid)
+      grant_offset <= block_grant_offset;
+    if (walk_start)
+      walk_block <= granted ? grant_offset : block_grant_offset;
+    if (need_row) begin
+      place_y <= row_y;
+      place_x <= row_x0;
+      place_end <= row_x1;
+      place_rows <= row_cover;
+    end else if (advance) begin
+      place_x <= place_next_x[5:0];
+    end
+  end
+
+  // tile masks for one group, registered as the issue candidate
+  wire [LANES-1:0]    group_valid;
+  wire [6*LANES-1:0]  group_x;
+  wire [32*LANES-1:0] group_mask;
+  reg  [7:0]          group_banks;
+  reg  [3:0]          group_srams;
+  genvar l;
+  generate
+    for (l = 0; l < LANES; l = l + 1) begin : lane
+      wire [6:0] x = {1'b0, place_x} + l;
+      wire [31:0] mask;
+      for (p = 0; p < 32; p = p + 1) begin : rect
+        assign mask[p] = place_rows[p] & ({1'b0, closed_x0[6*p +: 6]} <= x) & ({1'b0, closed_x1[6*p +: 6]} >= x);
+      end
+      assign group_valid[l] = (x <= {1'b0, place_end}) & (mask != 32'd0);
+      assign group_x[6*l +: 6] = x[5:0];
+      assign group_mask[32*l +: 32] = mask;
+    end
+  endgenerate
+
+  integer k;
+  always @* begin
+    group_banks = 8'd0;
+    group_srams = 4'd0;
+    for (k = 0; k < LANES; k = k + 1) begin
+      if (group_valid[k]) begin
+        group_banks[{group_x[6*k + 2] ^ place_y[0], group_x[6*k +: 2]}] = 1'b1;
+        group_srams[group_x[6*k +: 2]] = 1'b1;
+      end
+    end
+  end
+
+  reg                 candidate_valid;
+  reg [LANES-1:0]     candidate_lanes;
+  reg [6*LANES-1:0]   candidate_x;
+  reg [4:0]           candidate_y;
+  reg [32*LANES-1:0]  candidate_mask;
+  reg [7:0]           candidate_banks;
+  reg [3:0]           candidate_srams;
+  reg [21:0]          candidate_block;
+  reg [7:0]           recent_banks;
+
+  // All lanes of a group issue together. A bank read in the last cycle is
+  // not read again at once, which leaves its write-back a port cycle.
+  wire bank_ok = &(~candidate_banks | (bank_ready & ~recent_banks));
+  wire line_ok = &(~candidate_srams | line_ready);
+  wire lane_ok = &(~candidate_lanes | lane_ready);
+  wire issue_go = candidate_valid & bank_ok & line_ok & lane_ok;
+  assign advance = ~candidate_valid | issue_go;
+
+  always @(posedge clk) begin
+    if (rst)
+      candidate_valid <= 1'b0;
+    else if (advance)
+      candidate_valid <= place_valid;
+  end
+
+  always @(posedge clk) begin
+    if (advance) begin
+      candidate_lanes <= group_valid;
+      candidate_x <= group_x;
+      candidate_y <= place_y;
+      candidate_mask <= group_mask;
+      candidate_banks <= group_banks;
+      candidate_srams <= group_srams;
+      candidate_block <= walk_block;
+    end
+  end
+
+  // issue registers
+  always @(posedge clk) begin
+    if (rst) begin
+      issue_valid <= {LANES{1'b0}};
+      recent_banks <= 8'd0;
+    end else if (issue_go) begin
+      issue_valid <= candidate_lanes;
+      recent_banks <= candidate_banks;
+    end else begin
+      issue_valid <= {LANES{1'b0}};
+      recent_banks <= 8'd0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (issue_go) begin
+      issue_x <= candidate_x;
+      issue_y <= {LANES{candidate_y}};
+      issue_mask <= candidate_mask;
+      issue_block <= candidate_block;
+    end
+  end
+
+  // the closed set is free again once its last group is a candidate
+  wire closed_next = entry_close | (closed_valid & ~(need_row & ~row_found));
+
+  always @(posedge clk) begin
+    if (rst)
+      binner_ready_for_close <= 1'b0;
+    else
+      binner_ready_for_close <= ~closed_next & ~close_valid;
+  end
+
+  assign binner_idle = ~entry_close & ~closed_valid & ~place_valid & ~candidate_valid & (issue_valid == {LANES{1'b0}});
+
+endmodule

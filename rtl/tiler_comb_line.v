@@ -1,0 +1,275 @@
+module tiler_comb_line #(
+  parameter LANES = 4
+) (
+  input              clk,
+  input              rst,
+  input              flush,
+
+  input              first_valid,
+  input      [3:0]   first_slot,
+  input      [21:0]  first_chunk,
+  input      [2:0]   first_word,
+  input      [53:0]  first_entry,
+  input              first_link,
+  input      [21:0]  first_next,
+
+  input              second_valid,
+  input      [3:0]   second_slot,
+  input      [21:0]  second_chunk,
+  input      [2:0]   second_word,
+  input      [53:0]  second_entry,
+  input              second_link,
+  input      [21:0]  second_next,
+
+  output reg         line_ready,
+
+  output reg         line_valid,
+  input              line_taken,
+  output reg [21:0]  line_offset,
+  output reg [7:0]   line_mask,
+  output     [511:0] line_data,
+
+  output             idle
+);
+
+  // Two lanes reach one SRAM in a cycle only above four lanes. Four cycles of
+  // pushes can follow the registered ready, and the head register holds one
+  // more entry.
+  localparam PUSHES = (LANES > 4) ? 2 : 1;
+  localparam DEPTH = 4 + 4 * PUSHES;
+  localparam WIDTH = 106;
+
+  // input FIFO
+  reg [WIDTH-1:0] fifo [0:DEPTH-1];
+  reg [3:0] write_pointer;
+  reg [3:0] read_pointer;
+  reg [3:0] fifo_count;
+
+  wire [WIDTH-1:0] first_packed = {first_slot, first_chunk, first_word, first_entry, first_link, first_next};
+  wire [WIDTH-1:0] second_packed = {second_slot, second_chunk, second_word, second_entry, second_link, second_next};
+
+  wire [3:0] write_pointer_second = (write_pointer == DEPTH - 1) ? 4'd0 : write_pointer + 4'd1;
+  wire [3:0] second_pointer = first_valid ? write_pointer_second : write_pointer;
+  wire [3:0] push_count = {3'd0, first_valid} + {3'd0, second_valid};
+
+  reg         head_valid;
+  reg [3:0]   head_slot;
+  reg [21:0]  head_chunk;
+  reg [2:0]   head_word;
+  reg [53:0]  head_entry;
+  reg         head_link;
+  reg [21:0]  head_next;
+  reg         link_phase;
+  wire        head_pop;
+
+  wire fifo_pop = (fifo_count != 4'd0) & (~head_valid | head_pop);
+  wire [3:0] fifo_count_next = fifo_count + push_count - {3'd0, fifo_pop};
+
+  integer e;
+  always @(posedge clk) begin
+    for (e = 0; e < DEPTH; e = e + 1) begin
+      if (first_valid & (write_pointer == e))
+        fifo[e] <= first_packed;
+      else if (second_valid & (second_pointer == e))
+        fifo[e] <= second_packed;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst) begin
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      fifo_count <= 4'd0;
+      line_ready <= 1'b0;
+    end else begin
+      if (first_valid | second_valid)
+        write_pointer <= (push_count == 4'd2) ? ((write_pointer_second == DEPTH - 1) ? 4'd0 : write_pointer_second + 4'd1) :
+                         write_pointer_second;
+      if (fifo_pop)
+        read_pointer <= (read_pointer == DEPTH - 1) ? 4'd0 : read_pointer + 4'd1;
+      fifo_count <= fifo_count_next;
+      line_ready <= (fifo_count_next <= DEPTH - 4 * PUSHES);
+    end
+  end
+
+  // head register
+  always @(posedge clk) begin
+    if (rst)
+      head_valid <= 1'b0;
+    else if (fifo_pop)
+      head_valid <= 1'b1;
+    else if (head_pop)
+      head_valid <= 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (fifo_pop)
+      {head_slot, head_chunk, head_word, head_entry, head_link, head_next} <= fifo[read_pointer];
+  end
+
+  // line tags
+  reg [15:0]    tag_valid;
+  reg [22*16-1:0] tag_chunk;
+  reg [8*16-1:0]  tag_mask;
+
+  reg         readout_busy;
+  reg [3:0]   readout_slot;
+  reg         capture_valid;
+  reg [2:0]   capture_word;
+
+  wire [15:0] head_select = 16'd1 << head_slot;
+  wire        head_tag_valid = tag_valid[head_slot];
+  wire [21:0] head_tag_chunk = tag_chunk[22*head_slot +: 22];
+  wire [7:0]  head_tag_mask = tag_mask[8*head_slot +: 8];
+
+  wire under_readout = readout_busy & (readout_slot == head_slot);
+  wire hit = head_tag_valid & (head_tag_chunk == head_chunk);
+  wire conflict = head_tag_valid & ~hit;
+  wire write_go = head_valid & ~under_readout & ~conflict;
+  assign head_pop = write_go & (~head_link | link_phase);
+
+  // the link of an entry in slot 6 takes a second cycle of the write port
+  wire [2:0]  write_word = link_phase ? 3'd7 : head_word;
+  wire [63:0] write_data = link_phase ? {1'b1, 9'd0, head_next, 32'd0} : {10'd0, head_entry};
+  wire [7:0]  write_mask = (hit ? head_tag_mask : 8'd0) | (8'd1 << write_word);
+
+  always @(posedge clk) begin
+    if (rst)
+      link_phase <= 1'b0;
+    else if (write_go)
+      link_phase <= head_link & ~link_phase;
+  end
+
+  // read-out choice: the line that blocks the head, then complete lines,
+  // and every open line while flushing with nothing left to write
+  reg flushing;
+  wire fifo_empty = (fifo_count == 4'd0) & ~head_valid;
+  wire evict = head_valid & conflict & ~under_readout;
+  wire [15:0] complete;
+  genvar s;
+  generate
+    for (s = 0; s < 16; s = s + 1) begin : slot
+      assign complete[s] = tag_mask[8*s + 7];
+    end
+  endgenerate
+  wire [15:0] candidate = tag_valid & (complete | {16{flushing & fifo_empty}}) & ~({16{head_valid}} & head_select);
+  wire [15:0] candidate_first = candidate & ~(candidate - 16'd1);
+
+  reg  [3:0]  candidate_slot;
+  integer c;
+  always @* begin
+    candidate_slot = 4'd0;
+    for (c = 0; c < 16; c = c + 1)
+      if (candidate_first[c])
+        candidate_slot = c;
+  end
+
+  wire readout_free = ~readout_busy & ~capture_valid & (~line_valid | line_taken);
+  wire readout_start = readout_free & (evict | (candidate != 16'd0));
+  wire [3:0] start_slot = evict ? head_slot : candidate_slot;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      flushing <= 1'b0;
+    end else if (flush) begin
+      flushing <= 1'b1;
+    end else if (fifo_empty & (tag_valid == 16'd0)) begin
+      flushing <= 1'b0;
+    end
+  end
+
+  integer t;
+  always @(posedge clk) begin
+    if (rst) begin
+      tag_valid <= 16'd0;
+    end else begin
+      for (t = 0; t < 16; t = t + 1) begin
+        if (write_go & (head_slot == t))
+          tag_valid[t] <= 1'b1;
+        else if (readout_start & (start_slot == t))
+          tag_valid[t] <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    for (t = 0; t < 16; t = t + 1) begin
+      if (write_go & (head_slot == t)) begin
+        tag_chunk[22*t +: 22] <= head_chunk;
+        tag_mask[8*t +: 8] <= write_mask;
+      end
+    end
+  end
+
+  // read-out of the written words only, one a cycle on the read port
+  reg [7:0] readout_left;
+  reg       capture_last;
+  wire [7:0] readout_first = readout_left & ~(readout_left - 8'd1);
+  reg  [2:0] readout_word;
+  integer n;
+  always @* begin
+    readout_word = 3'd0;
+    for (n = 0; n < 8; n = n + 1)
+      if (readout_first[n])
+        readout_word = n;
+  end
+  wire readout_final = (readout_left == readout_first);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      readout_busy <= 1'b0;
+      capture_valid <= 1'b0;
+      line_valid <= 1'b0;
+    end else begin
+      if (readout_start)
+        readout_busy <= 1'b1;
+      else if (readout_final)
+        readout_busy <= 1'b0;
+      capture_valid <= readout_busy;
+      if (capture_valid & capture_last)
+        line_valid <= 1'b1;
+      else if (line_taken)
+        line_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (readout_start) begin
+      readout_slot <= start_slot;
+      readout_left <= tag_mask[8*start_slot +: 8];
+      line_offset <= tag_chunk[22*start_slot +: 22];
+      line_mask <= tag_mask[8*start_slot +: 8];
+    end else if (readout_busy) begin
+      readout_left <= readout_left & ~readout_first;
+    end
+    capture_word <= readout_word;
+    capture_last <= readout_final;
+  end
+
+  wire [63:0] read_data;
+
+  tiler_sram_line memory (
+    .clk(clk),
+    .write_enable(write_go),
+    .write_address({head_slot, write_word}),
+    .write_data(write_data),
+    .read_enable(readout_busy),
+    .read_address({readout_slot, readout_word}),
+    .read_data(read_data)
+  );
+
+  // words that were not read keep old data, and the output clears them
+  reg [511:0] line_words;
+  integer w;
+  always @(posedge clk) begin
+    for (w = 0; w < 8; w = w + 1) begin
+      if (capture_valid & (capture_word == w))
+        line_words[64*w +: 64] <= read_data;
+    end
+  end
+
+  assign line_data = line_words;
+
+  assign idle = fifo_empty & (tag_valid == 16'd0) & ~readout_busy & ~capture_valid & ~line_valid;
+
+endmodule
