@@ -426,7 +426,8 @@ Command word:
 
 A command for this node to a register in the table below, with done clear,
 is served: a write loads the register from the data word, and a read replaces
-the data word with the register's value. The node then sets done. Any other
+the data word with the register's value. A write to a read-only register is
+served and has no effect. The node then sets done. Any other
 pair is forwarded unchanged. Words dropped after a ring reset are not
 forwarded.
 
@@ -489,6 +490,8 @@ All registers reset to 0. The read-only registers are copies of core
 state that are refreshed continuously across the clock crossing, so they lag
 the core by a few ``clk_ring`` cycles. Sticky bits are set in the core and
 cleared only by a write of ``CONTROL[1]``, or by a core reset.
+``last_region_failed`` and the partial bit describe the last region pushed and
+are replaced at each push.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -540,7 +543,18 @@ such write carries all five registers as the ring node holds them, ``enable``
 included. Then the ring
 restarts at offset 0. The first beat on either stream can transfer at the
 fifth rising edge of ``clk_core`` after ``rst_core_n`` rises, and no earlier.
-A reset of both domains at once acts as the two resets alone.
+
+A configuration transfer that is under way when the core reset starts is
+lost. A configuration write made while ``rst_core_n`` is low is carried to the
+core when the reset ends.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+When ``rst_core_n`` and ``rst_ring_n`` are low together, as at power-up, the
+AXI master is reset at once, without the drain, because its response count is
+not yet known. The fabric must then be reset with the block, and any response
+that it still owes is dropped. Otherwise each domain acts as its reset alone.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~

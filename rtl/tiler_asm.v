@@ -66,7 +66,8 @@ module tiler_asm (
   reg        s2_dup10;
   reg        s2_dup20;
   reg        s2_dup21;
-  reg [5:0]  s2_base;
+  reg [6:0]  s2_base;
+  reg [1:0]  s2_count;
   reg [5:0]  s2_slot;
   reg [4:0]  s2_number;
   reg [22:0] s2_rect;
@@ -84,18 +85,18 @@ module tiler_asm (
   );
 
   // stage 2 slots: hit, duplicate of an earlier vertex, or the next new slot
-  wire [5:0] s2_base_plus1 = s2_base + 6'd1;
-  wire [5:0] s2_base_plus2 = s2_base + 6'd2;
+  wire [5:0] s2_base_plus1 = s2_base[5:0] + 6'd1;
+  wire [5:0] s2_base_plus2 = s2_base[5:0] + 6'd2;
 
-  wire [5:0] slot0 = s2_hit[0] ? s2_hit_slot[5:0] : s2_base;
+  wire [5:0] slot0 = s2_hit[0] ? s2_hit_slot[5:0] : s2_base[5:0];
   wire [5:0] slot1 = s2_hit[1] ? s2_hit_slot[11:6] :
                      s2_dup10 ? slot0 :
-                     s2_new[0] ? s2_base_plus1 : s2_base;
+                     s2_new[0] ? s2_base_plus1 : s2_base[5:0];
   wire [5:0] slot2 = s2_hit[2] ? s2_hit_slot[17:12] :
                      s2_dup20 ? slot0 :
                      s2_dup21 ? slot1 :
                      (s2_new[0] & s2_new[1]) ? s2_base_plus2 :
-                     (s2_new[0] | s2_new[1]) ? s2_base_plus1 : s2_base;
+                     (s2_new[0] | s2_new[1]) ? s2_base_plus1 : s2_base[5:0];
 
   // stage 2 vertex beats, lowest pending vertex first
   wire [2:0] s2_next = s2_pending & ~(s2_pending - 3'd1);
@@ -175,23 +176,14 @@ module tiler_asm (
   wire new_one = (new_vertex[0] ^ new_vertex[1] ^ new_vertex[2]) & ~new_all;
   wire new_two = ~new_none & ~new_one & ~new_all;
 
-  // the counts after this primitive, with the sums taken from the registers ahead of the compare
-  wire [6:0] vertex_plus1 = vertex_count + 7'd1;
-  wire [6:0] vertex_plus2 = vertex_count + 7'd2;
-  wire [6:0] vertex_plus3 = vertex_count + 7'd3;
+  // vertices of the open block up to the primitive in stage 2, from registers only, so the
+  // compare does not feed an adder
+  wire [6:0] s2_end = s2_base + {5'd0, s2_count};
+  wire [6:0] vertex_total = s2_valid ? s2_end : vertex_count;
 
-  wire [6:0] vertex_next = ({7{new_none}} & vertex_count) |
-                           ({7{new_one}} & vertex_plus1) |
-                           ({7{new_two}} & vertex_plus2) |
-                           ({7{new_all}} & vertex_plus3);
-
-  wire at_62 = (vertex_count == 7'd62);
-  wire at_63 = (vertex_count == 7'd63);
-  wire at_64 = (vertex_count == 7'd64);
-  wire near_full_next = (new_none & near_full) |
-                        (new_one & (vertex_count >= 7'd61)) |
-                        (new_two & (vertex_count >= 7'd60)) |
-                        (new_all & (vertex_count >= 7'd59));
+  wire at_62 = (vertex_total == 7'd62);
+  wire at_63 = (vertex_total == 7'd63);
+  wire at_64 = (vertex_total == 7'd64);
   wire overflow = (new_one & at_64) | (new_two & (at_63 | at_64)) | (new_all & (at_62 | at_63 | at_64));
 
   // a nearly full block takes one extra cycle to register the overflow decision
@@ -214,15 +206,29 @@ module tiler_asm (
 
   // block counters
   always @(posedge gated_clk) begin
-    if (rst | close_taken) begin
+    if (rst | close_taken)
       vertex_count <= 7'd0;
-      prim_count <= 6'd0;
+    else if (s2_valid)
+      vertex_count <= s2_end;
+  end
+
+  // the next primitive can advance right after this one only when this one adds at most one
+  // vertex, so the bound after an advance is one, and the flag is exact from the next cycle
+  always @(posedge gated_clk) begin
+    if (rst | close_taken)
       near_full <= 1'b0;
+    else if (advance)
+      near_full <= (vertex_total >= 7'd61);
+    else
+      near_full <= (vertex_total >= 7'd62);
+  end
+
+  always @(posedge gated_clk) begin
+    if (rst | close_taken) begin
+      prim_count <= 6'd0;
       prims_full <= 1'b0;
     end else if (advance) begin
-      vertex_count <= vertex_next;
       prim_count <= prim_count + 6'd1;
-      near_full <= near_full_next;
       prims_full <= (prim_count == 6'd31);
     end
   end
@@ -279,7 +285,8 @@ module tiler_asm (
       s2_dup10 <= dup10;
       s2_dup20 <= dup20;
       s2_dup21 <= dup21;
-      s2_base <= vertex_count[5:0];
+      s2_base <= vertex_total;
+      s2_count <= {new_two | new_all, new_one | new_all};
       s2_number <= prim_count[4:0];
       s2_rect <= {prim_out_empty, prim_out_y1, prim_out_y0, prim_out_x1, prim_out_x0};
     end
@@ -287,7 +294,7 @@ module tiler_asm (
 
   always @(posedge gated_clk) begin
     if (advance)
-      s2_slot <= vertex_count[5:0];
+      s2_slot <= vertex_total[5:0];
     else if (take)
       s2_slot <= s2_slot + 6'd1;
   end

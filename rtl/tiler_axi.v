@@ -50,6 +50,7 @@ module tiler_axi (
   reg  [1:0]  aw_waiting;
   reg  [1:0]  credit;
   reg  [7:0]  outstanding;
+  reg         aw_loaded;
   reg  [1:0]  last_source;
   reg         response_valid;
   reg  [1:0]  response_code;
@@ -108,14 +109,14 @@ module tiler_axi (
   // address and data handshakes
   wire aw_accept = axi_awvalid & axi_awready;
   wire aw_free = ~axi_awvalid | axi_awready;
-  wire aw_room = (outstanding != 8'hff);
+  // the count lags a load by a cycle, so one place is kept for the load in flight
+  wire aw_room = (outstanding < 8'hfe);
   wire aw_buffered = (aw_waiting != 2'd0);
   wire aw_load = ~hold & aw_free & aw_room & (aw_buffered | accept);
   wire w_free = ~axi_wvalid | axi_wready;
   wire w_owed = (credit != 2'd0) | aw_accept;
   wire w_load = w_free & w_owed;
   wire pop = w_load & (count != 2'd0);
-  wire response = response_valid;
 
   // line buffer
   always @(posedge clk) begin
@@ -191,14 +192,16 @@ module tiler_axi (
     if (clear) begin
       response_valid <= 1'b0;
       credit <= 2'd0;
+      aw_loaded <= 1'b0;
       outstanding <= 8'd0;
       bresp_error <= 1'b0;
     end else begin
       response_valid <= axi_bvalid;
       response_code <= axi_bresp;
       credit <= credit + {1'b0, aw_accept} - {1'b0, w_load};
-      outstanding <= outstanding + {7'd0, aw_load} - {7'd0, response};
-      bresp_error <= response & (response_code != 2'b00) & ~hold;
+      aw_loaded <= aw_load;
+      outstanding <= outstanding + {7'd0, aw_loaded} - {7'd0, response_valid};
+      bresp_error <= response_valid & (response_code != 2'b00) & ~hold;
     end
   end
 

@@ -34,6 +34,8 @@ module tiler_binner #(
   output                    binner_idle
 );
 
+  localparam [6:0] STEP = LANES;
+
   // commit and close, registered
   reg       entry_valid;
   reg [4:0] entry_number;
@@ -65,13 +67,9 @@ module tiler_binner #(
     end
   end
 
-  // clamp to the region
-  wire [6:0] width_last = region_width - 7'd1;
-  wire [5:0] height_last = region_height - 6'd1;
-  wire       outside = entry_empty | ({1'b0, entry_x0} >= region_width) | ({1'b0, entry_y0} >= region_height);
-  wire [5:0] clamped_x1 = ({1'b0, entry_x1} >= region_width) ? width_last[5:0] : entry_x1;
-  wire [4:0] clamped_y1 = ({1'b0, entry_y1} >= region_height) ? height_last[4:0] : entry_y1;
-  wire       covers = entry_valid & ~outside;
+  // The region of a block is known only once the block is granted, so the
+  // rectangles are kept as committed and the walk is cut to the region.
+  wire       covers = entry_valid & ~entry_empty;
 
   // open block
   reg         open_used;
@@ -104,19 +102,19 @@ module tiler_binner #(
       wire own = entry_valid & (entry_number == p);
       assign next_valid[p] = (open_valid[p] & ~close_first) | (own & covers);
       assign next_x0[6*p +: 6] = own ? entry_x0 : open_x0[6*p +: 6];
-      assign next_x1[6*p +: 6] = own ? clamped_x1 : open_x1[6*p +: 6];
+      assign next_x1[6*p +: 6] = own ? entry_x1 : open_x1[6*p +: 6];
       assign next_y0[5*p +: 5] = own ? entry_y0 : open_y0[5*p +: 5];
-      assign next_y1[5*p +: 5] = own ? clamped_y1 : open_y1[5*p +: 5];
+      assign next_y1[5*p +: 5] = own ? entry_y1 : open_y1[5*p +: 5];
     end
 
     for (r = 0; r < 32; r = r + 1) begin : row
-      wire hit = covers & (entry_y0 <= r) & (clamped_y1 >= r);
+      wire hit = covers & (entry_y0 <= r) & (entry_y1 >= r);
       wire held = open_row[r] & ~close_first;
       wire [5:0] span_x0 = open_span_x0[6*r +: 6];
       wire [5:0] span_x1 = open_span_x1[6*r +: 6];
       assign next_row[r] = held | hit;
       assign next_span_x0[6*r +: 6] = (hit & ~(held & (span_x0 < entry_x0))) ? entry_x0 : span_x0;
-      assign next_span_x1[6*r +: 6] = (hit & ~(held & (span_x1 > clamped_x1))) ? clamped_x1 : span_x1;
+      assign next_span_x1[6*r +: 6] = (hit & ~(held & (span_x1 > entry_x1))) ? entry_x1 : span_x1;
     end
   endgenerate
 
@@ -177,18 +175,26 @@ module tiler_binner #(
   reg [4:0]   place_y;
   reg [5:0]   place_x;
   reg [5:0]   place_end;
-  reg [31:0]  place_rows;
+  reg [31:0]  place_cover;
   wire        advance;
 
   wire        grant_here = granted | block_grant_valid;
   wire        walk_start = closed_valid & ~walking & grant_here;
-  wire        walk_on = walking | walk_start;
-  wire [6:0]  place_next_x = {1'b0, place_x} + LANES;
+  wire [6:0]  place_next_x = {1'b0, place_x} + STEP;
   wire        place_last = (place_next_x > {1'b0, place_end});
-  wire        need_row = walk_on & (~place_valid | (advance & place_last));
+  wire        need_row = walking & (~place_valid | (advance & place_last));
   wire        row_found = (rows_left != 32'd0);
 
-  wire [31:0] row_first = rows_left & ~(rows_left - 32'd1);
+  // first row left, through a log-depth prefix OR rather than a carry chain
+  wire [31:0] rows_below [0:5];
+  assign rows_below[0] = {rows_left[30:0], 1'b0};
+  genvar d;
+  generate
+    for (d = 0; d < 5; d = d + 1) begin : prefix
+      assign rows_below[d + 1] = rows_below[d] | (rows_below[d] << (1 << d));
+    end
+  endgenerate
+  wire [31:0] row_first = rows_left & ~rows_below[5];
   reg  [4:0]  row_y;
   reg  [5:0]  row_x0;
   reg  [5:0]  row_x1;
@@ -205,6 +211,17 @@ module tiler_binner #(
       end
     end
   end
+
+  // rows inside the region, with a covered tile left of its east edge
+  wire [31:0] row_inside;
+  generate
+    for (r = 0; r < 32; r = r + 1) begin : region_row
+      assign row_inside[r] = (r < region_height) & ({1'b0, closed_span_x0[6*r +: 6]} < region_width);
+    end
+  endgenerate
+
+  wire [5:0] width_last = region_width[5:0] - 6'd1;
+  wire [5:0] row_end = ({1'b0, row_x1} >= region_width) ? width_last : row_x1;
 
   wire [31:0] row_cover;
   generate
@@ -224,12 +241,14 @@ module tiler_binner #(
       if (entry_close) begin
         closed_valid <= 1'b1;
         rows_left <= close_first ? open_row : next_row;
+      end else if (walk_start) begin
+        rows_left <= rows_left & row_inside;
       end else if (need_row) begin
         rows_left <= rows_left & ~row_first;
         if (~row_found)
           closed_valid <= 1'b0;
       end
-      walking <= walk_on & ~(need_row & ~row_found);
+      walking <= walk_start | (walking & ~(need_row & ~row_found));
       granted <= grant_here & ~walk_start;
       if (need_row)
         place_valid <= row_found;
@@ -244,8 +263,8 @@ module tiler_binner #(
     if (need_row) begin
       place_y <= row_y;
       place_x <= row_x0;
-      place_end <= row_x1;
-      place_rows <= row_cover;
+      place_end <= row_end;
+      place_cover <= row_cover;
     end else if (advance) begin
       place_x <= place_next_x[5:0];
     end
@@ -263,7 +282,7 @@ module tiler_binner #(
       wire [6:0] x = {1'b0, place_x} + l;
       wire [31:0] mask;
       for (p = 0; p < 32; p = p + 1) begin : rect
-        assign mask[p] = place_rows[p] & ({1'b0, closed_x0[6*p +: 6]} <= x) & ({1'b0, closed_x1[6*p +: 6]} >= x);
+        assign mask[p] = place_cover[p] & ({1'b0, closed_x0[6*p +: 6]} <= x) & ({1'b0, closed_x1[6*p +: 6]} >= x);
       end
       assign group_valid[l] = (x <= {1'b0, place_end}) & (mask != 32'd0);
       assign group_x[6*l +: 6] = x[5:0];

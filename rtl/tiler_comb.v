@@ -130,7 +130,7 @@ module tiler_comb #(
   wire [3:0] waiting = line_valid & ~({4{taken}} & (4'd1 << current));
   wire [7:0] doubled = {waiting, waiting};
   wire [1:0] start = current + 2'd1;
-  wire [3:0] rotated = doubled[start +: 4];
+  wire [2:0] rotated = doubled[start +: 3];
   wire [1:0] step = rotated[0] ? 2'd0 : rotated[1] ? 2'd1 : rotated[2] ? 2'd2 : 2'd3;
 
   assign line_taken = {4{taken}} & (4'd1 << current);

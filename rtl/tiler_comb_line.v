@@ -102,9 +102,12 @@ module tiler_comb_line #(
       head_valid <= 1'b0;
   end
 
+  wire [WIDTH-1:0] fifo_head = fifo[read_pointer];
+  wire [3:0]       fifo_head_slot = fifo_head[WIDTH-1 -: 4];
+
   always @(posedge clk) begin
     if (fifo_pop)
-      {head_slot, head_chunk, head_word, head_entry, head_link, head_next} <= fifo[read_pointer];
+      {head_slot, head_chunk, head_word, head_entry, head_link, head_next} <= fifo_head;
   end
 
   // line tags
@@ -116,22 +119,54 @@ module tiler_comb_line #(
   reg [3:0]   readout_slot;
   reg         capture_valid;
   reg [2:0]   capture_word;
+  wire        readout_start;
+  wire [3:0]  start_slot;
+  wire        write_go;
+  wire [7:0]  write_mask;
+
+  // The head keeps its own copy of its slot's tag, looked up as it leaves
+  // the FIFO, so the chunk compare starts from flops.
+  reg         head_tag_valid;
+  reg [21:0]  head_tag_chunk;
+  reg [7:0]   head_tag_mask;
+
+  wire        follow_write = write_go & (head_slot == fifo_head_slot);
+  wire        follow_start = readout_start & (start_slot == fifo_head_slot);
+
+  always @(posedge clk) begin
+    if (rst) begin
+      head_tag_valid <= 1'b0;
+    end else if (fifo_pop) begin
+      head_tag_valid <= follow_write | (~follow_start & tag_valid[fifo_head_slot]);
+    end else if (write_go) begin
+      head_tag_valid <= 1'b1;
+    end else if (readout_start & (start_slot == head_slot)) begin
+      head_tag_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (fifo_pop & ~follow_write) begin
+      head_tag_chunk <= tag_chunk[22*fifo_head_slot +: 22];
+      head_tag_mask <= tag_mask[8*fifo_head_slot +: 8];
+    end else if (write_go) begin
+      head_tag_chunk <= head_chunk;
+      head_tag_mask <= write_mask;
+    end
+  end
 
   wire [15:0] head_select = 16'd1 << head_slot;
-  wire        head_tag_valid = tag_valid[head_slot];
-  wire [21:0] head_tag_chunk = tag_chunk[22*head_slot +: 22];
-  wire [7:0]  head_tag_mask = tag_mask[8*head_slot +: 8];
 
   wire under_readout = readout_busy & (readout_slot == head_slot);
   wire hit = head_tag_valid & (head_tag_chunk == head_chunk);
   wire conflict = head_tag_valid & ~hit;
-  wire write_go = head_valid & ~under_readout & ~conflict;
+  assign write_go = head_valid & ~under_readout & ~conflict;
   assign head_pop = write_go & (~head_link | link_phase);
 
   // the link of an entry in slot 6 takes a second cycle of the write port
   wire [2:0]  write_word = link_phase ? 3'd7 : head_word;
   wire [63:0] write_data = link_phase ? {1'b1, 9'd0, head_next, 32'd0} : {10'd0, head_entry};
-  wire [7:0]  write_mask = (hit ? head_tag_mask : 8'd0) | (8'd1 << write_word);
+  assign write_mask = (hit ? head_tag_mask : 8'd0) | (8'd1 << write_word);
 
   always @(posedge clk) begin
     if (rst)
@@ -165,8 +200,8 @@ module tiler_comb_line #(
   end
 
   wire readout_free = ~readout_busy & ~capture_valid & (~line_valid | line_taken);
-  wire readout_start = readout_free & (evict | (candidate != 16'd0));
-  wire [3:0] start_slot = evict ? head_slot : candidate_slot;
+  assign readout_start = readout_free & (evict | (candidate != 16'd0));
+  assign start_slot = evict ? head_slot : candidate_slot;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -192,11 +227,12 @@ module tiler_comb_line #(
     end
   end
 
+  integer u;
   always @(posedge clk) begin
-    for (t = 0; t < 16; t = t + 1) begin
-      if (write_go & (head_slot == t)) begin
-        tag_chunk[22*t +: 22] <= head_chunk;
-        tag_mask[8*t +: 8] <= write_mask;
+    for (u = 0; u < 16; u = u + 1) begin
+      if (write_go & (head_slot == u)) begin
+        tag_chunk[22*u +: 22] <= head_chunk;
+        tag_mask[8*u +: 8] <= write_mask;
       end
     end
   end
@@ -236,9 +272,9 @@ module tiler_comb_line #(
   always @(posedge clk) begin
     if (readout_start) begin
       readout_slot <= start_slot;
-      readout_left <= tag_mask[8*start_slot +: 8];
-      line_offset <= tag_chunk[22*start_slot +: 22];
-      line_mask <= tag_mask[8*start_slot +: 8];
+      readout_left <= evict ? head_tag_mask : tag_mask[8*candidate_slot +: 8];
+      line_offset <= evict ? head_tag_chunk : tag_chunk[22*candidate_slot +: 22];
+      line_mask <= evict ? head_tag_mask : tag_mask[8*candidate_slot +: 8];
     end else if (readout_busy) begin
       readout_left <= readout_left & ~readout_first;
     end

@@ -57,8 +57,7 @@ module tiler_lane (
   reg [21:0] entry_block;
 
   // own clock gate
-  wire gate_enable = rst | issue_valid | stage_valid | write_valid | line_write_valid |
-                     spare_grant_valid | spare_drop;
+  wire gate_enable = rst | issue_valid | stage_valid | write_valid | spare_grant_valid | spare_drop;
 
   tiler_clock_gate gate (
     .clk(clk),
