@@ -87,8 +87,10 @@ most two posted writes a bank. The binner never reads a bank in two consecutive 
 write-back finds a free port cycle. The loop from the bank's output through the crossbar, the bypass and
 the state update to L2 is one cycle. The macro gives data 218 ps after the clock at the typical corner,
 or about 240 ps with the 10% derate of a typical-only view (estimate), which leaves about 650 ps or ten
-gate levels for the rest. Each lane holds one spare chunk, so a full chunk never waits for the
-allocator, and asks for a new spare as soon as it uses one.
+gate levels for the rest. Each lane holds up to three spare chunks and asks for another whenever it holds
+fewer. Up to three appends of a lane are issued before the first of them reads its tile's state, and
+with uniform coverage every tile of a span fills its chunk in the same block, so a single spare would
+leave the second append without one. A full chunk therefore never waits for the allocator.
 
 Combiner, AXI master and allocator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -412,26 +414,27 @@ The threshold is the free space that must remain after a block grant for the ope
 without any fence, and for the next region to open at once. After a block grant whose check passes, the
 allocator can still be asked for:
 
-- the grant of the next block, two chunks of table and up to 32 of records.
+- the grant of the next block, two chunks of table and up to 32 of records, which may first skip all
+  but one of its chunks at the ring end, so it needs up to ``2 * 34 - 1`` chunks.
 - the spare refills still to come from the two blocks in flight, the block just granted and the next,
   and any refill that the previous walk left waiting. A refill follows a full chunk, and a tile fills at
   most one chunk in any seven blocks because a chunk holds seven entries, so these take at most one
   refill a tile.
 - the next region's grant, which may first skip all but one of its chunks at the ring end, so it needs up
   to ``2 * (1 + 8 * height + width * height) - 1`` chunks.
-- one spare for each lane of the next region.
+- three spares for each lane of the next region.
 
 .. code-block:: text
 
-   T     = 34 + width * height + (2 * (1 + 8 * height + width * height) - 1) + LANES
-   S_min = (2 * (1 + 8 * height + width * height) - 1) + LANES + 34 + T
+   T     = 67 + width * height + (2 * (1 + 8 * height + width * height) - 1) + 3 * LANES
+   S_min = (2 * (1 + 8 * height + width * height) - 1) + 3 * LANES + 67 + T
 
-For a 64 x 32 region and ``LANES`` = 4, ``T`` = 34 + 2,048 + 4,609 + 4 = 6,695 chunks. The smallest
+For a 64 x 32 region and ``LANES`` = 4, ``T`` = 67 + 2,048 + 4,609 + 12 = 6,736 chunks. The smallest
 working ring ``S_min`` is the one in which a region that starts on an empty ring, with its skip and
 spares, still passes the check at its first block. Below it every region ends after one block even with
-no fence outstanding. For 64 x 32 it is 4,609 + 4 + 34 + 6,695 = 11,342 chunks, which rounds up to 178
-pages of 4 KiB (11,392 chunks, 712 KiB). ``FENCE_THRESHOLD`` must be at least ``T`` and ``RING_SIZE`` at
-least ``S_min`` in pages. For a 4 x 4 region the same formulas give 151 chunks and 5 pages.
+no fence outstanding. For 64 x 32 it is 4,609 + 12 + 67 + 6,736 = 11,424 chunks, which rounds up to 179
+pages of 4 KiB (11,456 chunks, 716 KiB). ``FENCE_THRESHOLD`` must be at least ``T`` and ``RING_SIZE`` at
+least ``S_min`` in pages. For a 4 x 4 region the same formulas give 192 chunks and 6 pages.
 
 Without the threshold an open region can fill the ring, and its own fence, the only thing that can free
 space, never comes. With a 16,384-chunk ring, a 2,048-tile region and a full-screen primitive in every
