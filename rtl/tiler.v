@@ -116,7 +116,7 @@ module tiler #(
   wire         block_line_ready;
   wire [21:0]  block_line_offset;
   wire [511:0] block_line_data;
-  wire [63:0]  block_line_strobe;
+  wire [7:0]   block_line_mask;
   wire         vbuf_ready_for_close;
   wire         vbuf_idle;
 
@@ -141,7 +141,7 @@ module tiler #(
   wire         header_line_ready;
   wire [21:0]  header_line_offset;
   wire [511:0] header_line_data;
-  wire [63:0]  header_line_strobe;
+  wire [7:0]   header_line_mask;
   wire         flush;
   wire [5:0]   status_flags;
   wire [4:0]   status_fences;
@@ -157,7 +157,8 @@ module tiler #(
   wire [6*LANES-1:0]  issue_x;
   wire [5*LANES-1:0]  issue_y;
   wire [32*LANES-1:0] issue_mask;
-  wire [21:0]      issue_block;
+  wire [21:0]      walk_block;
+  wire             walk_ready;
   wire [7:0]       bank_ready;
   wire [3:0]       line_ready;
   wire [LANES-1:0] lane_ready;
@@ -178,8 +179,7 @@ module tiler #(
   wire [4*LANES-1:0]  line_write_slot;
   wire [22*LANES-1:0] line_write_chunk;
   wire [3*LANES-1:0]  line_write_word;
-  wire [64*LANES-1:0] line_write_entry;
-  wire [LANES-1:0]    line_write_link;
+  wire [32*LANES-1:0] line_write_mask;
   wire [22*LANES-1:0] line_write_next;
 
   // combiner and AXI
@@ -187,7 +187,7 @@ module tiler #(
   wire         tile_line_ready;
   wire [21:0]  tile_line_offset;
   wire [511:0] tile_line_data;
-  wire [63:0]  tile_line_strobe;
+  wire [7:0]   tile_line_mask;
   wire         comb_idle;
   wire         writes_idle;
   wire         bresp_error;
@@ -305,7 +305,7 @@ module tiler #(
     .block_line_ready(block_line_ready),
     .block_line_offset(block_line_offset),
     .block_line_data(block_line_data),
-    .block_line_strobe(block_line_strobe),
+    .block_line_mask(block_line_mask),
     .vbuf_ready_for_close(vbuf_ready_for_close),
     .vbuf_idle(vbuf_idle)
   );
@@ -332,10 +332,11 @@ module tiler #(
     .issue_x(issue_x),
     .issue_y(issue_y),
     .issue_mask(issue_mask),
-    .issue_block(issue_block),
+    .walk_block(walk_block),
     .bank_ready(bank_ready),
     .line_ready(line_ready),
     .lane_ready(lane_ready),
+    .walk_ready(walk_ready),
     .binner_idle(binner_idle)
   );
 
@@ -350,7 +351,6 @@ module tiler #(
         .issue_x(issue_x[6 * lane +: 6]),
         .issue_y(issue_y[5 * lane +: 5]),
         .issue_mask(issue_mask[32 * lane +: 32]),
-        .issue_block(issue_block),
         .read_valid(read_valid[lane]),
         .read_bank(read_bank[3 * lane +: 3]),
         .read_address(read_address[8 * lane +: 8]),
@@ -364,8 +364,7 @@ module tiler #(
         .line_write_slot(line_write_slot[4 * lane +: 4]),
         .line_write_chunk(line_write_chunk[22 * lane +: 22]),
         .line_write_word(line_write_word[3 * lane +: 3]),
-        .line_write_entry(line_write_entry[64 * lane +: 64]),
-        .line_write_link(line_write_link[lane]),
+        .line_write_mask(line_write_mask[32 * lane +: 32]),
         .line_write_next(line_write_next[22 * lane +: 22]),
         .spare_request(spare_request[lane]),
         .spare_grant_valid(spare_grant_valid[lane]),
@@ -410,15 +409,16 @@ module tiler #(
     .line_write_slot(line_write_slot),
     .line_write_chunk(line_write_chunk),
     .line_write_word(line_write_word),
-    .line_write_entry(line_write_entry),
-    .line_write_link(line_write_link),
+    .line_write_mask(line_write_mask),
     .line_write_next(line_write_next),
+    .walk_block(walk_block),
+    .walk_ready(walk_ready),
     .line_ready(line_ready),
     .tile_line_valid(tile_line_valid),
     .tile_line_ready(tile_line_ready),
     .tile_line_offset(tile_line_offset),
     .tile_line_data(tile_line_data),
-    .tile_line_strobe(tile_line_strobe),
+    .tile_line_mask(tile_line_mask),
     .flush(flush),
     .comb_idle(comb_idle)
   );
@@ -433,17 +433,17 @@ module tiler #(
     .block_line_ready(block_line_ready),
     .block_line_offset(block_line_offset),
     .block_line_data(block_line_data),
-    .block_line_strobe(block_line_strobe),
+    .block_line_mask(block_line_mask),
     .tile_line_valid(tile_line_valid),
     .tile_line_ready(tile_line_ready),
     .tile_line_offset(tile_line_offset),
     .tile_line_data(tile_line_data),
-    .tile_line_strobe(tile_line_strobe),
+    .tile_line_mask(tile_line_mask),
     .header_line_valid(header_line_valid),
     .header_line_ready(header_line_ready),
     .header_line_offset(header_line_offset),
     .header_line_data(header_line_data),
-    .header_line_strobe(header_line_strobe),
+    .header_line_mask(header_line_mask),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),
@@ -505,7 +505,7 @@ module tiler #(
     .header_line_ready(header_line_ready),
     .header_line_offset(header_line_offset),
     .header_line_data(header_line_data),
-    .header_line_strobe(header_line_strobe),
+    .header_line_mask(header_line_mask),
     .flush(flush),
     .index_mismatch(index_mismatch),
     .bresp_error(bresp_error),

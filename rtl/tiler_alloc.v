@@ -49,7 +49,7 @@ module tiler_alloc #(
   input                  header_line_ready,
   output     [21:0]      header_line_offset,
   output     [511:0]     header_line_data,
-  output     [63:0]      header_line_strobe,
+  output     [7:0]       header_line_mask,
   output                 flush,
 
   input                  index_mismatch,
@@ -267,7 +267,7 @@ module tiler_alloc #(
     end
   end
 
-  assign header_line_strobe = {64{1'b1}};
+  assign header_line_mask = 8'hFF;
   assign status_flags = {last_partial, last_failed, sticky_axi, sticky_stray, sticky_mismatch, region_open};
   assign status_fences = fence_count;
   assign status_tail = end_offset;

@@ -35,14 +35,14 @@ module tiler_alloc_region (
   output reg         sweep_valid,
   output reg         sweep_write,
   output reg [7:0]   sweep_address,
-  output reg [271:0] sweep_data,
+  output     [271:0] sweep_data,
   input              sweep_read_valid,
   input      [271:0] sweep_read_data,
 
   output reg         header_line_valid,
   input              header_line_ready,
   output reg [21:0]  header_line_offset,
-  output reg [511:0] header_line_data,
+  output     [511:0] header_line_data,
   output reg         flush,
 
   input              bresp_error,
@@ -101,7 +101,7 @@ module tiler_alloc_region (
 
   // tile state at region start: slot 0 of the tile's first chunk, outside the region 0
   wire [271:0] init_words;
-  wire [511:0] state_line;
+  wire [271:0] state_line;
   genvar bank;
   generate
     for (bank = 0; bank < 8; bank = bank + 1) begin : columns
@@ -117,11 +117,29 @@ module tiler_alloc_region (
     for (word = 0; word < 8; word = word + 1) begin : words
       localparam [2:0] INDEX = word;
       wire [2:0] source = {INDEX[2] ^ odd_row, INDEX[1:0]};
-      assign state_line[64 * word +: 64] = ({1'b0, group, INDEX} < width) ? {30'd0, sweep_read_data[34 * source +: 34]} : 64'd0;
+      assign state_line[34 * word +: 34] = ({1'b0, group, INDEX} < width) ? sweep_read_data[34 * source +: 34] : 34'd0;
     end
   endgenerate
 
-  wire [511:0] line0 = {352'd0, regions, 10'd0, tail, 10'd0, first_chunk, blocks, 15'd0, partial, 2'd0, height, 1'b0, width};
+  // Init words and header lines never meet, so one register holds both. A
+  // header line keeps the low 34 bits of each word there, and line 0 keeps the
+  // bits of its block count and end offset above that in two small registers.
+  reg  [271:0] line_words;
+  reg  [29:0]  blocks_upper;
+  reg  [19:0]  end_upper;
+
+  wire [271:0] line0 = {170'd0, 2'd0, regions, tail[1:0], 10'd0, first_chunk, blocks[1:0], 15'd0, partial, 2'd0, height, 1'b0, width};
+
+  assign sweep_data = line_words;
+
+  generate
+    for (word = 2; word < 8; word = word + 1) begin : header_words
+      assign header_line_data[64 * word +: 64] = {30'd0, line_words[34 * word +: 34]};
+    end
+  endgenerate
+
+  assign header_line_data[127:64] = {10'd0, end_upper, line_words[67:34]};
+  assign header_line_data[63:0] = {blocks_upper, line_words[33:0]};
 
   always @(posedge clk) begin
     if (rst) begin
@@ -199,7 +217,7 @@ module tiler_alloc_region (
           sweep_valid <= 1'b1;
           sweep_write <= 1'b1;
           sweep_address <= line;
-          sweep_data <= init_words;
+          line_words <= init_words;
           line <= line + 8'd1;
           if (group == 3'd7) begin
             row_base <= row_base + {15'd0, width};
@@ -273,7 +291,9 @@ module tiler_alloc_region (
 
         WAIT: begin
           if (sweep_read_valid) begin
-            header_line_data <= state_line;
+            line_words <= state_line;
+            blocks_upper <= 30'd0;
+            end_upper <= 20'd0;
             header_line_valid <= 1'b1;
             state <= SEND;
           end
@@ -292,7 +312,9 @@ module tiler_alloc_region (
         end
 
         LINE0: begin
-          header_line_data <= line0;
+          line_words <= line0;
+          blocks_upper <= blocks[31:2];
+          end_upper <= tail[21:2];
           header_line_offset <= header;
           header_line_valid <= 1'b1;
           state <= SEND0;

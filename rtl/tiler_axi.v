@@ -9,19 +9,19 @@ module tiler_axi (
   output             block_line_ready,
   input      [21:0]  block_line_offset,
   input      [511:0] block_line_data,
-  input      [63:0]  block_line_strobe,
+  input      [7:0]   block_line_mask,
 
   input              tile_line_valid,
   output             tile_line_ready,
   input      [21:0]  tile_line_offset,
   input      [511:0] tile_line_data,
-  input      [63:0]  tile_line_strobe,
+  input      [7:0]   tile_line_mask,
 
   input              header_line_valid,
   output             header_line_ready,
   input      [21:0]  header_line_offset,
   input      [511:0] header_line_data,
-  input      [63:0]  header_line_strobe,
+  input      [7:0]   header_line_mask,
 
   output reg         axi_awvalid,
   input              axi_awready,
@@ -57,7 +57,7 @@ module tiler_axi (
 
   reg  [33:0]  line_address [0:1];
   reg  [511:0] line_data [0:1];
-  reg  [63:0]  line_strobe [0:1];
+  reg  [7:0]   line_mask [0:1];
   reg  [511:0] w_data;
   reg  [63:0]  w_strobe;
 
@@ -83,28 +83,37 @@ module tiler_axi (
 
   reg [21:0]  in_offset;
   reg [511:0] in_data;
-  reg [63:0]  in_strobe;
+  reg [7:0]   in_mask;
   always @(*) begin
     case (source)
       2'd0: begin
         in_offset = block_line_offset;
         in_data = block_line_data;
-        in_strobe = block_line_strobe;
+        in_mask = block_line_mask;
       end
       2'd1: begin
         in_offset = tile_line_offset;
         in_data = tile_line_data;
-        in_strobe = tile_line_strobe;
+        in_mask = tile_line_mask;
       end
       default: begin
         in_offset = header_line_offset;
         in_data = header_line_data;
-        in_strobe = header_line_strobe;
+        in_mask = header_line_mask;
       end
     endcase
   end
 
   wire [33:0] in_address = {ring_base + {12'd0, in_offset[21:6]}, in_offset[5:0]};
+
+  // line masks hold one bit for each 64-bit word
+  wire [63:0] out_strobe;
+  genvar b;
+  generate
+    for (b = 0; b < 8; b = b + 1) begin : word_strobe
+      assign out_strobe[8 * b +: 8] = {8{line_mask[w_pointer][b]}};
+    end
+  endgenerate
 
   // address and data handshakes
   wire aw_accept = axi_awvalid & axi_awready;
@@ -123,7 +132,7 @@ module tiler_axi (
     if (accept) begin
       line_address[write_pointer] <= in_address;
       line_data[write_pointer] <= in_data;
-      line_strobe[write_pointer] <= in_strobe;
+      line_mask[write_pointer] <= in_mask;
     end
   end
 
@@ -180,7 +189,7 @@ module tiler_axi (
   always @(posedge clk) begin
     if (w_load) begin
       w_data <= line_data[w_pointer];
-      w_strobe <= hold ? 64'd0 : line_strobe[w_pointer];
+      w_strobe <= hold ? 64'd0 : out_strobe;
     end
   end
 

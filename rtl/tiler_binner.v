@@ -25,11 +25,12 @@ module tiler_binner #(
   output reg [6*LANES-1:0]  issue_x,
   output reg [5*LANES-1:0]  issue_y,
   output reg [32*LANES-1:0] issue_mask,
-  output reg [21:0]         issue_block,
+  output reg [21:0]         walk_block,
 
   input      [7:0]          bank_ready,
   input      [3:0]          line_ready,
   input      [LANES-1:0]    lane_ready,
+  input                     walk_ready,
 
   output                    binner_idle
 );
@@ -156,7 +157,6 @@ module tiler_binner #(
   reg [31:0]  rows_left;
   reg         granted;
   reg [21:0]  grant_offset;
-  reg [21:0]  walk_block;
 
   always @(posedge clk) begin
     if (entry_close) begin
@@ -177,9 +177,15 @@ module tiler_binner #(
   reg [5:0]   place_end;
   reg [31:0]  place_cover;
   wire        advance;
+  reg         candidate_valid;
+  reg  [2:0]  issue_quiet;
 
+  // The combiner keeps the block of each entry as the walk block, so a walk
+  // starts only after every append of the last one has reached the combiner
+  // (four cycles after its last issue) and the combiner holds one block at most.
+  wire        walk_clear = ~candidate_valid & issue_quiet[2] & walk_ready;
   wire        grant_here = granted | block_grant_valid;
-  wire        walk_start = closed_valid & ~walking & grant_here;
+  wire        walk_start = closed_valid & ~walking & grant_here & walk_clear;
   wire [6:0]  place_next_x = {1'b0, place_x} + STEP;
   wire        place_last = (place_next_x > {1'b0, place_end});
   wire        need_row = walking & (~place_valid | (advance & place_last));
@@ -302,14 +308,12 @@ module tiler_binner #(
     end
   end
 
-  reg                 candidate_valid;
   reg [LANES-1:0]     candidate_lanes;
   reg [6*LANES-1:0]   candidate_x;
   reg [4:0]           candidate_y;
   reg [32*LANES-1:0]  candidate_mask;
   reg [7:0]           candidate_banks;
   reg [3:0]           candidate_srams;
-  reg [21:0]          candidate_block;
   reg [7:0]           recent_banks;
 
   // All lanes of a group issue together. A bank read in the last cycle is
@@ -335,7 +339,6 @@ module tiler_binner #(
       candidate_mask <= group_mask;
       candidate_banks <= group_banks;
       candidate_srams <= group_srams;
-      candidate_block <= walk_block;
     end
   end
 
@@ -358,8 +361,16 @@ module tiler_binner #(
       issue_x <= candidate_x;
       issue_y <= {LANES{candidate_y}};
       issue_mask <= candidate_mask;
-      issue_block <= candidate_block;
     end
+  end
+
+  always @(posedge clk) begin
+    if (rst)
+      issue_quiet <= 3'd4;
+    else if (issue_go)
+      issue_quiet <= 3'd0;
+    else if (~issue_quiet[2])
+      issue_quiet <= issue_quiet + 3'd1;
   end
 
   // the closed set is free again once its last group is a candidate

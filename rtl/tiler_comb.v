@@ -9,17 +9,18 @@ module tiler_comb #(
   input  [4*LANES-1:0]   line_write_slot,
   input  [22*LANES-1:0]  line_write_chunk,
   input  [3*LANES-1:0]   line_write_word,
-  input  [64*LANES-1:0]  line_write_entry,
-  input  [LANES-1:0]     line_write_link,
+  input  [32*LANES-1:0]  line_write_mask,
   input  [22*LANES-1:0]  line_write_next,
 
+  input  [21:0]          walk_block,
+  output reg             walk_ready,
   output [3:0]           line_ready,
 
   output reg             tile_line_valid,
   input                  tile_line_ready,
   output reg [21:0]      tile_line_offset,
   output reg [511:0]     tile_line_data,
-  output     [63:0]      tile_line_strobe,
+  output reg [7:0]       tile_line_mask,
 
   input                  flush,
   output                 comb_idle
@@ -33,6 +34,35 @@ module tiler_comb #(
   wire [4*8-1:0]   line_mask;
   wire [4*512-1:0] line_data;
   wire [3:0]     line_idle;
+  wire [3:0]     line_old_block;
+
+  // Entries keep a phase bit in place of their block. A change of the walk
+  // block between pushes flips the phase, and the binner starts a walk only
+  // while no entry of the block before the current one is left.
+  reg        block_phase;
+  reg [21:0] block_current;
+  reg [21:0] block_previous;
+  wire       block_new = (|line_write_valid) & (walk_block != block_current);
+  wire       push_phase = block_phase ^ block_new;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      block_phase <= 1'b0;
+      block_current <= 22'd0;
+      walk_ready <= 1'b0;
+    end else begin
+      if (block_new) begin
+        block_phase <= ~block_phase;
+        block_current <= walk_block;
+      end
+      walk_ready <= (line_old_block == 4'd0);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (block_new)
+      block_previous <= block_current;
+  end
 
   genvar m;
   genvar l;
@@ -48,14 +78,12 @@ module tiler_comb #(
       reg [3:0]  first_slot;
       reg [21:0] first_chunk;
       reg [2:0]  first_word;
-      reg [53:0] first_entry;
-      reg        first_link;
+      reg [31:0] first_mask;
       reg [21:0] first_next;
       reg [3:0]  second_slot;
       reg [21:0] second_chunk;
       reg [2:0]  second_word;
-      reg [53:0] second_entry;
-      reg        second_link;
+      reg [31:0] second_mask;
       reg [21:0] second_next;
       integer k;
 
@@ -63,29 +91,25 @@ module tiler_comb #(
         first_slot = 4'd0;
         first_chunk = 22'd0;
         first_word = 3'd0;
-        first_entry = 54'd0;
-        first_link = 1'b0;
+        first_mask = 32'd0;
         first_next = 22'd0;
         second_slot = 4'd0;
         second_chunk = 22'd0;
         second_word = 3'd0;
-        second_entry = 54'd0;
-        second_link = 1'b0;
+        second_mask = 32'd0;
         second_next = 22'd0;
         for (k = 0; k < LANES; k = k + 1) begin
           if (k < 4) begin
             first_slot = first_slot | ({4{select[k]}} & line_write_slot[4*k +: 4]);
             first_chunk = first_chunk | ({22{select[k]}} & line_write_chunk[22*k +: 22]);
             first_word = first_word | ({3{select[k]}} & line_write_word[3*k +: 3]);
-            first_entry = first_entry | ({54{select[k]}} & line_write_entry[64*k +: 54]);
-            first_link = first_link | (select[k] & line_write_link[k]);
+            first_mask = first_mask | ({32{select[k]}} & line_write_mask[32*k +: 32]);
             first_next = first_next | ({22{select[k]}} & line_write_next[22*k +: 22]);
           end else begin
             second_slot = second_slot | ({4{select[k]}} & line_write_slot[4*k +: 4]);
             second_chunk = second_chunk | ({22{select[k]}} & line_write_chunk[22*k +: 22]);
             second_word = second_word | ({3{select[k]}} & line_write_word[3*k +: 3]);
-            second_entry = second_entry | ({54{select[k]}} & line_write_entry[64*k +: 54]);
-            second_link = second_link | (select[k] & line_write_link[k]);
+            second_mask = second_mask | ({32{select[k]}} & line_write_mask[32*k +: 32]);
             second_next = second_next | ({22{select[k]}} & line_write_next[22*k +: 22]);
           end
         end
@@ -97,19 +121,21 @@ module tiler_comb #(
         .clk(clk),
         .rst(rst),
         .flush(flush),
+        .push_phase(push_phase),
+        .block_phase(block_phase),
+        .block_current(block_current),
+        .block_previous(block_previous),
         .first_valid(|select[LOW-1:0]),
         .first_slot(first_slot),
         .first_chunk(first_chunk),
         .first_word(first_word),
-        .first_entry(first_entry),
-        .first_link(first_link),
+        .first_mask(first_mask),
         .first_next(first_next),
         .second_valid((LANES > 4) ? |(select >> 4) : 1'b0),
         .second_slot(second_slot),
         .second_chunk(second_chunk),
         .second_word(second_word),
-        .second_entry(second_entry),
-        .second_link(second_link),
+        .second_mask(second_mask),
         .second_next(second_next),
         .line_ready(line_ready[m]),
         .line_valid(line_valid[m]),
@@ -117,6 +143,7 @@ module tiler_comb #(
         .line_offset(line_offset[22*m +: 22]),
         .line_mask(line_mask[8*m +: 8]),
         .line_data(line_data[512*m +: 512]),
+        .old_block(line_old_block[m]),
         .idle(line_idle[m])
       );
     end
@@ -145,7 +172,6 @@ module tiler_comb #(
     end
   end
 
-  reg [7:0]   tile_line_mask;
   integer j;
   always @* begin
     tile_line_mask = 8'd0;
@@ -158,16 +184,7 @@ module tiler_comb #(
         tile_line_data = line_data[512*j +: 512];
       end
     end
-    for (j = 0; j < 8; j = j + 1)
-      tile_line_data[64*j +: 64] = tile_line_data[64*j +: 64] & {64{tile_line_mask[j]}};
   end
-
-  genvar b;
-  generate
-    for (b = 0; b < 64; b = b + 1) begin : strobe
-      assign tile_line_strobe[b] = tile_line_mask[b / 8];
-    end
-  endgenerate
 
   assign comb_idle = (&line_idle) & ~tile_line_valid;
 

@@ -5,20 +5,23 @@ module tiler_comb_line #(
   input              rst,
   input              flush,
 
+  input              push_phase,
+  input              block_phase,
+  input      [21:0]  block_current,
+  input      [21:0]  block_previous,
+
   input              first_valid,
   input      [3:0]   first_slot,
   input      [21:0]  first_chunk,
   input      [2:0]   first_word,
-  input      [53:0]  first_entry,
-  input              first_link,
+  input      [31:0]  first_mask,
   input      [21:0]  first_next,
 
   input              second_valid,
   input      [3:0]   second_slot,
   input      [21:0]  second_chunk,
   input      [2:0]   second_word,
-  input      [53:0]  second_entry,
-  input              second_link,
+  input      [31:0]  second_mask,
   input      [21:0]  second_next,
 
   output reg         line_ready,
@@ -29,6 +32,7 @@ module tiler_comb_line #(
   output reg [7:0]   line_mask,
   output     [511:0] line_data,
 
+  output             old_block,
   output             idle
 );
 
@@ -37,7 +41,7 @@ module tiler_comb_line #(
   // more entry.
   localparam PUSHES = (LANES > 4) ? 2 : 1;
   localparam DEPTH = 4 + 4 * PUSHES;
-  localparam WIDTH = 106;
+  localparam WIDTH = 84;
 
   // input FIFO
   reg [WIDTH-1:0] fifo [0:DEPTH-1];
@@ -45,8 +49,8 @@ module tiler_comb_line #(
   reg [3:0] read_pointer;
   reg [3:0] fifo_count;
 
-  wire [WIDTH-1:0] first_packed = {first_slot, first_chunk, first_word, first_entry, first_link, first_next};
-  wire [WIDTH-1:0] second_packed = {second_slot, second_chunk, second_word, second_entry, second_link, second_next};
+  wire [WIDTH-1:0] first_packed = {first_slot, first_chunk, first_word, first_mask, push_phase, first_next};
+  wire [WIDTH-1:0] second_packed = {second_slot, second_chunk, second_word, second_mask, push_phase, second_next};
 
   wire [3:0] write_pointer_second = (write_pointer == DEPTH - 1) ? 4'd0 : write_pointer + 4'd1;
   wire [3:0] second_pointer = first_valid ? write_pointer_second : write_pointer;
@@ -56,8 +60,8 @@ module tiler_comb_line #(
   reg [3:0]   head_slot;
   reg [21:0]  head_chunk;
   reg [2:0]   head_word;
-  reg [53:0]  head_entry;
-  reg         head_link;
+  reg [31:0]  head_mask;
+  reg         head_phase;
   reg [21:0]  head_next;
   reg         link_phase;
   wire        head_pop;
@@ -104,11 +108,19 @@ module tiler_comb_line #(
 
   wire [WIDTH-1:0] fifo_head = fifo[read_pointer];
   wire [3:0]       fifo_head_slot = fifo_head[WIDTH-1 -: 4];
+  wire             fifo_head_phase = fifo_head[22];
 
   always @(posedge clk) begin
     if (fifo_pop)
-      {head_slot, head_chunk, head_word, head_entry, head_link, head_next} <= fifo_head;
+      {head_slot, head_chunk, head_word, head_mask, head_phase, head_next} <= fifo_head;
   end
+
+  // an entry in slot 6 fills its chunk and carries the link
+  wire        head_link = (head_word == 3'd6);
+  wire [21:0] head_block = (head_phase == block_phase) ? block_current : block_previous;
+
+  // the oldest entry tells whether one of the previous block is left
+  assign old_block = head_valid ? (head_phase != block_phase) : ((fifo_count != 4'd0) & (fifo_head_phase != block_phase));
 
   // line tags
   reg [15:0]    tag_valid;
@@ -165,7 +177,7 @@ module tiler_comb_line #(
 
   // the link of an entry in slot 6 takes a second cycle of the write port
   wire [2:0]  write_word = link_phase ? 3'd7 : head_word;
-  wire [63:0] write_data = link_phase ? {1'b1, 9'd0, head_next, 32'd0} : {10'd0, head_entry};
+  wire [63:0] write_data = link_phase ? {1'b1, 9'd0, head_next, 32'd0} : {10'd0, head_block, head_mask};
   assign write_mask = (hit ? head_tag_mask : 8'd0) | (8'd1 << write_word);
 
   always @(posedge clk) begin
@@ -294,7 +306,7 @@ module tiler_comb_line #(
     .read_data(read_data)
   );
 
-  // words that were not read keep old data, and the output clears them
+  // words that were not read keep old data under zero strobes
   reg [511:0] line_words;
   integer w;
   always @(posedge clk) begin

@@ -7,7 +7,6 @@ module tiler_lane (
   input      [5:0]  issue_x,
   input      [4:0]  issue_y,
   input      [31:0] issue_mask,
-  input      [21:0] issue_block,
 
   output            read_valid,
   output     [2:0]  read_bank,
@@ -24,9 +23,8 @@ module tiler_lane (
   output reg [3:0]  line_write_slot,
   output reg [21:0] line_write_chunk,
   output reg [2:0]  line_write_word,
-  output     [63:0] line_write_entry,
-  output reg        line_write_link,
-  output reg [21:0] line_write_next,
+  output reg [31:0] line_write_mask,
+  output     [21:0] line_write_next,
 
   output reg        spare_request,
   input             spare_grant_valid,
@@ -48,13 +46,9 @@ module tiler_lane (
   reg [5:0]  stage_x;
   reg [4:0]  stage_y;
   reg [31:0] stage_mask;
-  reg [21:0] stage_block;
 
   reg [1:0]  spare_count;
   reg [21:0] spare_chunk [0:SPARES-1];
-
-  reg [31:0] entry_mask;
-  reg [21:0] entry_block;
 
   // own clock gate
   wire gate_enable = rst | issue_valid | stage_valid | write_valid | spare_grant_valid | spare_drop;
@@ -83,7 +77,6 @@ module tiler_lane (
       stage_x <= issue_x;
       stage_y <= issue_y;
       stage_mask <= issue_mask;
-      stage_block <= issue_block;
     end
   end
 
@@ -115,14 +108,12 @@ module tiler_lane (
       line_write_slot <= {stage_y[2:0], stage_x[2]};
       line_write_chunk <= chunk;
       line_write_word <= slot;
-      line_write_link <= chunk_full;
-      line_write_next <= spare_head;
-      entry_mask <= stage_mask;
-      entry_block <= stage_block;
+      line_write_mask <= stage_mask;
     end
   end
 
-  assign line_write_entry = {10'd0, entry_block, entry_mask};
+  // the link is read only with a full chunk, when the new tail chunk is the spare
+  assign line_write_next = write_state[24:3];
 
   // spare chunks
   wire [1:0] count_after_use = spare_count - {1'b0, consume};

@@ -20,7 +20,7 @@ module tiler_vbuf (
   input              block_line_ready,
   output reg [21:0]  block_line_offset,
   output reg [511:0] block_line_data,
-  output reg [63:0]  block_line_strobe,
+  output reg [7:0]   block_line_mask,
 
   output reg         vbuf_ready_for_close,
   output             vbuf_idle
@@ -188,7 +188,7 @@ module tiler_vbuf (
     if (load_table | load_vertex) begin
       block_line_offset <= line_offset;
       block_line_data <= load_table ? table_line : {read_data, even_record};
-      block_line_strobe <= {{32{load_table | staged_odd}}, 32'hFFFFFFFF};
+      block_line_mask <= {{4{load_table | staged_odd}}, 4'hF};
     end
   end
 
