@@ -71,7 +71,8 @@
       "+test=rst_core_b",
       "+test=rst_both",
       "+test=rst_ring",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=bigring"
     ]
   },
   "spec": "doc/interface.rst",

@@ -11,20 +11,32 @@ STAMP = "// made by model/gen_cases.py\n"
 
 OP = {"prim": 0x01, "delay": 0x02, "write": 0x03, "fence": 0x04, "stray": 0x05,
       "wait": 0x06, "check": 0x07, "error": 0x08, "core_reset": 0x09, "resume": 0x0A,
-      "ring_reset": 0x0B, "latency": 0x0C, "forward": 0x0D, "mode": 0x0E, "end": 0xFF}
+      "ring_reset": 0x0B, "latency": 0x0C, "forward": 0x0D, "mode": 0x0E, "lanes": 0x0F,
+      "ring_pulse": 0x10, "test_reset": 0x11, "end": 0xFF}
 
 WORKLOAD = 1
 SCREEN_WIDTH = 2048
 SCREEN_HEIGHT = 1024
 
 
-# smallest threshold and ring of the plan, section Fence threshold and the smallest ring
+# Smallest threshold and ring for any lane count: two blocks in flight, a refill for every tile, the next
+# region with the largest skip at the ring end, and three spares for each of six lanes.
+MAX_LANES = max(tm.LANE_COUNTS)
+DEFAULT_LANES = 4
+BLOCK_MAX = tm.block_chunks(tm.VERTS_PER_BLOCK)
+
+
+def region_start(width, height):
+    region = tm.region_chunks(width, height)
+    return region + max(region, BLOCK_MAX) - 1 + tm.SPARES_PER_LANE * MAX_LANES
+
+
 def threshold(width, height):
-    return 34 + width * height + 2 * tm.region_chunks(width, height) - 1 + tm.LANES
+    return 2 * BLOCK_MAX + width * height + region_start(width, height)
 
 
 def smallest_ring(width, height):
-    chunks = 2 * tm.region_chunks(width, height) - 1 + tm.LANES + 34 + threshold(width, height)
+    chunks = region_start(width, height) + BLOCK_MAX + threshold(width, height)
     return -(-chunks // tm.CHUNKS_PER_PAGE)
 
 
@@ -33,14 +45,15 @@ def box(x0, y0, x1, y1):
 
 
 class Case:
-    def __init__(self, name, seed, serialized=False):
+    def __init__(self, name, seed, serialized=False, lanes=None):
         self.name = name
         self.random = random.Random(seed)
         self.serialized = serialized
+        self.lanes = lanes
         self.events = []
         self.vertices = []
         self.mismatches = []
-        variants = [v for v in tm.VARIANTS if v[2] or not serialized]
+        variants = tm.variants(serialized, lanes)
         self.machines = [tm.Machine(v, self.vertices, plan=(k == 0)) for k, v in enumerate(variants)]
         self.machine = self.machines[0]
         self.fenced = 0
@@ -146,7 +159,12 @@ class Case:
                 event = ("resume", next(resumes))
             events.append(event)
         self.events = events
-        result = tm.run(self.events, self.vertices, self.serialized)
+        result = tm.run(self.events, self.vertices, self.serialized, self.lanes)
+        for r in result.regions:
+            if (r.threshold < threshold(r.width, r.height)
+                    or r.ring_chunks < smallest_ring(r.width, r.height) * tm.CHUNKS_PER_PAGE):
+                raise tm.StimulusError("%s: region %d of %dx%d has a threshold of %d and a ring of %d chunks"
+                                       % (self.name, r.number, r.width, r.height, r.threshold, r.ring_chunks))
         if result.vertex_pointer != len(self.vertices):
             raise tm.StimulusError("%s: %d vertex beats offered, %d taken"
                                    % (self.name, len(self.vertices), result.vertex_pointer))
@@ -157,7 +175,7 @@ class Case:
             word = OP[kind] << 120
             if kind == "prim":
                 word |= event[1] | int(event[2]) << 96
-            elif kind in ("delay", "wait", "error", "resume"):
+            elif kind in ("delay", "wait", "error", "resume", "lanes"):
                 word |= event[1]
             elif kind == "write":
                 word |= event[1] << 64 | event[2]
@@ -175,7 +193,7 @@ class Case:
                 word |= flags << 32 | b_delay << 24 | w_low << 16 | aw_low << 8 | gap
             stim.append(word)
         stim.append(OP["end"] << 120)
-        expected = [0xE0 << 56 | len(result.regions)]
+        expected = [0xE0 << 56 | (self.lanes or 0) << 40 | len(result.regions)]
         for r in result.regions:
             expected.append(0xA1 << 56 | r.epoch << 48 | r.number << 32 | int(r.partial) << 16
                             | r.height << 8 | r.width)
@@ -286,12 +304,16 @@ def regions():
     return c
 
 
-# partial regions on a small ring that laps, with a block granted at its end
-def smallring():
-    c = Case("smallring", 3, serialized=True)
+# Partial regions on a small ring that laps, with a block granted at its end. The lane count moves the
+# tail by three spares a region, so which block trips the threshold depends on it: the bench learns the
+# lane count from TAIL after the first region start and continues with that count's files.
+def smallring(lanes):
+    name = "smallring" if lanes == DEFAULT_LANES else "smallring.lanes%d" % lanes
+    c = Case(name, 3, serialized=True, lanes=lanes)
     c.mode(10, 20, 20, 10)
     width, height = 4, 4
     c.configure(0x00200, smallest_ring(width, height), threshold(width, height), width, height)
+    c.add("lanes", tm.region_chunks(width, height))
     index = 0
     block = 0
     finished = False
@@ -343,6 +365,71 @@ def smallring():
     return c
 
 
+# Chunk offsets past bit 12 of the ring, a tile list that passes 511 entries, and a ring and threshold of
+# more than 2^19 chunks.
+def bigring():
+    c = Case("bigring", 12)
+    c.mode(0, 0, 0, 4)
+    c.configure(0x08000, 256, threshold(64, 32), 64, 32)
+    c.prim((1, 2, 3), box(0, 0, 40, 40))
+    c.prim((4, 5, 6), box(0, 0, 40, 40), last=True)
+    for k in range(2):
+        c.prim((1, 2, 3), box(600 * k, 0, 600 * k + 40, 40), last=True)
+    c.wait(3)
+    c.fence_all()
+
+    # The fourth region's first chunks pass offset 8192 inside a row. Each place that the allocator
+    # orders allow gets its own block on the four tiles around it.
+    firsts = sorted({m.region.offset + 1 + 8 * 32 for m in c.machines})
+    groups = sorted({(8191 - first) // 4 * 4 for first in firsts if (8191 - first) % 4 != 3})
+    for tile in groups:
+        x = 32 * (tile % 64)
+        y = 32 * (tile // 64)
+        for p in range(32):
+            c.prim((7, 8, 9), box(x, y, x + 127, y + 31))
+
+    # Lists on both sides of 8192 are appended together, and tiles fill their chunks in different blocks.
+    for b in range(8):
+        for p in range(32):
+            a = 100 * b + p
+            x = c.random.randrange(0, 1800)
+            y = c.random.randrange(256, 760)
+            rect = box(x, y, x + c.random.randrange(0, 640), y + c.random.randrange(0, 320))
+            c.prim((a, a + 1, a + 2), rect)
+    c.add("write", tm.REGION_SIZE, 1 | 1 << 8)
+    c.delay(200)
+    c.prim((5, 6, 7), box(0, 0, 4095, 4095), last=True)
+    c.wait(4)
+    c.fence_all()
+
+    # 512 blocks on one tile of a 1 x 1 region
+    for b in range(512):
+        for p in range(32):
+            if b == 511 and p == 31:
+                c.add("write", tm.CONTROL, 0)
+                c.delay(200)
+            c.prim((1, 2, 3), box(0, 0, 10, 10), last=(b == 511 and p == 31))
+    c.wait(5)
+    c.fence_all()
+
+    # threshold 71 chunks below a ring of 8,448 pages: the second block trips it at any lane count
+    pages = 8448
+    c.configure(0x10000, pages, pages * tm.CHUNKS_PER_PAGE - 71, 4, 4)
+    for p in range(32):
+        c.prim((1, 2, 3), box(4 * p, 4 * p, 4 * p + 3, 4 * p + 3))
+    for p in range(22):
+        a = 10 + 3 * p
+        c.prim((a, a + 1, a + 2) if p < 21 else (10, 11, 200), box(40 * p, 0, 40 * p + 20, 30))
+    c.prim((300, 301, 302), box(0, 0, 127, 127))
+    c.wait(6)
+    c.fence_all()
+    c.prim((300, 301, 303), box(0, 0, 127, 127), last=True)
+    c.wait(7)
+    c.check(tm.STATUS, 0x1F3E)
+    c.fence_all()
+    return c
+
+
 # sixteen fences outstanding, and a region close that waits for the seventeenth
 def fences16():
     c = Case("fences16", 4)
@@ -376,6 +463,8 @@ def axierror():
     c.wait(1)
     c.check(tm.STATUS, 0x3E)
     c.fence()
+    # the fabric takes few beats, so the header lines of the close queue behind block and list lines
+    c.mode(0, 90, 95, 40)
     c.random_prims(20, 8, 8, 40)
     c.wait(2)
     c.check(tm.STATUS, 0x3E)
@@ -434,6 +523,8 @@ def binning():
     return c
 
 
+# Core reset with a write burst open (1), with responses owed (2, where CONTROL is also written during the
+# reset), and with the ring reset as well (3).
 def reset_case(name, seed, kind):
     c = Case(name, seed)
     c.mode(20, 20, 20, 12 if kind == 1 else 4)
@@ -441,15 +532,16 @@ def reset_case(name, seed, kind):
     c.random_prims(30, 16, 8, 40)
     c.wait(1)
     c.fence()
-    c.add("core_reset", kind)
+    c.add("core_reset", kind | (tm.ENABLE_IN_RESET if kind == 2 else 0))
     c.random_prims(200, 16, 8, 64, last=False)
     c.add("resume", None)
-    # the core must stay idle until CONTROL is written, so that write comes late
     if kind == 3:
         for offset, value in ((tm.RING_BASE, 0x04400), (tm.RING_SIZE, 64), (tm.FENCE_THRESHOLD, threshold(16, 8)),
                               (tm.REGION_SIZE, 10 | 7 << 8)):
             c.add("write", offset, value, 0)
-    c.add("write", tm.CONTROL, 1, 0 if kind == 1 else 40)
+    # the core must stay idle until CONTROL is written, so that write comes late
+    if kind != 2:
+        c.add("write", tm.CONTROL, 1, 0 if kind == 1 else 40)
     c.random_prims(60, 16, 8, 40)
     c.wait(1)
     c.check(tm.REGIONS, 0xFFFFFFFF)
@@ -481,6 +573,16 @@ def rst_ring():
     c.random_prims(40, 6, 5, 40)
     c.wait(2)
     c.fence()
+    # a pulse shorter than the reset's minimum leaves the registers and the core as they were
+    c.add("ring_pulse")
+    c.check(tm.CONTROL, 0xFFFFFFFF)
+    c.check(tm.REGION_SIZE, 0xFFFFFFFF)
+    c.random_prims(20, 6, 5, 40)
+    c.wait(3)
+    c.check(tm.STATUS, 0x1F3F)
+    c.fence()
+    c.delay(400)
+    c.add("test_reset")
     return c
 
 
@@ -510,15 +612,17 @@ def mixed():
 
 def main():
     names = sys.argv[1:]
-    makers = [workload, regions, smallring, fences16, axierror, binning,
-              lambda: reset_case("rst_core_w", 7, 1), lambda: reset_case("rst_core_b", 8, 2),
-              lambda: reset_case("rst_both", 11, 3),
-              rst_ring, mixed]
-    for make in makers:
-        case = make()
-        if names and case.name not in names:
+    makers = [("workload", workload), ("regions", regions)]
+    makers += [("smallring", lambda lanes=lanes: smallring(lanes)) for lanes in tm.LANE_COUNTS]
+    makers += [("fences16", fences16), ("axierror", axierror), ("binning", binning),
+               ("rst_core_w", lambda: reset_case("rst_core_w", 7, 1)),
+               ("rst_core_b", lambda: reset_case("rst_core_b", 8, 2)),
+               ("rst_both", lambda: reset_case("rst_both", 11, 3)),
+               ("rst_ring", rst_ring), ("mixed", mixed), ("bigring", bigring)]
+    for name, make in makers:
+        if names and name not in names:
             continue
-        case.write()
+        make().write()
 
 
 if __name__ == "__main__":

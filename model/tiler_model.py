@@ -2,13 +2,14 @@ import itertools
 
 PRIMS_PER_BLOCK = 32
 VERTS_PER_BLOCK = 64
-LANES = 4
+LANE_COUNTS = (2, 3, 4, 5, 6)
 SPARES_PER_LANE = 3
 QUEUE_DEPTH = 16
 ENTRY_SLOTS = 7
 COUNT_MAX = 511
 TILE_SHIFT = 5
 CHUNKS_PER_PAGE = 64
+ENABLE_IN_RESET = 0x10
 
 CONTROL = 0x00
 RING_BASE = 0x04
@@ -106,9 +107,9 @@ class Region:
 
 class Allocator:
     # variant: (region grant before spares, restart at every empty start,
-    # spare refills granted at once rather than at region close)
+    # spare refills granted at once rather than at region close, lanes)
     def __init__(self, variant):
-        self.region_first, self.restart_always, self.eager = variant
+        self.region_first, self.restart_always, self.eager, self.lanes = variant
         self.size = 0
         self.tail = 0
         self.used = 0
@@ -203,6 +204,7 @@ class Machine:
             raise StimulusError("ring changed with fences outstanding")
         self.region = Region(self.epoch, self.next_number, width, height,
                              config[FENCE_THRESHOLD] & 0x3FFFFF)
+        self.region.ring_chunks = self.alloc.size
         if self.error_armed:
             self.region.failed = True
             self.error_armed = False
@@ -216,10 +218,10 @@ class Machine:
             for kind in order:
                 if kind == "region":
                     if not region.granted:
-                        self.alloc.grant(region_chunks(region.width, region.height), region, "region")
+                        region.offset = self.alloc.grant(region_chunks(region.width, region.height), region, "region")
                         region.granted = True
                 else:
-                    while region.spares < LANES * SPARES_PER_LANE:
+                    while region.spares < self.alloc.lanes * SPARES_PER_LANE:
                         self.alloc.grant(1, region, "spare")
                         region.spares += 1
         except Stall:
@@ -228,7 +230,7 @@ class Machine:
 
     def region_ready(self):
         return (self.region is not None and self.region.granted
-                and self.region.spares >= LANES * SPARES_PER_LANE)
+                and self.region.spares >= self.alloc.lanes * SPARES_PER_LANE)
 
     def close_region(self, partial):
         region = self.region
@@ -404,24 +406,26 @@ class Machine:
             self.aborting = False
             self.epoch += 1
             self.core_reset_state()
-            if self.abort_kind == 3:
+            if self.abort_kind & 3 == 3:
                 for offset in CONFIG_REGISTERS:
                     self.registers[offset] = 0
             if event[1] is not None:
                 self.vertex_pointer = event[1]
             self.resume_points.append(self.vertex_pointer)
+            if self.abort_kind & ENABLE_IN_RESET:
+                self.ring_write(CONTROL, 1)
         elif kind == "ring_reset":
             for offset in CONFIG_REGISTERS:
                 self.registers[offset] = 0
             self.core_config = dict(self.registers)
-        elif kind in ("delay", "latency", "forward", "mode", "end"):
+        elif kind in ("delay", "latency", "forward", "mode", "lanes", "ring_pulse", "test_reset", "end"):
             pass
         else:
             raise StimulusError("unknown event %r" % (kind,))
         self.flush_pending()
 
 
-VARIANTS = list(itertools.product((True, False), (True, False), (True, False)))
+VARIANTS = list(itertools.product((True, False), (True, False), (True, False), LANE_COUNTS))
 
 
 def outcome(machine):
@@ -433,12 +437,14 @@ def outcome(machine):
     return regions, machine.checks, machine.vertex_pointer
 
 
-def run(events, vertex_indices, serialized=False):
+def variants(serialized=False, lanes=None):
+    return [v for v in VARIANTS if (v[2] or not serialized) and (lanes is None or v[3] == lanes)]
+
+
+def run(events, vertex_indices, serialized=False, lanes=None):
     results = {}
     machines = {}
-    for variant in VARIANTS:
-        if serialized and not variant[2]:
-            continue
+    for variant in variants(serialized, lanes):
         machine = Machine(variant, vertex_indices)
         for event in events:
             machine.step(event)

@@ -66,12 +66,14 @@ module tiler #(
     .rst(ring_rst)
   );
 
-  // ring reset seen from the core, to tell a reset of both domains from a core reset alone
-  tiler_sync ring_reset_core (
+  // The ring reset port is also synchronised into clk_core, so that a reset of both domains
+  // reaches the AXI master as soon as the core reset does and clears it without the drain.
+  tiler_rst_sync ring_reset_core (
     .clk(clk_core),
-    .rst(1'b0),
-    .d(ring_rst),
-    .q(ring_reset_seen)
+    .rst_n(rst_ring_n),
+    .test_mode(test_mode),
+    .rst_port(),
+    .rst(ring_reset_seen)
   );
 
   // intake to assembler

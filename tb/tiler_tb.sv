@@ -2,7 +2,7 @@
 
 module tiler_tb;
 
-  localparam int STIM_DEPTH = 8192;
+  localparam int STIM_DEPTH = 32768;
   localparam int VERTEX_DEPTH = 8192;
   localparam int EXPECT_DEPTH = 65536;
   localparam [7:0] NODE = 8'h40;
@@ -26,6 +26,9 @@ module tiler_tb;
   localparam [7:0] OP_LATENCY = 8'h0C;
   localparam [7:0] OP_FORWARD = 8'h0D;
   localparam [7:0] OP_MODE = 8'h0E;
+  localparam [7:0] OP_LANES = 8'h0F;
+  localparam [7:0] OP_RING_PULSE = 8'h10;
+  localparam [7:0] OP_TEST_RESET = 8'h11;
   localparam [7:0] OP_END = 8'hFF;
 
   localparam [15:0] REG_CONTROL = 16'h00;
@@ -35,6 +38,7 @@ module tiler_tb;
   localparam [15:0] REG_STATUS = 16'h14;
   localparam [15:0] REG_REGIONS = 16'h18;
   localparam [15:0] REG_LAST_HEADER = 16'h1C;
+  localparam [15:0] REG_TAIL = 16'h20;
   localparam [15:0] REG_HEAD = 16'h24;
 
   // ports
@@ -228,20 +232,23 @@ module tiler_tb;
     return record;
   endfunction
 
-  task automatic load_case();
+  int case_lanes = 0;
+
+  task automatic load_case(input string stem);
     int position;
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
     for (int i = 0; i < STIM_DEPTH; i++)
       stim[i] = {8'hFF, 120'd0};
-    $readmemh({"tests/cases/", test_name, ".stim"}, stim);
-    $readmemh({"tests/cases/", test_name, ".vtx"}, vertex_index);
-    $readmemh({"tests/cases/", test_name, ".exp"}, expect_mem);
+    expect_mem[0] = '0;
+    $readmemh({"tests/cases/", stem, ".stim"}, stim);
+    $readmemh({"tests/cases/", stem, ".vtx"}, vertex_index);
+    $readmemh({"tests/cases/", stem, ".exp"}, expect_mem);
     if (expect_mem[0][63:56] != 8'hE0) begin
-      fail({"cannot read the expected file of case ", test_name});
+      fail({"cannot read the expected file of case ", stem});
       return;
     end
     expect_regions = int'(expect_mem[0][31:0]);
+    case_lanes = int'(expect_mem[0][47:40]);
+    expect_position.delete();
     position = 1;
     for (int r = 0; r < expect_regions; r++) begin
       int key;
@@ -267,7 +274,7 @@ module tiler_tb;
         break;
       end
     end
-    $display("case %s: %0d regions expected, %0d vertex beats", test_name, expect_regions, vertex_total);
+    $display("case %s: %0d regions expected, %0d vertex beats", stem, expect_regions, vertex_total);
   endtask
 
   // bench state
@@ -371,6 +378,7 @@ module tiler_tb;
   longint b_count = 0;
   longint writes_done = 0;
   longint last_b_due = 0;
+  bit fabric_reset = 1'b0;
 
   function automatic [511:0] expand(input [63:0] strobes);
     reg [511:0] mask;
@@ -467,6 +475,26 @@ module tiler_tb;
     wait (initialised);
     forever begin
       @(core_tick);
+      // the fabric is reset with the block and drops what it still owes
+      if (fabric_reset) begin
+        aw_queue.delete();
+        aw_epoch_queue.delete();
+        aw_cycle_queue.delete();
+        w_cycle_queue.delete();
+        w_data_queue.delete();
+        w_strb_queue.delete();
+        b_due.delete();
+        b_error.delete();
+        aw_count = 0;
+        w_count = 0;
+        b_count = 0;
+        writes_done = 0;
+        last_b_due = 0;
+        axi_awready = 1'b0;
+        axi_wready = 1'b0;
+        axi_bvalid = 1'b0;
+        continue;
+      end
       if (s_awvalid && s_awready) begin
         aw_queue.push_back(s_awaddr);
         aw_epoch_queue.push_back(epoch);
@@ -506,6 +534,9 @@ module tiler_tb;
   bit idle_window = 1'b0;
   bit w_valid_at_grace = 1'b0;
   bit w_grace_beat_seen = 1'b0;
+  bit both_reset = 1'b0;
+  int reset_valid_cycles = 0;
+  longint reset_valid_last = 0;
 
   // AXI protocol and stream checks
   reg p_awvalid = 1'b0, p_awready = 1'b0, p_wvalid = 1'b0, p_wready = 1'b0;
@@ -523,6 +554,19 @@ module tiler_tb;
     wait (initialised);
     forever begin
       @(core_tick);
+      // the master tells a reset of both domains through a synchroniser, so it gets one edge more than the streams
+      if (fabric_reset) begin
+        if (reset_phase == 1 && cycle >= reset_fall_cycle + 4 && (s_awvalid || s_wvalid)) begin
+          if (reset_valid_cycles == 0)
+            fail($sformatf("axi_awvalid %0d (address %010h) axi_wvalid %0d at edge %0d of a reset of both domains",
+                           s_awvalid, s_awaddr, s_wvalid, cycle - reset_fall_cycle + 1));
+          reset_valid_cycles++;
+          reset_valid_last = cycle;
+        end
+        p_awvalid = 1'b0;
+        p_wvalid = 1'b0;
+        p_bvalid = 1'b0;
+      end
       if (p_awvalid && !p_awready
           && !(s_awvalid && s_awaddr == p_awaddr && s_awlen == p_awlen && s_awcache == p_awcache && s_awprot == p_awprot))
         fail("axi_awvalid dropped or the address changed before axi_awready");
@@ -530,7 +574,7 @@ module tiler_tb;
         fail("axi_wvalid dropped or the data changed before axi_wready");
       if (p_bvalid && !p_bready && !(s_bvalid && s_bresp == p_bresp))
         fail("bench: axi_bvalid dropped before axi_bready");
-      if (s_awvalid) begin
+      if (s_awvalid && !fabric_reset) begin
         if (s_awlen != 8'd0)
           fail($sformatf("axi_awlen %0d", s_awlen));
         if (s_awaddr[5:0] != 6'd0)
@@ -552,7 +596,7 @@ module tiler_tb;
         else if (s_wstrb != 64'd0)
           fail($sformatf("data beat sent during core reset with axi_wstrb %016h", s_wstrb));
       end
-      if (cycle > 40 && !s_bready)
+      if (cycle > 40 && !s_bready && !fabric_reset && !(both_reset && reset_phase == 2 && cycle <= reset_rise_cycle + 4))
         fail("axi_bready low");
       if (reset_phase == 1 && cycle >= reset_fall_cycle + 3 && (s_vtx_ready || s_prim_ready))
         fail("a stream is ready while the core is in reset");
@@ -562,6 +606,8 @@ module tiler_tb;
         if (cycle == reset_rise_cycle + 1 && !(s_vtx_valid && s_prim_valid))
           fail("bench: no access offered in the first cycle after core reset");
       end
+      if (fabric_reset)
+        continue;
       p_awvalid = s_awvalid;
       p_awready = s_awready;
       p_awaddr = s_awaddr;
@@ -1145,13 +1191,13 @@ module tiler_tb;
     async_delay.push_back(delay);
   endtask
 
-  task automatic core_reset_start(input int kind, input int resume_vertex);
+  task automatic core_reset_start(input int kind, input bit enable_in_reset, input int resume_vertex);
     fork
-      core_reset_scenario(kind, resume_vertex);
+      core_reset_scenario(kind, enable_in_reset, resume_vertex);
     join_none
   endtask
 
-  task automatic core_reset_scenario(input int kind, input int resume_vertex);
+  task automatic core_reset_scenario(input int kind, input bit enable_in_reset, input int resume_vertex);
     int waited;
     $display("core reset scenario %0d armed at cycle %0d", kind, cycle);
     if (kind == 1)
@@ -1179,6 +1225,11 @@ module tiler_tb;
     rst_core_n = 1'b0;
     if (kind == 3) begin
       rst_ring_n = 1'b0;
+      both_reset = 1'b1;
+      fabric_reset = 1'b1;
+      axi_awready = 1'b0;
+      axi_wready = 1'b0;
+      axi_bvalid = 1'b0;
       ring_reset_window = 1'b1;
       pending_base_page = 0;
       pending_pages = 0;
@@ -1202,6 +1253,14 @@ module tiler_tb;
     hold_w = 1'b0;
     repeat (kind == 3 ? 60 : 20) @(core_tick);
 
+    // a write while the core is in reset is carried to it when the reset ends
+    if (enable_in_reset) begin
+      reg [31:0] back;
+      ring_access(1'b1, REG_CONTROL, 32'd1, back);
+      $display("CONTROL enable written in the core reset at cycle %0d", cycle);
+      repeat (40) @(core_tick);
+    end
+
     // rise between edges with both streams offering from the first edge after
     present_prim = 1'b1;
     present_vertex = 1'b1;
@@ -1211,8 +1270,15 @@ module tiler_tb;
     reset_phase = 2;
     #(0.25);
     rst_core_n = 1'b1;
-    if (kind == 3)
+    if (enable_in_reset)
+      idle_window = 1'b0;
+    if (kind == 3) begin
       rst_ring_n = 1'b1;
+      fabric_reset = 1'b0;
+      if (reset_valid_cycles > 0)
+        $display("an AXI valid stayed high in %0d cycles of the reset, the last at edge %0d", reset_valid_cycles,
+                 reset_valid_last - reset_fall_cycle + 1);
+    end
     epoch++;
     regions_decoded = 0;
     regions_fenced = 0;
@@ -1289,6 +1355,47 @@ module tiler_tb;
     ring_release();
   endtask
 
+  // A ring reset seen at one edge only holds the ring port flops for two cycles and resets no register.
+  task automatic ring_pulse_scenario();
+    ring_acquire();
+    ring_reset_window = 1'b1;
+    @(ring_tick);
+    #(RING_PERIOD - 1.0 - 2.0);
+    rst_ring_n = 1'b0;
+    #(4.0);
+    rst_ring_n = 1'b1;
+    $display("rst_ring_n low across ring edge %0d only", ring_cycle + 1);
+    wait_ring(8);
+    ring_reset_window = 1'b0;
+    ring_release();
+  endtask
+
+  // test_mode takes the reset port straight to the logic, so the ready outputs fall after the first edge
+  task automatic test_mode_reset();
+    bit ready_before;
+    poll_enable = 1'b0;
+    ring_acquire();
+    ring_release();
+    test_mode = 1'b1;
+    repeat (4) @(core_tick);
+    ready_before = s_vtx_ready && s_prim_ready;
+    #(period_ns / 2.0);
+    rst_core_n = 1'b0;
+    @(core_tick);
+    @(core_tick);
+    if (!ready_before)
+      fail("bench: the streams are not ready before the reset under test_mode");
+    else if (s_vtx_ready || s_prim_ready)
+      fail($sformatf("with test_mode high, vtx_ready %0d prim_ready %0d after the first edge of rst_core_n low",
+                     s_vtx_ready, s_prim_ready));
+    repeat (4) @(core_tick);
+    #(period_ns / 2.0);
+    rst_core_n = 1'b1;
+    repeat (8) @(core_tick);
+    test_mode = 1'b0;
+    repeat (8) @(core_tick);
+  endtask
+
   // main sequence
   int pc = 0;
 
@@ -1349,7 +1456,9 @@ module tiler_tb;
       seed = 1;
     void'($urandom(seed));
     trace = $test$plusargs("trace");
-    load_case();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    load_case(test_name);
     repeat (5) @(ring_tick);
     rst_ring_n = 1'b1;
     repeat (30) @(core_tick);
@@ -1419,7 +1528,7 @@ module tiler_tb;
           resume = pc;
           while (resume < STIM_DEPTH - 1 && stim[resume][127:120] != OP_RESUME)
             resume++;
-          core_reset_start(int'(op[7:0]), int'(stim[resume][31:0]));
+          core_reset_start(int'(op[3:0]), op[4], int'(stim[resume][31:0]));
         end
         OP_RESUME: begin
           if (!abort_stream)
@@ -1427,12 +1536,33 @@ module tiler_tb;
           pc--;
         end
         OP_RING_RESET: ring_reset_scenario();
+        OP_RING_PULSE: ring_pulse_scenario();
+        OP_TEST_RESET: test_mode_reset();
         OP_LATENCY: begin
           latency_armed = 1'b1;
           latency_mask = op[31:0];
           latency_bound = longint'(op[63:32]);
         end
         OP_FORWARD: ring_forward_check();
+        OP_LANES: begin
+          int spares;
+          int lanes;
+          wait_ring(30);
+          ring_access(1'b0, REG_TAIL, 32'd0, value);
+          spares = int'(value[21:0]) - int'(op[31:0]);
+          lanes = spares / 3;
+          if (spares % 3 != 0 || lanes < 2 || lanes > 6) begin
+            fail($sformatf("TAIL reads %0d after the first region start, a region grant of %0d chunks and %0d spares",
+                           value[21:0], op[31:0], spares));
+          end else if (lanes != case_lanes) begin
+            bit [15:0] first_index;
+            first_index = vertex_index[vertex_pointer];
+            $display("%0d lanes seen from the spares, case %s.lanes%0d", lanes, test_name, lanes);
+            load_case($sformatf("%s.lanes%0d", test_name, lanes));
+            if (case_lanes != lanes || vertex_index[vertex_pointer] != first_index)
+              fail("the case for this lane count does not continue the one that was loaded");
+          end
+        end
         OP_MODE: begin
           mode_gap = int'(op[7:0]);
           mode_aw_low = int'(op[15:8]);
