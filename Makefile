@@ -1,0 +1,237 @@
+DESIGN := tiler
+LANES ?= 4
+NUM_CORES ?= 4
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM_DIR)/lib/NLDM
+
+BUILD ?= build/flow
+REPORTS := $(BUILD)/reports
+LOGS := $(BUILD)/logs
+STAMPS := $(BUILD)/stamps
+LIB_DIR := $(BUILD)/lib
+SYNTH_NETLIST := $(BUILD)/synth/tiler.v
+
+export DESIGN LANES FLOW_HOME PLATFORM_DIR NUM_CORES
+
+# pictures are drawn without a display
+export QT_QPA_PLATFORM := offscreen
+export REPORT_DIR := $(REPORTS)
+
+# libraries
+
+kit_libs = $(foreach vt,$(1), \
+  asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib \
+  asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib \
+  asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib \
+  asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib \
+  asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib)
+
+MACROS := fakeram7_64x256 fakeram7_256x34 fakeregfile_128x64
+MACRO_LIBS := $(foreach macro,$(MACROS),$(KIT_LIB)/$(macro).lib)
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# synthesis
+
+VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
+SYNTH_VT ?= LVT RVT
+PLACE_VT ?= LVT RVT SLVT
+
+# The platform bans the small and fractional sizes, scan flops and clock gates. DFFHQx4 is
+# banned as well because it has no scan twin, so every flop maps to a DFFHQN that the scan
+# step can swap.
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# ABC maps combinational logic between flops, so its target leaves room for clock-to-output,
+# setup, uncertainty and the wires that placement adds.
+ABC_DELAY_PS ?= 700
+SYNTH_KEEP_MODULES ?= $(addprefix tiler_,intake asm vbuf binner comb axi alloc ring)
+
+export VERILOG_FILES DONT_USE_CELLS ABC_DELAY_PS SYNTH_KEEP_MODULES
+export LIB_BLACKBOX = $(addprefix $(LIB_DIR)/,$(call kit_libs,LVT RVT SLVT,SS)) $(MACRO_LIBS)
+export LIB_MAP = $(addprefix $(LIB_DIR)/,$(call kit_libs,$(SYNTH_VT),SS))
+export LIB_FLOPS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export ABC_DRIVER_CELL = BUFx2_ASAP7_75t_L
+export ABC_LOAD_FF = 3.898
+export TIEHI_CELL = TIEHIx1_ASAP7_75t_L H
+export TIELO_CELL = TIELOx1_ASAP7_75t_L L
+export MIN_BUF_CELL = BUFx2_ASAP7_75t_L A Y
+
+# physical design
+
+export CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SLOW_LIBS = $(addprefix $(LIB_DIR)/,$(call kit_libs,$(PLACE_VT),SS)) $(MACRO_LIBS)
+# The SRAMs have a typical view only. The fast corner gets a copy under its own library
+# name, since the timer reads a library once and leaves a corner without it otherwise.
+FAST_MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro)_fast.lib)
+export FAST_LIBS = $(addprefix $(LIB_DIR)/,$(call kit_libs,$(PLACE_VT),FF)) $(FAST_MACRO_LIBS)
+export SDC_FILE := constraints/tiler_func.sdc
+
+export CORE_UTILIZATION ?= 0.52
+export CORE_ASPECT ?= 1.5
+export CORE_MARGIN ?= 1.08
+export MACRO_HALO ?= 2.16
+export BANK_CHANNEL ?= 10
+export EAST_STRIP ?= 20
+export TAP_DISTANCE ?= 25
+export RESERVE_PITCH ?= 12
+export MAX_ROUTING_LAYER ?= M7
+# Placement may size scan flops, so only the negative-edge and plain flops stay banned.
+export PLACE_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF*
+export PLACE_DENSITY ?= 0.62
+export SETUP_MARGIN_PS ?= 0
+export REPAIR_TNS_PERCENT ?= 20
+
+FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN TAP_DISTANCE
+MACRO_SETTINGS := BANK_CHANNEL EAST_STRIP
+TAP_SETTINGS := MACRO_HALO TAP_DISTANCE
+PDN_SETTINGS := RESERVE_PITCH
+GLOBAL_SETTINGS := PLACE_DONT_USE PLACE_DENSITY PLACE_VT
+REPAIR_SETTINGS := PLACE_DONT_USE SETUP_MARGIN_PS REPAIR_TNS_PERCENT PLACE_VT
+DETAIL_SETTINGS := PLACE_VT MAX_ROUTING_LAYER
+
+OPENROAD := openroad -no_init -exit -threads $(NUM_CORES)
+YOSYS := yosys
+
+# A stage reruns when the content of its inputs or settings changes. Each stamp lists the
+# hashes and values, and is rewritten only when that list differs, so its date moves only then.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach v,$(1),"$(v)=$($(v))"); } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@F) changed"; fi
+endef
+
+# stage name, script, input database, output database
+define openroad_stage
+	@mkdir -p $(REPORTS) $(LOGS)
+	@echo "== $(1)"
+	@/usr/bin/time -f "$(1) %e s %M kB" -o $(LOGS)/$(1).time \
+	  env IN_DB=$(3) OUT_DB=$(4) $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 \
+	  || { grep -v 'STA-1212\|STA-1111' $(LOGS)/$(1).log | tail -20; exit 1; }
+	@cat $(LOGS)/$(1).time
+endef
+
+# a stage that fails leaves no output behind that could pass for a finished one
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan place clean ci-flow check-floorplan check-floorplan-fault openroad FORCE
+all: place
+
+FORCE:
+
+$(LIB_DIR)/%.lib:
+	@mkdir -p $(@D)
+	@if [ -f $(KIT_LIB)/$*.lib.gz ]; then gunzip -c $(KIT_LIB)/$*.lib.gz > $@; else cp $(KIT_LIB)/$*.lib $@; fi
+
+$(LIB_DIR)/%_fast.lib: $(KIT_LIB)/%.lib
+	@mkdir -p $(@D)
+	sed 's/^library *( *$* *)/library($*_fast)/' $< > $@
+
+LIB_COPIES = $(sort $(filter $(LIB_DIR)/%,$(LIB_BLACKBOX) $(SLOW_LIBS) $(FAST_LIBS)))
+
+# synthesis
+
+synth: $(SYNTH_NETLIST)
+
+$(STAMPS)/1_synth: $(VERILOG_FILES) flow/synth.tcl FORCE
+	$(call stamp,LANES SYNTH_VT DONT_USE_CELLS ABC_DELAY_PS SYNTH_KEEP_MODULES ABC_DRIVER_CELL ABC_LOAD_FF TIEHI_CELL TIELO_CELL MIN_BUF_CELL)
+
+$(SYNTH_NETLIST): $(STAMPS)/1_synth | $(LIB_COPIES)
+	@mkdir -p $(REPORTS) $(LOGS) $(@D)
+	@echo "== 1_synth"
+	@/usr/bin/time -f "1_synth %e s %M kB" -o $(LOGS)/1_synth.time \
+	  env TMPDIR=/tmp OUT_DIR=$(BUILD) SYNTH_NETLIST=$(SYNTH_NETLIST) $(YOSYS) -q -l $(LOGS)/1_synth.log -c flow/synth.tcl \
+	  || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	@cat $(LOGS)/1_synth.time
+	@grep -A40 "=== design hierarchy ===" $(REPORTS)/synth_stat.txt | grep -E "cells|Chip area" | head -3
+
+# floorplan
+
+floorplan: $(BUILD)/2_6_pins.odb
+
+$(STAMPS)/2_1_floorplan: $(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl FORCE
+	$(call stamp,$(FLOORPLAN_SETTINGS))
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan
+	$(call openroad_stage,2_1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),$@)
+
+$(STAMPS)/2_2_scan: $(BUILD)/2_1_floorplan.odb flow/setup.tcl flow/scan.tcl FORCE
+	$(call stamp)
+$(BUILD)/2_2_scan.odb: $(STAMPS)/2_2_scan
+	$(call openroad_stage,2_2_scan,flow/scan.tcl,$(BUILD)/2_1_floorplan.odb,$@)
+
+$(STAMPS)/2_3_macros: $(BUILD)/2_2_scan.odb flow/setup.tcl flow/macros.tcl FORCE
+	$(call stamp,$(MACRO_SETTINGS))
+$(BUILD)/2_3_macros.odb: $(STAMPS)/2_3_macros
+	$(call openroad_stage,2_3_macros,flow/macros.tcl,$(BUILD)/2_2_scan.odb,$@)
+
+$(STAMPS)/2_4_tapcell: $(BUILD)/2_3_macros.odb flow/setup.tcl flow/tapcell.tcl FORCE
+	$(call stamp,$(TAP_SETTINGS))
+$(BUILD)/2_4_tapcell.odb: $(STAMPS)/2_4_tapcell
+	$(call openroad_stage,2_4_tapcell,flow/tapcell.tcl,$(BUILD)/2_3_macros.odb,$@)
+
+$(STAMPS)/2_5_pdn: $(BUILD)/2_4_tapcell.odb flow/setup.tcl flow/pdn.tcl FORCE
+	$(call stamp,$(PDN_SETTINGS))
+$(BUILD)/2_5_pdn.odb: $(STAMPS)/2_5_pdn
+	$(call openroad_stage,2_5_pdn,flow/pdn.tcl,$(BUILD)/2_4_tapcell.odb,$@)
+
+$(STAMPS)/2_6_pins: $(BUILD)/2_5_pdn.odb flow/setup.tcl flow/pins.tcl FORCE
+	$(call stamp)
+$(BUILD)/2_6_pins.odb: $(STAMPS)/2_6_pins
+	$(call openroad_stage,2_6_pins,flow/pins.tcl,$(BUILD)/2_5_pdn.odb,$@)
+
+# placement
+
+place: $(BUILD)/3_3_detail.odb
+
+PLACE_INPUTS := flow/setup.tcl flow/timing.tcl $(wildcard constraints/*.sdc)
+
+$(STAMPS)/3_1_global: $(BUILD)/2_6_pins.odb flow/global_place.tcl $(PLACE_INPUTS) FORCE
+	$(call stamp,$(GLOBAL_SETTINGS))
+$(BUILD)/3_1_global.odb: $(STAMPS)/3_1_global | $(LIB_COPIES)
+	$(call openroad_stage,3_1_global,flow/global_place.tcl,$(BUILD)/2_6_pins.odb,$@)
+
+$(STAMPS)/3_2_repair: $(BUILD)/3_1_global.odb flow/repair.tcl $(PLACE_INPUTS) FORCE
+	$(call stamp,$(REPAIR_SETTINGS))
+$(BUILD)/3_2_repair.odb: $(STAMPS)/3_2_repair | $(LIB_COPIES)
+	$(call openroad_stage,3_2_repair,flow/repair.tcl,$(BUILD)/3_1_global.odb,$@)
+
+$(STAMPS)/3_3_detail: $(BUILD)/3_2_repair.odb flow/detail_place.tcl flow/report.tcl flow/images.tcl flow/congestion.tcl $(PLACE_INPUTS) FORCE
+	$(call stamp,$(DETAIL_SETTINGS))
+$(BUILD)/3_3_detail.odb: $(STAMPS)/3_3_detail | $(LIB_COPIES)
+	$(call openroad_stage,3_3_detail,flow/detail_place.tcl,$(BUILD)/3_2_repair.odb,$@)
+	@cat $(REPORTS)/place_summary.txt
+
+# floorplan and scan targets on the placed database
+
+CHECK_FLOORPLAN = env FLOORPLAN_DB=$(BUILD)/2_6_pins.odb IN_DB=$(1) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: $(BUILD)/3_3_detail.odb
+	$(call CHECK_FLOORPLAN,$<)
+
+# The check must reject a database with a turned macro and a pin on the wrong edge.
+check-floorplan-fault: $(BUILD)/3_3_detail.odb
+	@mkdir -p $(BUILD)/fault
+	env IN_DB=$< OUT_DB=$(BUILD)/fault/turned.odb $(OPENROAD) scripts/floorplan_fault.tcl > $(LOGS)/floorplan_fault.log 2>&1
+	@if $(call CHECK_FLOORPLAN,$(BUILD)/fault/turned.odb) > $(BUILD)/fault/check.txt 2>&1; then \
+	  echo "check_floorplan passed a faulty database"; exit 1; fi
+	@grep "^FAIL" $(BUILD)/fault/check.txt
+	@grep -q "^FAIL  orientation vertex_buffers" $(BUILD)/fault/check.txt
+	@grep -q "^FAIL  pins/sides .*vtx_valid" $(BUILD)/fault/check.txt
+	@echo "check_floorplan rejected the faulty database"
+
+# CI: the flow through global placement, then its constraints, macros and supplies
+
+ci-flow: $(BUILD)/3_1_global.odb
+	@mkdir -p $(BUILD)/ci
+	env IN_DB=$< $(OPENROAD) scripts/ci_reports.tcl > $(BUILD)/ci/reports.log 2>&1 \
+	  || { tail -20 $(BUILD)/ci/reports.log; exit 1; }
+	python3 scripts/ci_flow_check.py $(BUILD)/ci/reports.log $(LOGS)/3_1_global.log
+
+clean:
+	rm -rf $(BUILD)
+
+# any script in the flow's environment, e.g. make openroad SCRIPT=x.tcl IN_DB=build/flow/3_3_detail.odb
+openroad:
+	env IN_DB=$(IN_DB) $(OPENROAD) $(SCRIPT)

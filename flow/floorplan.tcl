@@ -1,0 +1,53 @@
+source flow/setup.tcl
+read_verilog $::env(IN_DB)
+link_design $::env(DESIGN)
+set block [ord::get_db_block]
+
+# measured area, each flop at the size of the scan flop that replaces it
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    continue
+  }
+  if {[regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(.+)$} [$master getName] -> size vt]} {
+    set master [$db findMaster SDFH${size}_ASAP7_75t_$vt]
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+
+# core at the target utilization, taps included
+set utilization $::env(CORE_UTILIZATION)
+set aspect $::env(CORE_ASPECT)
+set row 0.27
+set site 0.054
+set tap [$db findMaster TAPCELL_ASAP7_75t_R]
+set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
+set tap_total 0.0
+for {set pass 0} {$pass < 4} {incr pass} {
+  set area [expr {($cell_area + $macro_area + $tap_total) / $utilization}]
+  set width [expr {round(sqrt($area * $aspect) / $site) * $site}]
+  set height [expr {round($width / $aspect / $row) * $row}]
+  set tap_total [expr {($height / $row) * ($width / $::env(TAP_DISTANCE) + 2) * $tap_area}]
+}
+
+set margin $::env(CORE_MARGIN)
+set die_width [expr {$width + 2 * $margin}]
+set die_height [expr {$height + 2 * $margin}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$margin + $width}] [expr {$margin + $height}]]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+set report [open $::env(REPORT_DIR)/floorplan.txt w]
+puts $report [format "cell area with scan flops  %10.1f um2" $cell_area]
+puts $report [format "macro area                 %10.1f um2" $macro_area]
+puts $report [format "tap area (estimate)        %10.1f um2" $tap_total]
+puts $report [format "core                       %10.3f x %.3f um" $width $height]
+puts $report [format "die                        %10.3f x %.3f um" $die_width $die_height]
+puts $report [format "utilization                %10.1f %%" [expr {100.0 * ($cell_area + $macro_area + $tap_total) / ($width * $height)}]]
+close $report
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,66 @@
+source flow/setup.tcl
+set block [ord::get_db_block]
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_y [expr {[$core yMin] / double($dbu)}]
+
+# top-level M7 reserve: the middle third of every reserve pitch, over the whole die height
+set pitch $::env(RESERVE_PITCH)
+set m7 [$tech findLayer M7]
+set stripe [expr {round($pitch * $dbu)}]
+for {set x 0} {$x < [$die xMax]} {incr x $stripe} {
+  set left [expr {$x + $stripe / 3}]
+  set right [expr {min($x + 2 * $stripe / 3, [$die xMax])}]
+  if {$left < $right} {
+    odb::dbObstruction_create $block $m7 $left [$die yMin] $right [$die yMax]
+  }
+}
+
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.48
+set m6_offset 1.08
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset $m6_offset -starts_with GROUND
+
+# M9 straps sit in the free two thirds of each reserve pitch, one per net, so every M7 via
+# landing stays outside the reserved stripes. Offsets give the centre of the first strap.
+set first [expr {floor($core_x / $pitch) * $pitch + 2 * $pitch / 3.0 + 2.0}]
+if {$first < $core_x} {
+  set first [expr {$first + $pitch}]
+}
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$pitch / 3.0 - 1.6}] \
+  -pitch $pitch -offset [expr {$first - $core_x}] -starts_with GROUND
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# the deck wants wider cut spacing than pdngen's default arrays above M6
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
+
+# M8 has a grid of its own, since pdngen takes M6 straps with no crossing M8 above them for
+# broken channels. The straps lie in the gaps between M6 pairs, so the M8 landings of the
+# M6 to M9 stacks never touch an M8 strap of the other net.
+define_pdn_grid -name upper -voltage_domains CORE
+add_pdn_stripe -grid upper -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset [expr {$m6_offset + 2.352}] \
+  -starts_with GROUND
+add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch 0.114
+
+# SRAM supply pins run east-west on M4, reached by M5 straps over each macro
+define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram7_256x34 fakeregfile_128x64} \
+  -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.48
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+pdngen
+
+write_db $::env(OUT_DB)

@@ -1,0 +1,24 @@
+# Writes a copy of a placed database with a vertex buffer turned to R180 and vtx_valid moved
+# to the east edge, for check_floorplan.tcl to reject.
+read_db $::env(IN_DB)
+set block [ord::get_db_block]
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
+    set location [$inst getLocation]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R180
+    $inst setLocation {*}$location
+    $inst setPlacementStatus FIRM
+    puts "turned [$inst getName] to R180"
+    break
+  }
+}
+
+set die [$block getDieArea]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+place_pin -pin_name vtx_valid -layer M4 -location [list [expr {[$die xMax] / double($dbu)}] 60.012] \
+  -pin_size {0.5 0.024} -force_to_die_boundary
+puts "moved vtx_valid to the east edge"
+
+write_db $::env(OUT_DB)
