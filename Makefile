@@ -1,5 +1,5 @@
 DESIGN := tiler
-LANES ?= 4
+LANES ?= 2
 NUM_CORES ?= 4
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -116,7 +116,7 @@ endef
 # a stage that fails leaves no output behind that could pass for a finished one
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place clean ci-flow check-floorplan check-floorplan-fault openroad FORCE
+.PHONY: all test test-function test-flow synth floorplan place congestion clean ci-flow ci-flow-fault check-floorplan check-floorplan-fault openroad FORCE
 all: place
 
 FORCE:
@@ -197,21 +197,29 @@ $(STAMPS)/3_2_repair: $(BUILD)/3_1_global.odb flow/repair.tcl $(PLACE_INPUTS) FO
 $(BUILD)/3_2_repair.odb: $(STAMPS)/3_2_repair | $(LIB_COPIES)
 	$(call openroad_stage,3_2_repair,flow/repair.tcl,$(BUILD)/3_1_global.odb,$@)
 
-$(STAMPS)/3_3_detail: $(BUILD)/3_2_repair.odb flow/detail_place.tcl flow/report.tcl flow/images.tcl flow/congestion.tcl $(PLACE_INPUTS) FORCE
+$(STAMPS)/3_3_detail: $(BUILD)/3_2_repair.odb flow/detail_place.tcl flow/report.tcl flow/images.tcl $(PLACE_INPUTS) FORCE
 	$(call stamp,$(DETAIL_SETTINGS))
 $(BUILD)/3_3_detail.odb: $(STAMPS)/3_3_detail | $(LIB_COPIES)
 	$(call openroad_stage,3_3_detail,flow/detail_place.tcl,$(BUILD)/3_2_repair.odb,$@)
 	@cat $(REPORTS)/place_summary.txt
 
+# Global routing of the placement shows its congestion. It takes about half an hour at
+# this size, so it stays out of the placement stages.
+congestion: $(BUILD)/3_3_detail.odb
+	env IN_DB=$< $(OPENROAD) flow/congestion.tcl > $(LOGS)/congestion.log 2>&1 || { tail -20 $(LOGS)/congestion.log; exit 1; }
+	grep -A12 "Final congestion report" $(LOGS)/congestion.log
+
 # floorplan and scan targets on the placed database
 
 CHECK_FLOORPLAN = env FLOORPLAN_DB=$(BUILD)/2_6_pins.odb IN_DB=$(1) $(OPENROAD) scripts/check_floorplan.tcl
 
-check-floorplan: $(BUILD)/3_3_detail.odb
+CHECK_DB ?= $(BUILD)/3_3_detail.odb
+
+check-floorplan: $(CHECK_DB)
 	$(call CHECK_FLOORPLAN,$<)
 
 # The check must reject a database with a turned macro and a pin on the wrong edge.
-check-floorplan-fault: $(BUILD)/3_3_detail.odb
+check-floorplan-fault: $(CHECK_DB)
 	@mkdir -p $(BUILD)/fault
 	env IN_DB=$< OUT_DB=$(BUILD)/fault/turned.odb $(OPENROAD) scripts/floorplan_fault.tcl > $(LOGS)/floorplan_fault.log 2>&1
 	@if $(call CHECK_FLOORPLAN,$(BUILD)/fault/turned.odb) > $(BUILD)/fault/check.txt 2>&1; then \
@@ -227,7 +235,42 @@ ci-flow: $(BUILD)/3_1_global.odb
 	@mkdir -p $(BUILD)/ci
 	env IN_DB=$< $(OPENROAD) scripts/ci_reports.tcl > $(BUILD)/ci/reports.log 2>&1 \
 	  || { tail -20 $(BUILD)/ci/reports.log; exit 1; }
+	env IN_DB=$(BUILD)/2_6_pins.odb $(OPENROAD) scripts/ci_grid.tcl >> $(BUILD)/ci/reports.log 2>&1 \
+	  || { tail -20 $(BUILD)/ci/reports.log; exit 1; }
 	python3 scripts/ci_flow_check.py $(BUILD)/ci/reports.log $(LOGS)/3_1_global.log
+
+# The CI check must reject reports with a section missing, a constraint that matched
+# nothing or an illegal macro.
+CI_FAULTS := $(BUILD)/ci/faults
+
+ci-flow-fault:
+	@test -f $(BUILD)/ci/reports.log || { echo "no CI reports yet: run make ci-flow"; exit 1; }
+	@mkdir -p $(CI_FAULTS)
+	sed '/^@@ grid/,/^@@ end grid/d' $(BUILD)/ci/reports.log > $(CI_FAULTS)/no_grid.log
+	{ cat $(BUILD)/ci/reports.log; echo "[WARNING STA-0349] instance 'ring_node?config_request*' not found."; } > $(CI_FAULTS)/unmatched.log
+	sed '0,/^legal /s/^legal \(.*\)$$/illegal \1 orientation R90/' $(BUILD)/ci/reports.log > $(CI_FAULTS)/macro.log
+	@for fault in no_grid:"section grid is missing" unmatched:"not found" macro:"orientation R90"; do \
+	  name=$${fault%%:*}; expected=$${fault#*:}; \
+	  if python3 scripts/ci_flow_check.py $(CI_FAULTS)/$$name.log > $(CI_FAULTS)/$$name.txt; then \
+	    echo "ci_flow_check passed the $$name fault"; exit 1; fi; \
+	  grep "$$expected" $(CI_FAULTS)/$$name.txt || { echo "ci_flow_check missed the $$name fault"; exit 1; }; \
+	done
+	@echo "ci_flow_check rejected every planted fault"
+
+# The test that CI runs: the bench and its mutants, and the flow through placement with its
+# own checks and signoff's early run on the placed database. The keep-outs are judged only
+# after legalization, so the flow goes on past global placement to the detailed placement.
+SIGNOFF_CORES ?= 6
+
+test: test-function test-flow
+
+test-function:
+	signoff run signoff/tiler.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+
+test-flow: ci-flow $(BUILD)/3_3_detail.odb
+	$(MAKE) ci-flow-fault
+	$(MAKE) check-floorplan check-floorplan-fault
+	signoff run signoff/tiler.toml --early $(BUILD)/3_3_detail.odb --out build/signoff/ci-early
 
 clean:
 	rm -rf $(BUILD)

@@ -41,8 +41,14 @@ set_output_delay {*}$ring -min 0 $ring_out
 
 # Scan chains 0 to 15 run on clk_core and chain 16 on clk_ring. Their ports get 40% of the
 # period, as the register ring does.
-set scan_core_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
-set scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set scan_core_in {}
+set scan_core_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend scan_core_in "scan_in\[$chain\]"
+  lappend scan_core_out "scan_out\[$chain\]"
+}
+set scan_core_in [get_ports $scan_core_in]
+set scan_core_out [get_ports $scan_core_out]
 set_input_delay {*}$core -max [expr {0.4 * $core_period}] $scan_core_in
 set_input_delay {*}$core -min 0 $scan_core_in
 set_output_delay {*}$core -max [expr {0.4 * $core_period}] $scan_core_out

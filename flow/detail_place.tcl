@@ -11,4 +11,3 @@ write_db $::env(OUT_DB)
 
 source flow/report.tcl
 source flow/images.tcl
-source flow/congestion.tcl

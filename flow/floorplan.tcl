@@ -3,6 +3,26 @@ read_verilog $::env(IN_DB)
 link_design $::env(DESIGN)
 set block [ord::get_db_block]
 
+# cell counts of the synthesised netlist
+set counts [dict create cells 0 flops 0 buffers 0 inverters 0 ties 0 clock_gates 0 macros 0]
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  dict incr counts cells
+  foreach {kind pattern} {flops DFF* buffers BUF* inverters INV* ties TIE* clock_gates ICG*} {
+    if {[string match $pattern $name]} {
+      dict incr counts $kind
+    }
+  }
+  if {[[$inst getMaster] isBlock]} {
+    dict incr counts macros
+  }
+}
+set report [open $::env(REPORT_DIR)/synth_cells.txt w]
+dict for {kind count} $counts {
+  puts $report [format "%-12s %7d" $kind $count]
+}
+close $report
+
 # measured area, each flop at the size of the scan flop that replaces it
 set cell_area 0.0
 set macro_area 0.0

@@ -3,7 +3,12 @@ source flow/timing.tcl
 set_dont_use $::env(PLACE_DONT_USE)
 estimate_parasitics -placement
 
+# The functional constants on scan_en and test_mode hide their nets from electrical repair.
+# Both switch in shift mode, so they are lifted while repair_design runs.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
 repair_design
+set_case_analysis 0 $test_ports
 report_worst_slack -max
 report_tns -max
 

@@ -43,5 +43,5 @@ puts $summary [format "worst slack at the slow corner         %.1f ps" $wns]
 puts $summary [format "TNS at the slow corner                 %.1f ps" $tns]
 close $summary
 
-report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -format full_clock_expanded > $::env(REPORT_DIR)/place_setup.txt
+report_checks -path_delay max -group_path_count 3 -sort_by_slack -fields {fanout cap slew} -format full_clock_expanded > $::env(REPORT_DIR)/place_setup.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(REPORT_DIR)/place_electrical.txt

@@ -1,5 +1,5 @@
 module tiler #(
-  parameter LANES = 4
+  parameter LANES = 2
 ) (
   input          clk_core,
   input          clk_ring,

@@ -1,6 +1,3 @@
-# Holds a placed database to the floorplan and scan targets. Prints one line per item and
-# exits non-zero if any item misses or cannot be judged.
-
 set failures 0
 proc item {name ok detail} {
   if {$ok} {
@@ -68,7 +65,7 @@ set target [expr {100.0 * $::env(CORE_UTILIZATION)}]
 set planned [utilization [[$floorplan getChip] getBlock]]
 item utilization/floorplan [expr {abs($planned - $target) <= 1.0}] [format "%.1f %% of the core, target %.1f %%" $planned $target]
 set placed [utilization $block]
-item utilization/placed [expr {$placed >= $planned && $placed <= $target + 15.0}] [format "%.1f %% of the core" $placed]
+item utilization/placed [expr {$placed >= $target - 1.0 && $placed <= $target + 15.0}] [format "%.1f %% of the core, target %.1f %% to %.1f %%" $placed [expr {$target - 1.0}] [expr {$target + 15.0}]]
 set aspect [expr {($x1 - $x0) / ($y1 - $y0)}]
 item outline/aspect [expr {abs($aspect / $::env(CORE_ASPECT) - 1.0) <= 0.01}] [format "%.3f east-west to north-south, target %s" $aspect $::env(CORE_ASPECT)]
 

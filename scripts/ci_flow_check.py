@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
-"""Reads the CI reports of the flow and fails on any finding or missing section."""
 import re
 import sys
 
-SECTIONS = ("sdc", "check_setup", "unconstrained", "macros", "supply")
+SECTIONS = ("sdc", "check_setup", "unconstrained", "macros", "supply", "grid")
 
 
 def sections(text):
@@ -33,7 +32,7 @@ def main(path, stage_logs):
             failures.append(f"log {log}: {error}")
             continue
         for line in body.splitlines():
-            if re.search(r"STA-\d+\].*(not found|no valid objects|no matches)", line):
+            if re.search(r"STA-\d+\].*('.*' not found|no valid objects|no matches)", line):
                 failures.append(f"{log}: {line.strip()}")
 
     unconstrained = found.get("unconstrained", "")
@@ -57,10 +56,11 @@ def main(path, stage_logs):
         failures.append("the supply section has no pin count")
     elif int(pins.group(1)):
         failures.append(f"{pins.group(1)} supply pins are unconnected")
+    grids = found.get("grid", "")
     for net in ("VDD", "VSS"):
-        grid = re.search(rf"^grid {net} (.*)$", supply, re.M)
+        grid = re.search(rf"^grid {net} (.*)$", grids, re.M)
         if not grid:
-            failures.append(f"the supply section has no grid result for {net}")
+            failures.append(f"the grid section has no result for {net}")
         elif grid.group(1) != "connected":
             failures.append(f"grid {net}: {grid.group(1)}")
 

@@ -1,4 +1,3 @@
-# Reports for the flow's CI, each under a '@@ section' line that ci_flow_check.py reads.
 source flow/setup.tcl
 set block [ord::get_db_block]
 
@@ -10,6 +9,7 @@ puts "@@ end sdc"
 # one it lists is kept only if no path delay reaches it
 puts "@@ check_setup"
 check_setup -verbose
+puts "@@ end check_setup"
 puts "@@ unconstrained"
 set loose {}
 foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
@@ -84,11 +84,4 @@ foreach inst [$block getInsts] {
   }
 }
 puts "open supply pins $open_pins"
-
-# the platform gives M8 and M9 no resistance, which the grid check needs
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
-foreach net {VDD VSS} {
-  puts "grid $net [expr {[catch {check_power_grid -net $net -error_file $::env(REPORT_DIR)/ci_grid_$net.rpt} message] ? "failed $message" : "connected"}]"
-}
 puts "@@ end supply"

@@ -1,8 +1,7 @@
-# Writes a copy of a placed database with a vertex buffer turned to R180 and vtx_valid moved
-# to the east edge, for check_floorplan.tcl to reject.
 read_db $::env(IN_DB)
 set block [ord::get_db_block]
 
+# a vertex buffer turned to R180
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram7_64x256"} {
     set location [$inst getLocation]
@@ -15,6 +14,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# vtx_valid on the east edge
 set die [$block getDieArea]
 set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 place_pin -pin_name vtx_valid -layer M4 -location [list [expr {[$die xMax] / double($dbu)}] 60.012] \
