@@ -265,7 +265,7 @@ SIGNOFF_CORES ?= 6
 test: test-function test-flow
 
 test-function:
-	signoff run signoff/tiler.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+	signoff run signoff/tiler.toml --only lock,design,bench,mutants,goals -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 test-flow: ci-flow $(BUILD)/3_3_detail.odb
 	$(MAKE) ci-flow-fault

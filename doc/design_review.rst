@@ -47,6 +47,7 @@ the bench run or flow run that covers it.
      - serious
      - Below the fence threshold the region closes after the current block as partial, and the plan derives the threshold and the smallest ring.
      - | ``test=smallring``
+       | ``test=bigring``
    * - R7
      - A core reset after 10 of 32 beats of a burst dropped ``axi_wvalid`` mid-burst, stale responses counted for the new region, and the allocator restarted over regions still being read.
      - serious
@@ -71,9 +72,8 @@ the bench run or flow run that covers it.
      - The draft sign-off configuration named no reset crossing, ``test_mode`` sends the raw reset to every flop in ``shift``, and nothing bounded the configuration words.
      - moderate
      - The project's configuration lists the reset crossings for ``func`` and a separate entry for ``shift``, and the SDC bounds every crossing by the ``set_max_delay`` that the plan derives. These stay out of the locked limits.
-     - | ``crossings`` (signoff)
-       | ``constrained`` (signoff)
-       | ``exceptions`` (signoff)
+     - | ``constrained``, ``exceptions`` (signoff early run, CI)
+       | ``crossings`` (signoff, not run yet)
    * - R11
      - Nothing read ``axi_bresp``, so a region written with SLVERR was fenced as good.
      - moderate
@@ -88,19 +88,19 @@ the bench run or flow run that covers it.
      - Eight single-port banks give four appends a cycle and the combiner four write ports, so ``LANES`` of 5 or 6 cannot sustain their rate, and a four-wide rectangle hit the same four banks on every row.
      - moderate
      - Bank ``(tx + 4 * ty) mod 8``, two posted writes a bank with a binner stall, and the plan states that lanes above four raise only the peak.
-     - | trial synthesis record
+     - | ``runs/trial_size.rst``
        | ``test=workload``
    * - R14
      - The middle of the south edge is a bank or a 10 um channel, with no room for the allocator's 650 flops.
      - moderate
      - The allocator and the ring node sit at the south end of the middle band, north of the south bank row.
-     - | ``make check-floorplan``
+     - | ``make check-floorplan`` (CI)
    * - R15
      - The draft limit of 100,000 cells is twice the planned size, so a design twice as large would pass.
      - moderate
      - None. It stays a ceiling, because synthesis settings alone move the count by half. Nearness to 50,000 instances is measured at placement, and ``LANES`` is set from it.
-     - | ``size`` (signoff)
-       | placement summary
+     - | ``runs/trial_size.rst``
+       | ``size`` (signoff, not run yet)
    * - R16
      - Both throughput goals divide the same cycle count, so a workload with fewer new vertices than primitives fails the vertex goal at the required rates.
      - moderate

@@ -27,8 +27,9 @@ allocator       ``tiler_alloc``                       grants, fence queue, regio
 register ring   ``tiler_ring``, ``tiler_ring_core``   ring node and registers, both crossings
 ==============  ====================================  ====================================================
 
-``LANES`` is planned at 4 and may be set from 2 to 6 once trial synthesis gives the area. The binner,
-the lanes and the crossbar scale with it.
+``LANES`` was planned at 4 and may be set from 2 to 6 by the trial synthesis. It is 2, the setting
+nearest 50,000 placed instances (103,337 at 2 against 114,469 at 4, runs ``trial_size``). The binner,
+the lanes and the crossbar scale with it, and the peak is then two appends a cycle.
 
 Intake and assembler
 ~~~~~~~~~~~~~~~~~~~~
@@ -64,8 +65,8 @@ x1, ``LANES`` adjacent tiles a cycle. For each tile it forms the 32-bit mask (bi
 primitive ``p`` covers the tile inside the region), and every lane whose mask is not zero gets an
 append. A group is issued only when every bank, combiner SRAM and lane that it uses is ready. A walk
 takes the sum over covered rows of ``ceil(span / LANES)`` cycles. At the required rate a block lasts 64
-cycles, so the walk keeps pace while a block's spans hold at most 64 x ``LANES`` tiles (256 at
-``LANES`` = 4, or eight a primitive). Larger blocks stall the assembler by the difference.
+cycles, so the walk keeps pace while a block's spans hold at most 64 x ``LANES`` tiles (128 at
+``LANES`` = 2, or four a primitive). Larger blocks stall the assembler by the difference.
 
 Append lanes and tile-state banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -279,12 +280,13 @@ replaces it, with the tap cells and the macros, at 52% utilization and a 3:2 rat
    W      = sqrt(1.5 * A_core)   rounded to the 0.054 um site
    H      = W / 1.5              rounded to the 0.27 um row
 
-With 50,000 instances of 0.13 um2 (A_cells = 6,500 um2, estimate), about 4,900 taps, one every 25 um of
-every row (A_taps = 144 um2, estimate), and A_macros = 7,236 um2, A_core is 26,690 um2 and the core is
-W = 200.1 um by H = 133.4 um (estimate). The die adds 1.08 um on every side for the pins. Flop-heavy
-units (the combiner's queues, tags and line buffers, the binner's two block states) may take the cell
-area above the estimate, which is why the outline is set from the first synthesis and fixed at RTL
-freeze. The starting 52% leaves room for the clock tree and for timing and hold repair, which commonly
+The plan's 50,000 instances of 0.13 um2 (A_cells = 6,500 um2) would give a core of 200.1 um by
+133.4 um. The first synthesis at ``LANES`` = 2 (run place-lanes2 in the runs folder, RTL of commit
+09651ed) measured A_cells = 14,947 um2 with scan flops, about 5,800 taps (A_taps = 223 um2, estimate)
+and A_macros = 7,236 um2, so A_core is 43,370 um2 and the core is W = 254.232 um by H = 169.560 um. The
+die adds 1.08 um on every side for the pins. The flop-heavy units (the combiner's queues, tags and line
+buffers, the binner's two block states) take the cell area to more than twice the plan's figure. The
+outline follows each synthesis until it is fixed at RTL freeze. The starting 52% leaves room for the clock tree and for timing and hold repair, which commonly
 add 8% to 24% of cell area on this kit.
 
 Data flows from west to east, and every macro stands against the north or the south edge of the core.
@@ -310,17 +312,17 @@ Pins
 ~~~~
 
 =====  ================================================  =====  =================  ===========================
-edge   ports                                             pins   length (estimate)  pitch needed
+edge   ports                                             pins   length             pitch needed
 =====  ================================================  =====  =================  ===========================
-west   ``vtx_*``, ``prim_*``                             357    39.8 um            0.111 um, 0.22 um a layer
-east   ``axi_*``                                         640    133.4 um           0.208 um, 0.42 um a layer
-south  ``fence_valid``, ``ring_*``, clock, reset, scan   107    200.1 um           1.87 um on M5
+west   ``vtx_*``, ``prim_*``                             357    76.0 um            0.213 um, 0.43 um a layer
+east   ``axi_*``                                         640    169.6 um           0.265 um, 0.53 um a layer
+south  ``fence_valid``, ``ring_*``, clock, reset, scan   107    254.2 um           2.38 um on M5
 =====  ================================================  =====  =================  ===========================
 
 West and east pins alternate between M4 (0.048 um pitch) and M6 (0.064 um pitch). The west edge is the
-tightest, because the vertex buffers cover 93.6 um of it and its pins fit in the 39.8 um between them. A
-pin every 0.22 um on each layer is still 4.6 M4 or 3.5 M6 tracks, which leaves room for pin access. The
-east edge has 8.7 M4 or 6.5 M6 tracks a pin. On the south edge the ring, fence, clock and reset pins lie
+tightest, because the vertex buffers cover 93.6 um of it and its pins fit in the 76.0 um between them. A
+pin every 0.43 um on each layer is 8.9 M4 or 6.7 M6 tracks, which leaves room for pin access. The east
+edge has 11 M4 or 8.3 M6 tracks a pin. On the south edge the ring, fence, clock and reset pins lie
 below the allocator and ring node in the middle third, and the scan pins spread along the rest. Buses run
 in bit order from south to north on the west and east edges and from west to east on the south edge,
 with each valid and ready beside its bus. The top receives this order in the pin order file.
