@@ -520,6 +520,20 @@ def binning():
     c.prim((2000, 2001, 2002), box(3000, 3000, 3001, 3001), last=True)
     c.wait(2)
     c.fence()
+    # Every row's span sits on the same banks as the row before, so a walk that reads a bank in
+    # consecutive cycles stacks write-backs, and the next block appends to the same tiles. Spans of one
+    # tile come first, then spans of two.
+    c.add("write", tm.REGION_SIZE, 8 | 32 << 8)
+    c.delay(300)
+    for b in range(6):
+        for y in range(32):
+            x = (0 if b < 4 else 2) + (0 if y % 2 == 0 else 4)
+            span = 10 if b < 4 else 52
+            a = 3000 + 40 * b + y
+            c.prim((a, a + 1, a + 2), box(32 * x + 3, 32 * y + 3, 32 * x + span, 32 * y + 20),
+                   last=(b == 5 and y == 31))
+    c.wait(3)
+    c.fence()
     return c
 
 
