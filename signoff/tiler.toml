@@ -86,6 +86,11 @@ model = ["sim/fakeram7_256x34.v"]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
 
+[[allow]]
+what = "constant_output"
+names = ["axi_awlen*", "axi_awcache*", "axi_awprot*", "axi_wlast", "axi_bready"]
+reason = "the interface fixes these AXI fields: every write is one beat with fixed attributes, and responses are always taken"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
@@ -97,6 +102,16 @@ scheme = "other"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["shift"]
 reason = "test_mode selects the reset ports directly, held inactive while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_node*config_request*", "ring_core*config_acknowledge*", "ring_core*status_request*", "ring_node*status_acknowledge*"]
+reason = "four-phase request and acknowledge of the configuration and status crossings, each into a two-flop synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_node*config_enable*", "ring_node*config_clear*", "ring_node*config_ring_base*", "ring_node*config_ring_size*", "ring_node*config_threshold*", "ring_node*config_width*", "ring_node*config_height*", "ring_core*held_*"]
+reason = "configuration and status words held stable from before the request until the acknowledge, captured on the synchronised request"
 
 [[inserted]]
 hold = { scan_en = 0 }
