@@ -1,0 +1,77 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is at the
+slow corner with 5% OCV and 30 ps setup uncertainty, from placement estimates
+(no clock tree, no parasitics). Hold, overflow and DRC stay empty until the
+clock tree and routing exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - LANES
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - synth-first
+     - 2a2e655
+     - 4
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 15,100
+     - ``trial_size.rst``
+   * - place-lanes4
+     - before 09651ed
+     - 4
+     - detailed placement
+     - -2.0
+     - -20.0
+     - 
+     - 
+     - 
+     - 16,725
+     - ``trial_size.rst``
+   * - sweep-lanes2, -4, -6
+     - 09651ed
+     - 2, 4, 6
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 13,500, 14,200, 16,500
+     - ``trial_size.rst``
+   * - place-lanes2
+     - 09651ed
+     - 2
+     - detailed placement
+     - -4.3
+     - -5.7
+     - 
+     - 
+     - 
+     - 15,064
+     - ``trial_size.rst``
+   * - ci-61895f8
+     - 61895f8
+     - 2
+     - detailed placement
+     - +0.8
+     - 0
+     - 
+     - 
+     - 
+     - 15,114
+     - ``place_lanes2.rst``
