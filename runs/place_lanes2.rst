@@ -64,7 +64,7 @@ Unchecked and open
 ------------------
 
 - 14 scan inputs of the vertex buffers' table register miss the 320 ps slew
-  limit (593 ps). They hang on a shared tie cell until the chains are stitched.
+  limit (593 ps). They hang on one tie cell until the chains are stitched.
 - No clock tree, hold analysis, routing or congestion map was run. The
   ``congestion`` target exists but was not part of this run.
 - Figures from place-lanes2 in ``trial_size.rst`` came from the scripts before

@@ -32,7 +32,7 @@ Cells exclude taps and fill.
      - 
      - 
    * - place-lanes4
-     - rtl-size baseline, before 09651ed
+     - working tree between 2a2e655 and 09651ed
      - 4
      - 114,750
      - 21,234

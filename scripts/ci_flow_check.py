@@ -24,7 +24,7 @@ def main(path, stage_logs):
         if name not in found:
             failures.append(f"section {name} is missing from {path}")
 
-    # constraints that match nothing, in the CI session and in every stage that read the SDC
+    # constraints that match nothing, in the CI run and in every stage that read the SDC
     for log in [path] + stage_logs:
         try:
             body = open(log).read()
