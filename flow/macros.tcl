@@ -43,6 +43,19 @@ proc south {y0} {
   return [expr {ceil($y0 / 0.048 - 1e-6) * 0.048}]
 }
 
+# even macros against the north edge and odd ones against the south, two to a column
+proc place_columns {names columns orientations height} {
+  for {set index 0} {$index < [llength $names]} {incr index} {
+    set column [expr {$index / 2}]
+    if {$index % 2 == 0} {
+      set y [north $::y1 $height]
+    } else {
+      set y [south $::y0]
+    }
+    place [lindex $names $index] [lindex $columns $column] $y [lindex $orientations $column]
+  }
+}
+
 # vertex buffers: west third against the west edge, pins east toward the assembler
 set vertex [macros_of $block fakeram7_64x256]
 lassign [size_of fakeram7_64x256] width height
@@ -59,16 +72,7 @@ set columns [site [expr {$x0 + 1.5 * $third - $group / 2.0}]]
 lappend columns [site [expr {[lindex $columns 0] + $width}]]
 lappend columns [site [expr {[lindex $columns 1] + $width + $::env(BANK_CHANNEL)}]]
 lappend columns [site [expr {[lindex $columns 2] + $width}]]
-set orientations {R0 MY R0 MY}
-for {set index 0} {$index < 8} {incr index} {
-  set column [expr {$index / 2}]
-  if {$index % 2 == 0} {
-    set y [north $y1 $height]
-  } else {
-    set y [south $y0]
-  }
-  place [lindex $banks $index] [lindex $columns $column] $y [lindex $orientations $column]
-}
+place_columns $banks $columns {R0 MY R0 MY} $height
 
 # Combiner SRAMs sit in the east third with their pins west toward the lanes. The strip to
 # their east holds the AXI master and its write slice along the east edge.
@@ -76,15 +80,7 @@ set lines [macros_of $block fakeregfile_128x64]
 lassign [size_of fakeregfile_128x64] width height
 set east [site [expr {$x1 - $::env(EAST_STRIP) - $width}]]
 set columns [list [site [expr {$east - $::env(BANK_CHANNEL) - $width}]] $east]
-for {set index 0} {$index < 4} {incr index} {
-  set column [expr {$index / 2}]
-  if {$index % 2 == 0} {
-    set y [north $y1 $height]
-  } else {
-    set y [south $y0]
-  }
-  place [lindex $lines $index] [lindex $columns $column] $y R0
-}
+place_columns $lines $columns {R0 R0} $height
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
