@@ -203,8 +203,7 @@ $(BUILD)/3_3_detail.odb: $(STAMPS)/3_3_detail | $(LIB_COPIES)
 	$(call openroad_stage,3_3_detail,flow/detail_place.tcl,$(BUILD)/3_2_repair.odb,$@)
 	@cat $(REPORTS)/place_summary.txt
 
-# Global routing of the placement shows its congestion. It takes about half an hour at
-# this size, so it stays out of the placement stages.
+# global routing of the placement, for its congestion
 congestion: $(BUILD)/3_3_detail.odb
 	env IN_DB=$< $(OPENROAD) flow/congestion.tcl > $(LOGS)/congestion.log 2>&1 || { tail -20 $(LOGS)/congestion.log; exit 1; }
 	grep -A12 "Final congestion report" $(LOGS)/congestion.log

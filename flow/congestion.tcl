@@ -1,15 +1,11 @@
 # global route of a placement, for its congestion only
 source flow/setup.tcl
-set block [ord::get_db_block]
 
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock M4-$::env(MAX_ROUTING_LAYER)
-global_route -allow_congestion -verbose -congestion_report_file $::env(REPORT_DIR)/congestion.rpt
+# The clock nets are left out, since they have no tree yet. Two rounds of rip-up show where
+# the overflow sits, which is all this run is for.
+global_route -allow_congestion -verbose -skip_large_fanout_nets 1000 -congestion_iterations 2 \
+  -congestion_report_file $::env(REPORT_DIR)/congestion.rpt
 
-set resolution [expr {[[$block getDieArea] dy] / double($dbu) / 900.0}]
-save_image -resolution $resolution \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
-  -display_option [list "Heat Maps/Routing Congestion" true] \
-  $::env(REPORT_DIR)/congestion.png
