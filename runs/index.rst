@@ -75,3 +75,14 @@ clock tree and routing exist.
      - 
      - 15,114
      - ``place_lanes2.rst``
+   * - place-lanes4-final
+     - 890ae3b
+     - 4
+     - detailed placement, global route for congestion
+     - -23.3
+     - -26.0
+     - 
+     - 2 (M7), 29.8% used
+     - 
+     - 15,825
+     - ``trial_size.rst``

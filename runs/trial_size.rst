@@ -67,6 +67,16 @@ Cells exclude taps and fill.
      - 103,337
      - -4.3 ps
 
+A later run at ``LANES`` = 4 (place-lanes4-final, RTL of 890ae3b with the
+committed flow of 61895f8 before its default changed) placed 108,874 cells with
+a worst slack of -23.3 ps, so ``LANES`` = 2 stays the nearer setting. Its
+global route for congestion, with the clock nets left out, used 29.8% of the
+tracks (46.8% of M2, 46.0% of M3, 4.0% of M7) and overflowed twice on M7, at
+the pin edges of the vertex buffers::
+
+    M7              524115         20858            3.98%             0 /  1 /  2
+    Total          5329795       1585974           29.76%             0 /  1 /  2
+
 LANES = 6 was not placed, because its synthesised count is already the
 furthest from 50,000. The place-lanes4 and place-lanes2 runs used the flow
 scripts as they stood before they were committed in c21bf02, so the release
