@@ -67,8 +67,8 @@ Cells exclude taps and fill.
      - 103,337
      - -4.3 ps
 
-A later run at ``LANES`` = 4 (place-lanes4-final, RTL of 890ae3b with the
-committed flow of 61895f8 before its default changed) placed 108,874 cells with
+A later run at ``LANES`` = 4 (place-lanes4-final, RTL of 890ae3b with the flow scripts as they
+stood just before 61895f8) placed 108,874 cells with
 a worst slack of -23.3 ps, so ``LANES`` = 2 stays the nearer setting. Its
 global route for congestion, with the clock nets left out, used 29.8% of the
 tracks (46.8% of M2, 46.0% of M3, 4.0% of M7) and overflowed twice on M7, at
