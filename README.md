@@ -44,7 +44,21 @@ Open:
   stitched. Placement timing is an estimate, without a clock tree or
   parasitics, and the worst path has under 1 ps of slack.
 - Clock tree, hold, routing, antennas, DRC, LVS, power, IR drop and the
-  rest of sign-off are not run.
+  rest of sign-off are not run, and no pin order file or other hand-off view
+  is written yet.
+
+Known weaknesses, found by probes and unit benches but not yet fixed:
+
+- The top-level bench still passes with the combiner's `walk_ready` forced
+  high. Only a unit bench, which is not in the repository, catches that.
+- The combiner reads a full line out in 10 cycles per SRAM, against the 8
+  that the plan's drain limit assumes. Its tile-line output comes through a
+  4:1 mux rather than its own register.
+- The scan port budgets (40% of the chain's period) are the project's own
+  choice. The specification gives none.
+- The phase of the reserved M7 stripes (12k + 4 um to 12k + 8 um from the die
+  origin) must be agreed with the top level.
+- The power grid's via cut pitches have not been run through the DRC deck.
 
 ## Targets and results
 
