@@ -108,7 +108,7 @@ define openroad_stage
 	@mkdir -p $(REPORTS) $(LOGS)
 	@echo "== $(1)"
 	@/usr/bin/time -f "$(1) %e s %M kB" -o $(LOGS)/$(1).time \
-	  env IN_DB=$(3) OUT_DB=$(4) $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 \
+	  env STAGE=$(1) IN_DB=$(3) OUT_DB=$(4) $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 \
 	  || { grep -v 'STA-1212\|STA-1111' $(LOGS)/$(1).log | tail -20; exit 1; }
 	@cat $(LOGS)/$(1).time
 endef
@@ -116,7 +116,7 @@ endef
 # a stage that fails leaves no output behind that could pass for a finished one
 .DELETE_ON_ERROR:
 
-.PHONY: all test test-function test-flow synth floorplan place congestion clean ci-flow ci-flow-fault check-floorplan check-floorplan-fault openroad FORCE
+.PHONY: all test test-function test-flow synth floorplan place chains cts route final scan-shift scan-shift-fault reset-x reset-x-fault check-layout-fault port-skew port-skew-fault own-checks signoff own-verdict-fault congestion clean ci-flow ci-flow-fault check-floorplan check-floorplan-fault openroad FORCE
 all: place
 
 FORCE:
@@ -203,6 +203,202 @@ $(BUILD)/3_3_detail.odb: $(STAMPS)/3_3_detail | $(LIB_COPIES)
 	$(call openroad_stage,3_3_detail,flow/detail_place.tcl,$(BUILD)/3_2_repair.odb,$@)
 	@cat $(REPORTS)/place_summary.txt
 
+# scan chains
+
+chains: $(BUILD)/4_1_chains.odb
+
+$(STAMPS)/4_1_chains: $(BUILD)/3_3_detail.odb flow/scan_chains.tcl $(PLACE_INPUTS) FORCE
+	$(call stamp)
+$(BUILD)/4_1_chains.odb: $(STAMPS)/4_1_chains | $(LIB_COPIES)
+	$(call openroad_stage,4_1_chains,flow/scan_chains.tcl,$(BUILD)/3_3_detail.odb,$@)
+	@cat $(REPORTS)/scan_chains.txt
+
+# clock tree and its repair
+
+export CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS ?= BUFx12_ASAP7_75t_L
+export CTS_CLUSTER_SIZE ?= 20
+export CTS_CLUSTER_DIAMETER ?= 40
+export HOLD_MARGIN_PS ?= 10
+export CTS_MACRO_BELOW_PS ?= 40
+CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BELOW_PS
+CTS_REPAIR_SETTINGS := PLACE_DONT_USE SETUP_MARGIN_PS REPAIR_TNS_PERCENT HOLD_MARGIN_PS PLACE_VT
+TREE_INPUTS := flow/setup.tcl flow/timing_tree.tcl flow/route_report.tcl $(wildcard constraints/*.sdc)
+
+cts: $(BUILD)/4_3_cts_repair.odb
+
+$(STAMPS)/4_2_cts: $(BUILD)/4_1_chains.odb flow/cts.tcl $(PLACE_INPUTS) flow/route_report.tcl FORCE
+	$(call stamp,$(CTS_SETTINGS))
+$(BUILD)/4_2_cts.odb: $(STAMPS)/4_2_cts | $(LIB_COPIES)
+	$(call openroad_stage,4_2_cts,flow/cts.tcl,$(BUILD)/4_1_chains.odb,$@)
+	@cat $(REPORTS)/4_2_cts_summary.txt
+
+$(STAMPS)/4_3_cts_repair: $(BUILD)/4_2_cts.odb flow/cts_repair.tcl $(TREE_INPUTS) FORCE
+	$(call stamp,$(CTS_REPAIR_SETTINGS))
+$(BUILD)/4_3_cts_repair.odb: $(STAMPS)/4_3_cts_repair | $(LIB_COPIES)
+	$(call openroad_stage,4_3_cts_repair,flow/cts_repair.tcl,$(BUILD)/4_2_cts.odb,$@)
+	@cat $(REPORTS)/4_3_cts_repair_summary.txt
+
+# routing
+
+export ROUTE_ADJUSTMENT ?= 0.25
+GLOBAL_ROUTE_SETTINGS := MAX_ROUTING_LAYER ROUTE_ADJUSTMENT
+
+route: $(BUILD)/5_2_route.odb
+
+$(STAMPS)/5_1_global_route: $(BUILD)/4_3_cts_repair.odb flow/global_route.tcl $(TREE_INPUTS) FORCE
+	$(call stamp,$(GLOBAL_ROUTE_SETTINGS))
+$(BUILD)/5_1_global_route.odb: $(STAMPS)/5_1_global_route | $(LIB_COPIES)
+	$(call openroad_stage,5_1_global_route,flow/global_route.tcl,$(BUILD)/4_3_cts_repair.odb,$@)
+	@cat $(REPORTS)/5_1_global_route_summary.txt
+
+$(STAMPS)/5_2_route: $(BUILD)/5_1_global_route.odb flow/setup.tcl flow/detail_route.tcl FORCE
+	$(call stamp,MAX_ROUTING_LAYER)
+$(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
+	$(call openroad_stage,5_2_route,flow/detail_route.tcl,$(BUILD)/5_1_global_route.odb,$@)
+
+# filler, the final views and the GDS
+
+FINAL := $(BUILD)/final
+
+final: $(FINAL)/tiler.gds
+
+$(STAMPS)/5_3_final: $(BUILD)/5_2_route.odb flow/final.tcl $(TREE_INPUTS) FORCE
+	$(call stamp)
+$(FINAL)/tiler.odb: $(STAMPS)/5_3_final | $(LIB_COPIES)
+	$(call openroad_stage,final,flow/final.tcl,$(BUILD)/5_2_route.odb,$@)
+	@cat $(REPORTS)/final_summary.txt
+
+# The layout LEFs are named by absolute paths in a run-time copy of the kit's layer setup,
+# since the copy's relative paths would count from the DEF's folder.
+GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL)/tiler.gds: $(FINAL)/tiler.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FINAL)/klayout.lyt --reference-dir $(FINAL) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tiler -rd in_def=$(FINAL)/tiler.def \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(FINAL)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@if grep -i "warn\|error" $(LOGS)/gds.log; then echo "the GDS merge reported the lines above"; exit 1; fi
+	mv $@.new $@
+
+# scan shift and four-state reset simulations of a gate netlist
+
+GATESIM := $(BUILD)/gatesim
+SCAN_NETLIST ?= $(FINAL)/tiler.v
+RESET_NETLIST ?= $(SCAN_NETLIST)
+SIM_LIBS = $(addprefix $(LIB_DIR)/,$(call kit_libs,LVT RVT SLVT,SS))
+
+$(FINAL)/tiler.v: $(FINAL)/tiler.odb
+	@test -f $@
+
+scan-shift: $(SCAN_NETLIST) | $(SIM_LIBS)
+	python3 scripts/scan_shift.py $< $(REPORTS)/scan_chains.txt --liberty $(SIM_LIBS) --work $(GATESIM)/scan_shift
+
+reset-x: $(RESET_NETLIST) | $(SIM_LIBS)
+	python3 scripts/reset_x.py $< --liberty $(SIM_LIBS) --work $(GATESIM)/reset_x
+
+# The shift check must reject a netlist in which the scan input of one flop in the middle of
+# chain 5 is tied low, and pass every other chain.
+CUT_CHAIN := 5
+CUT_FLOP := 600
+
+scan-shift-fault: $(SCAN_NETLIST) | $(SIM_LIBS)
+	@mkdir -p $(GATESIM)/cut
+	@flop=$$(awk '$$1 == $(CUT_CHAIN) && ++n == $(CUT_FLOP) {print $$2}' $(REPORTS)/scan_order.txt | tr -d '\\'); \
+	  test -n "$$flop" || { echo "chain $(CUT_CHAIN) has no flop $(CUT_FLOP)"; exit 1; }; \
+	  line=$$(grep -nF -e " \\$$flop  (" -e " $$flop (" $< | head -1 | cut -d: -f1); \
+	  test -n "$$line" || { echo "flop $$flop is not in $<"; exit 1; }; \
+	  echo "tie SI of $$flop low"; \
+	  sed "$$line,/;/ s/\.SI([^)]*)/.SI(1'b0)/" $< > $(GATESIM)/cut/netlist.v
+	@test $$(grep -c "\.SI(1'b0)" $(GATESIM)/cut/netlist.v) -eq 1 || { echo "the cut was not made once"; exit 1; }
+	@if python3 scripts/scan_shift.py $(GATESIM)/cut/netlist.v $(REPORTS)/scan_chains.txt --liberty $(SIM_LIBS) \
+	  --work $(GATESIM)/cut > $(GATESIM)/cut/check.txt; then \
+	  echo "scan_shift passed a netlist with chain $(CUT_CHAIN) cut"; exit 1; fi
+	@grep "^FAIL" $(GATESIM)/cut/check.txt
+	@test "$$(grep -c '^FAIL  chain' $(GATESIM)/cut/check.txt)" = 1 && grep -q "^FAIL  chain $(CUT_CHAIN) " $(GATESIM)/cut/check.txt \
+	  || { echo "scan_shift did not name chain $(CUT_CHAIN) alone"; exit 1; }
+	@echo "scan_shift rejected the cut chain"
+
+# The reset check must reject a netlist in which the vtx_ready register loads an AXI data
+# output, which no reset clears.
+reset-x-fault: $(RESET_NETLIST) | $(SIM_LIBS)
+	@mkdir -p $(GATESIM)/unreset
+	sed '/vtx_ready\$$_/,/;/ s/\.D([^)]*)/.D(axi_wdata[0])/' $< > $(GATESIM)/unreset/netlist.v
+	@test $$(grep -c '\.D(axi_wdata\[0\])' $(GATESIM)/unreset/netlist.v) -eq 1 || { echo "the fault was not made once"; exit 1; }
+	@if python3 scripts/reset_x.py $(GATESIM)/unreset/netlist.v --liberty $(SIM_LIBS) \
+	  --work $(GATESIM)/unreset > $(GATESIM)/unreset/check.txt; then \
+	  echo "reset_x passed a netlist with vtx_ready never reset"; exit 1; fi
+	@grep "^FAIL" $(GATESIM)/unreset/check.txt
+	@grep -q "^FAIL  settled  vtx_ready = x" $(GATESIM)/unreset/check.txt || { echo "reset_x did not name vtx_ready"; exit 1; }
+	@echo "reset_x rejected the unreset output"
+
+# The check must also reject a signal wire in a reserved M7 stripe and an SLVT share above
+# 35%, each planted alone in a copy of the database.
+LAYOUT_FAULTS := m7_reserve:m7_reserve/signals slvt:slvt/share
+
+check-layout-fault: $(CHECK_DB)
+	@mkdir -p $(BUILD)/fault $(LOGS)
+	@for fault in $(LAYOUT_FAULTS); do \
+	  name=$${fault%%:*}; item=$${fault#*:}; \
+	  env IN_DB=$< OUT_DB=$(BUILD)/fault/$$name.odb $(OPENROAD) scripts/$${name}_fault.tcl > $(LOGS)/$${name}_fault.log 2>&1 \
+	    || { tail -5 $(LOGS)/$${name}_fault.log; exit 1; }; \
+	  if $(call CHECK_FLOORPLAN,$(BUILD)/fault/$$name.odb) > $(BUILD)/fault/$$name.txt 2>&1; then \
+	    echo "check_floorplan passed the $$name fault"; exit 1; fi; \
+	  grep "^FAIL" $(BUILD)/fault/$$name.txt; \
+	  grep -q "^FAIL  $$item " $(BUILD)/fault/$$name.txt || { echo "check_floorplan missed the $$name fault"; exit 1; }; \
+	done
+	@echo "check_floorplan rejected every planted layout fault"
+
+# port registers against the mean clock arrival, with the final parasitics
+export PORT_SKEW_PS ?= 30
+
+port-skew: $(FINAL)/tiler.odb
+	env IN_DB=$< SPEF=$(FINAL)/tiler.spef $(OPENROAD) scripts/check_port_skew.tcl
+
+# The check must reject a port register moved to the root of the clock tree.
+port-skew-fault: $(FINAL)/tiler.odb
+	@mkdir -p $(BUILD)/fault
+	env IN_DB=$< OUT_DB=$(BUILD)/fault/early_register.odb $(OPENROAD) scripts/port_skew_fault.tcl > $(LOGS)/port_skew_fault.log 2>&1 \
+	  || { tail -5 $(LOGS)/port_skew_fault.log; exit 1; }
+	@if env IN_DB=$(BUILD)/fault/early_register.odb $(OPENROAD) scripts/check_port_skew.tcl > $(BUILD)/fault/port_skew.txt 2>&1; then \
+	  echo "check_port_skew passed a port register on the clock root"; exit 1; fi
+	@grep "^FAIL" $(BUILD)/fault/port_skew.txt
+	@echo "check_port_skew rejected the early port register"
+
+# sign-off: the project's own checks, each leaving its exit status, then the signoff command
+OWN := $(BUILD)/own
+OWN_CHECKS := scan_shift:scan-shift reset_x:reset-x floorplan:check-floorplan port_skew:port-skew
+SIGNOFF_OUT ?= build/signoff/tiler
+
+own-checks: $(FINAL)/tiler.gds
+	@mkdir -p $(OWN)
+	@for check in $(OWN_CHECKS); do \
+	  name=$${check%%:*}; target=$${check#*:}; \
+	  $(MAKE) --no-print-directory $$target CHECK_DB=$(FINAL)/tiler.odb > $(OWN)/$$name.log 2>&1; \
+	  echo $$? > $(OWN)/$$name.status; \
+	  echo "$$name exit $$(cat $(OWN)/$$name.status)"; \
+	done
+
+signoff: $(FINAL)/tiler.gds
+	$(MAKE) own-checks
+	signoff run signoff/tiler.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT); echo $$? > $(OWN)/signoff.status
+	python3 scripts/own_verdict.py $(OWN) signoff/pending
+	@test "$$(cat $(OWN)/signoff.status)" = 0
+
+# The verdict must fail a check without a result and a failing check without a pending row.
+own-verdict-fault:
+	@rm -rf $(BUILD)/fault/verdict && mkdir -p $(BUILD)/fault/verdict
+	@echo 0 > $(BUILD)/fault/verdict/scan_shift.status
+	@echo 1 > $(BUILD)/fault/verdict/reset_x.status
+	@echo 0 > $(BUILD)/fault/verdict/floorplan.status
+	@printf '' > $(BUILD)/fault/verdict/pending
+	@if python3 scripts/own_verdict.py $(BUILD)/fault/verdict $(BUILD)/fault/verdict/pending > $(BUILD)/fault/verdict/out.txt; then \
+	  echo "own_verdict passed a failing and a missing check"; exit 1; fi
+	@grep -q "^FAIL  reset_x" $(BUILD)/fault/verdict/out.txt && grep -q "^FAIL  port_skew .*did not run" $(BUILD)/fault/verdict/out.txt \
+	  || { cat $(BUILD)/fault/verdict/out.txt; echo "own_verdict missed a fault"; exit 1; }
+	@echo "own_verdict rejected the failing and the missing check"
+
 # global routing of the placement, for its congestion
 congestion: $(BUILD)/3_3_detail.odb
 	env IN_DB=$< $(OPENROAD) flow/congestion.tcl > $(LOGS)/congestion.log 2>&1 || { tail -20 $(LOGS)/congestion.log; exit 1; }
@@ -268,7 +464,7 @@ test-function:
 
 test-flow: ci-flow $(BUILD)/3_3_detail.odb
 	$(MAKE) ci-flow-fault
-	$(MAKE) check-floorplan check-floorplan-fault
+	$(MAKE) check-floorplan check-floorplan-fault check-layout-fault own-verdict-fault
 	signoff run signoff/tiler.toml --early $(BUILD)/3_3_detail.odb --out build/signoff/ci-early
 
 clean:

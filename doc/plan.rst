@@ -387,8 +387,12 @@ Clock tree
 The ``clk_core`` tree starts at the middle of the south edge and is balanced over the die with BUFx12
 buffers, its wires estimated on M5 and its trunk at double spacing. Insertion is about 300 ps
 (estimate). One clock gate on each lane and one on the assembler carry most of the flops, and each gate
-sits at the centre of its flops. The SRAM clock pins are taken off the net before the tree is built and
-hung on the register tree after it, so that no macro is clocked ahead of the flops that feed it.
+sits at the centre of its flops. The tree builder roots the gates at the clock port and builds their
+branches apart, which leaves the gated flops about 150 ps ahead of the rest. Each gate is therefore moved
+onto the net of the register tree whose arrival, plus the gate's own branch delay, meets the mean arrival
+of the ungated flops. The SRAM clock pins are taken off the net before the tree is built and hung on the
+register tree after it in the same way, with 40 ps allowed for the buffer that drives them, so that no
+macro is clocked ahead of the flops that feed it. Buffers that the moves leave without loads are removed.
 Registers on the west and east ports are held within 30 ps of the mean arrival, since the port budgets
 count from it. Clock slew stays below 60 ps at the typical corner. The ``clk_ring`` tree is small and
 local to the ring node.

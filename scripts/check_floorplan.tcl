@@ -178,24 +178,136 @@ foreach bterm [$block getBTerms] {
 item pins/sides [expr {[llength $misplaced] == 0}] "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
 item pins/layers [expr {[llength $layers] == 0}] "signals on M2 to M6, supplies on M9 [lrange $layers 0 4]"
 
-# routing layers
-set signal_top [$tech findLayer $::env(MAX_ROUTING_LAYER)]
-set high {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  foreach shape [[$net getWire] getShapes] {
-    if {[[$shape getTechLayer] getRoutingLevel] > [$signal_top getRoutingLevel]} {
-      lappend high [$net getName]
-      break
-    }
+# reserved M7 stripes, the middle third of every pitch from the die's west edge
+set pitch $::env(RESERVE_PITCH)
+set stripes {}
+for {set left $die_x0} {$left < $die_x1} {set left [expr {$left + $pitch}]} {
+  set stripe_x0 [expr {$left + $pitch / 3.0}]
+  set stripe_x1 [expr {min($left + 2 * $pitch / 3.0, $die_x1)}]
+  if {$stripe_x0 < $stripe_x1} {
+    lappend stripes [list $stripe_x0 $die_y0 $stripe_x1 $die_y1]
   }
 }
-item routing/top_layer [expr {$::env(MAX_ROUTING_LAYER) eq "M7" && [llength $high] == 0}] "signals up to $::env(MAX_ROUTING_LAYER), [llength $high] nets above it"
 
-# M7 reserve: the middle third of every pitch, over the whole die height
+proc in_reserve {shape} {
+  foreach stripe $::stripes {
+    if {[overlap $shape $stripe]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# wire decoder opcodes by value
+set opcodes [dict create]
+foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT RULE ITERM BTERM} {
+  dict set opcodes [set ::odb::dbWireDecoder_$name] $name
+}
+
+proc via_shapes {via x y} {
+  set shapes {}
+  foreach shape [$via getBoxes] {
+    lappend shapes [list [$shape getTechLayer] [um [expr {$x + [$shape xMin]}]] [um [expr {$y + [$shape yMin]}]] \
+      [um [expr {$x + [$shape xMax]}]] [um [expr {$y + [$shape yMax]}]]]
+  }
+  return $shapes
+}
+
+# Segments, vias and patches of a routed wire as {layer x0 y0 x1 y1} in um. Segments come from
+# odb itself, which knows the extensions and the wrong-way width. The Tcl decoder cannot return
+# a patch, so its four offsets are read from the wire's data after the opcode.
+set decoder [odb::dbWireDecoder]
+proc wire_shapes {wire} {
+  set decoder $::decoder
+  set shapes {}
+  $decoder begin $wire
+  set points 0
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    set id [$decoder getJunctionId]
+    switch -- [dict get $::opcodes $opcode] {
+      PATH - JUNCTION - SHORT - VWIRE {
+        set layer [$decoder getLayer]
+        set points 0
+      }
+      POINT - POINT_EXT {
+        if {[incr points] > 1} {
+          set segment [$wire getShape $id]
+          lappend shapes [concat [$segment getTechLayer] [box $segment]]
+        }
+      }
+      VIA - TECH_VIA {
+        set via [expr {$opcode == $::odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        lappend shapes {*}[via_shapes $via {*}[$wire getCoord $id]]
+        set layer [$decoder getLayer]
+      }
+      RECT {
+        lassign [$wire getCoord $id] x y
+        lassign [lmap offset {0 1 2 3} {$wire getData [expr {$id + $offset}]}] dx0 dy0 dx1 dy1
+        lappend shapes [list $layer [um [expr {$x + $dx0}]] [um [expr {$y + $dy0}]] [um [expr {$x + $dx1}]] [um [expr {$y + $dy1}]]]
+      }
+    }
+  }
+  return $shapes
+}
+
+# routed signal and clock nets
+set signal_top [$tech findLayer $::env(MAX_ROUTING_LAYER)]
 set m7 [$tech findLayer M7]
+set signal_nets 0
+set routed_nets 0
+set m7_shapes 0
+set high {}
+set intruders {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr signal_nets
+  set shapes {}
+  if {[$net getWire] ne "NULL"} {
+    set shapes [wire_shapes [$net getWire]]
+  }
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getBlockVia]
+        }
+        lappend shapes [concat [$via getBottomLayer] [box $shape]] [concat [$via getTopLayer] [box $shape]]
+      } else {
+        lappend shapes [concat [$shape getTechLayer] [box $shape]]
+      }
+    }
+  }
+  if {[llength $shapes] == 0} {
+    continue
+  }
+  incr routed_nets
+  set above 0
+  set inside 0
+  foreach shape $shapes {
+    set layer [lindex $shape 0]
+    if {[$layer getRoutingLevel] > [$signal_top getRoutingLevel]} {
+      set above 1
+    }
+    if {$layer eq $m7} {
+      incr m7_shapes
+      if {[in_reserve [lrange $shape 1 4]]} {
+        set inside 1
+      }
+    }
+  }
+  if {$above} {
+    lappend high [$net getName]
+  }
+  if {$inside} {
+    lappend intruders [$net getName]
+  }
+}
+item routing/top_layer [expr {$::env(MAX_ROUTING_LAYER) eq "M7" && [llength $high] == 0}] "signals up to $::env(MAX_ROUTING_LAYER), [llength $high] nets above it [lrange $high 0 2]"
+
+# M7 reserve as routing blockages
 set reserved {}
 foreach obstruction [$block getObstructions] {
   set shape [$obstruction getBBox]
@@ -203,18 +315,13 @@ foreach obstruction [$block getObstructions] {
     lappend reserved [box $shape]
   }
 }
-set pitch $::env(RESERVE_PITCH)
 set missing {}
-for {set left 0.0} {$left < $die_x1} {set left [expr {$left + $pitch}]} {
-  set want_x0 [expr {$left + $pitch / 3.0}]
-  set want_x1 [expr {min($left + 2 * $pitch / 3.0, $die_x1)}]
-  if {$want_x0 >= $want_x1} {
-    continue
-  }
+foreach stripe $stripes {
+  lassign $stripe want_x0 want_y0 want_x1 want_y1
   set covered 0
-  foreach stripe $reserved {
-    lassign $stripe sx0 sy0 sx1 sy1
-    if {$sx0 <= $want_x0 + 1e-3 && $sx1 >= $want_x1 - 1e-3 && $sy0 <= $die_y0 + 1e-3 && $sy1 >= $die_y1 - 1e-3} {
+  foreach blockage $reserved {
+    lassign $blockage sx0 sy0 sx1 sy1
+    if {$sx0 <= $want_x0 + 1e-3 && $sx1 >= $want_x1 - 1e-3 && $sy0 <= $want_y0 + 1e-3 && $sy1 >= $want_y1 - 1e-3} {
       set covered 1
     }
   }
@@ -227,6 +334,9 @@ item m7_reserve/stripes [expr {[llength $reserved] > 0 && [llength $missing] == 
 set landings 0
 set intrusions 0
 foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
   foreach swire [$net getSWires] {
     foreach shape [$swire getWires] {
       if {[$shape isVia]} {
@@ -241,16 +351,57 @@ foreach net [$block getNets] {
       } elseif {[$shape getTechLayer] ne $m7} {
         continue
       }
-      foreach stripe $reserved {
-        if {[overlap [box $shape] $stripe]} {
-          incr intrusions
-          break
-        }
+      if {[in_reserve [box $shape]]} {
+        incr intrusions
       }
     }
   }
 }
 item m7_reserve/supply [expr {$intrusions == 0}] "$landings M7 via landings, $intrusions in the reserve"
+
+# signal pins on M7, of the block and of its cells
+set pins_inside {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach pin [$bterm getBPins] {
+    foreach shape [$pin getBoxes] {
+      if {[$shape getTechLayer] eq $m7 && [in_reserve [box $shape]]} {
+        lappend pins_inside [$bterm getName]
+      }
+    }
+  }
+}
+set m7_masters {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          if {[$shape getTechLayer] eq $m7 && [$mterm getSigType] ni {POWER GROUND}} {
+            dict set m7_masters [$master getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+# A cell with an M7 pin is judged by its whole outline, since none of the kit's cells has one.
+foreach inst [$block getInsts] {
+  if {[dict exists $m7_masters [[$inst getMaster] getName]] && [in_reserve [box [$inst getBBox]]]} {
+    lappend pins_inside [$inst getName]
+  }
+}
+
+set inside [concat $intruders $pins_inside]
+if {$signal_nets == 0} {
+  item m7_reserve/signals 0 "no signal nets in the database"
+} elseif {$routed_nets == 0} {
+  item m7_reserve/signals [expr {[llength $inside] == 0}] "no routing, none of $signal_nets signal nets has a wire, [llength $pins_inside] M7 pins in the reserve [lrange $pins_inside 0 2]"
+} else {
+  item m7_reserve/signals [expr {[llength $inside] == 0}] "$routed_nets of $signal_nets signal nets routed, $m7_shapes M7 shapes, [llength $inside] nets or pins in the reserve [lrange $inside 0 2]"
+}
 
 # scan: every flop is a scan flop, its enable driven from scan_en through buffers only
 set enable_nets [dict create]
@@ -290,6 +441,28 @@ foreach inst [$block getInsts] {
 }
 item scan/flops [expr {$flops > 0 && [llength $plain] == 0}] "$flops scan flops, [llength $plain] others [lrange $plain 0 2]"
 item scan/enable [expr {[llength $unconnected] == 0}] "[llength $unconnected] scan flops off scan_en or with SI open [lrange $unconnected 0 2]"
+
+# SLVT share of the standard cells, without fill, decaps, taps and macros
+set cells 0
+set slvt 0
+set unknown {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  incr cells
+  set name [$master getName]
+  if {[string match *_SL $name]} {
+    incr slvt
+  } elseif {![string match *_L $name] && ![string match *_R $name]} {
+    dict set unknown $name 1
+  }
+}
+set slvt_limit 35.0
+set share [expr {$cells > 0 ? 100.0 * $slvt / $cells : 100.0}]
+item slvt/share [expr {$cells > 0 && [dict size $unknown] == 0 && $share <= $slvt_limit}] \
+  [format "%d of %d cells, %.1f %%, at most %.0f %%, %d masters of no known Vt %s" $slvt $cells $share $slvt_limit [dict size $unknown] [lrange [dict keys $unknown] 0 2]]
 
 # placement
 set unplaced 0

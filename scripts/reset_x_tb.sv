@@ -1,0 +1,134 @@
+`timescale 1ns/10fs
+
+module reset_x_tb;
+
+  localparam real CORE_PERIOD = 0.9375;
+  localparam real RING_PERIOD = 10.0;
+  localparam int RESET_RING_CYCLES = 6;
+  localparam int SETTLE_RING_CYCLES = 8;
+
+  reg clk_core = 1'b0;
+  reg clk_ring = 1'b0;
+  reg rst_core_n = 1'b0;
+  reg rst_ring_n = 1'b0;
+
+  // idle inputs, with the fabric ready and no response
+  reg vtx_valid = 1'b0;
+  reg [255:0] vtx_data = '0;
+  reg prim_valid = 1'b0;
+  reg [95:0] prim_data = '0;
+  reg prim_last = 1'b0;
+  reg axi_awready = 1'b1;
+  reg axi_wready = 1'b1;
+  reg axi_bvalid = 1'b0;
+  reg [1:0] axi_bresp = 2'b00;
+  reg fence_valid = 1'b0;
+  reg ring_in_valid = 1'b0;
+  reg [31:0] ring_in_data = '0;
+  reg scan_en = 1'b0;
+  reg test_mode = 1'b0;
+  reg [16:0] scan_in = '0;
+
+  wire vtx_ready;
+  wire prim_ready;
+  wire axi_awvalid;
+  wire [39:0] axi_awaddr;
+  wire [7:0] axi_awlen;
+  wire [3:0] axi_awcache;
+  wire [2:0] axi_awprot;
+  wire axi_wvalid;
+  wire axi_wlast;
+  wire [511:0] axi_wdata;
+  wire [63:0] axi_wstrb;
+  wire axi_bready;
+  wire ring_out_valid;
+  wire [31:0] ring_out_data;
+  wire [16:0] scan_out;
+
+  tiler dut (
+    .clk_core(clk_core),
+    .clk_ring(clk_ring),
+    .rst_core_n(rst_core_n),
+    .rst_ring_n(rst_ring_n),
+    .vtx_valid(vtx_valid),
+    .vtx_ready(vtx_ready),
+    .vtx_data(vtx_data),
+    .prim_valid(prim_valid),
+    .prim_ready(prim_ready),
+    .prim_data(prim_data),
+    .prim_last(prim_last),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awcache(axi_awcache),
+    .axi_awprot(axi_awprot),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wlast(axi_wlast),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .fence_valid(fence_valid),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  always #(CORE_PERIOD / 2) clk_core = ~clk_core;
+
+  // the clocks are asynchronous, so the ring clock starts out of phase
+  initial begin
+    #1.7;
+    forever #(RING_PERIOD / 2) clk_ring = ~clk_ring;
+  end
+
+  task automatic show(input string name, input logic [511:0] value, input int width);
+    $display("value %s %0d %b", name, width, value);
+  endtask
+
+  task automatic show_all(input string when);
+    $display("sample %s %0t", when, $time);
+    show("vtx_ready", vtx_ready, 1);
+    show("prim_ready", prim_ready, 1);
+    show("axi_awvalid", axi_awvalid, 1);
+    show("axi_awaddr", axi_awaddr, 40);
+    show("axi_awlen", axi_awlen, 8);
+    show("axi_awcache", axi_awcache, 4);
+    show("axi_awprot", axi_awprot, 3);
+    show("axi_wvalid", axi_wvalid, 1);
+    show("axi_wlast", axi_wlast, 1);
+    show("axi_wdata", axi_wdata, 512);
+    show("axi_wstrb", axi_wstrb, 64);
+    show("axi_bready", axi_bready, 1);
+    show("ring_out_valid", ring_out_valid, 1);
+    show("ring_out_data", ring_out_data, 32);
+    show("scan_out", scan_out, 17);
+  endtask
+
+  // both resets together, as at power-up
+  initial begin
+    repeat (RESET_RING_CYCLES) @(posedge clk_ring);
+    #1;
+    show_all("reset");
+    @(negedge clk_ring);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    repeat (SETTLE_RING_CYCLES) @(posedge clk_ring);
+    #1;
+    show_all("settled");
+    repeat (SETTLE_RING_CYCLES) @(posedge clk_ring);
+    #1;
+    show_all("final");
+    $display("done");
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,134 @@
+`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  localparam real PERIOD = 10.0;
+
+  reg clk_core = 1'b0;
+  reg clk_ring = 1'b0;
+
+  // shift mode with both resets inactive
+  reg rst_core_n = 1'b1;
+  reg rst_ring_n = 1'b1;
+  reg scan_en = 1'b1;
+  reg test_mode = 1'b1;
+  reg [16:0] scan_in = '0;
+
+  reg vtx_valid = 1'b0;
+  reg [255:0] vtx_data = '0;
+  reg prim_valid = 1'b0;
+  reg [95:0] prim_data = '0;
+  reg prim_last = 1'b0;
+  reg axi_awready = 1'b1;
+  reg axi_wready = 1'b1;
+  reg axi_bvalid = 1'b0;
+  reg [1:0] axi_bresp = 2'b00;
+  reg fence_valid = 1'b0;
+  reg ring_in_valid = 1'b0;
+  reg [31:0] ring_in_data = '0;
+
+  wire vtx_ready;
+  wire prim_ready;
+  wire axi_awvalid;
+  wire [39:0] axi_awaddr;
+  wire [7:0] axi_awlen;
+  wire [3:0] axi_awcache;
+  wire [2:0] axi_awprot;
+  wire axi_wvalid;
+  wire axi_wlast;
+  wire [511:0] axi_wdata;
+  wire [63:0] axi_wstrb;
+  wire axi_bready;
+  wire ring_out_valid;
+  wire [31:0] ring_out_data;
+  wire [16:0] scan_out;
+
+  tiler dut (
+    .clk_core(clk_core),
+    .clk_ring(clk_ring),
+    .rst_core_n(rst_core_n),
+    .rst_ring_n(rst_ring_n),
+    .vtx_valid(vtx_valid),
+    .vtx_ready(vtx_ready),
+    .vtx_data(vtx_data),
+    .prim_valid(prim_valid),
+    .prim_ready(prim_ready),
+    .prim_data(prim_data),
+    .prim_last(prim_last),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awcache(axi_awcache),
+    .axi_awprot(axi_awprot),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wlast(axi_wlast),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .fence_valid(fence_valid),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  integer cycles;
+  integer seed;
+  integer trace;
+  reg [8 * 256 - 1:0] trace_name;
+
+  initial begin
+    if (!$value$plusargs("cycles=%d", cycles))
+      $fatal(1, "no +cycles");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("trace=%s", trace_name))
+      $fatal(1, "no +trace");
+    trace = $fopen(trace_name, "w");
+  end
+
+  always #(PERIOD / 2) clk_core = ~clk_core;
+
+  // the ring clock runs at the same rate, a quarter period later
+  initial begin
+    #(PERIOD / 4);
+    forever #(PERIOD / 2) clk_ring = ~clk_ring;
+  end
+
+  // Each domain samples its outputs and then drives the next bits at its falling edge, so a
+  // chain of L flops returns on line k the bits driven on line k - L. An input bit flips with
+  // a chance of 1 in 8 a cycle, which keeps the gate simulation short and still leaves many
+  // transitions in every window that the check compares.
+  integer core_cycle = 0;
+  integer ring_cycle = 0;
+  reg [15:0] core_out;
+  reg ring_out;
+
+  always @(negedge clk_core) begin
+    core_out = scan_out[15:0];
+    scan_in[15:0] = scan_in[15:0] ^ ($random(seed) & $random(seed) & $random(seed));
+    $fdisplay(trace, "core %0d %b %b", core_cycle, scan_in[15:0], core_out);
+    core_cycle = core_cycle + 1;
+  end
+
+  always @(negedge clk_ring) begin
+    ring_out = scan_out[16];
+    scan_in[16] = scan_in[16] ^ ($random(seed) & $random(seed) & $random(seed));
+    $fdisplay(trace, "ring %0d %b %b", ring_cycle, scan_in[16], ring_out);
+    ring_cycle = ring_cycle + 1;
+    if (ring_cycle > cycles && core_cycle > cycles) begin
+      $fclose(trace);
+      $display("done %0d %0d", core_cycle, ring_cycle);
+      $finish;
+    end
+  end
+
+endmodule
