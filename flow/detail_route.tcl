@@ -1,6 +1,6 @@
 source flow/setup.tcl
 
-detailed_route -bottom_routing_layer M2 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(REPORT_DIR)/route_drc.rpt -save_guide_updates -verbose 1
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+detailed_route -output_drc $::env(REPORT_DIR)/route_drc.rpt -save_guide_updates -verbose 1
 check_antennas
 write_db $::env(OUT_DB)

@@ -24,27 +24,23 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 set limit $::env(PORT_SKEW_PS)
 set latencies [::clock_arrival::latencies]
 set failures 0
+set total 0
 
-# registers that reach a west or east port through logic alone
+# cells that reach a west or east port through logic alone
 set registers {}
 foreach pattern {vtx_* prim_* axi_*} {
   foreach port [get_ports $pattern] {
     set port_name [get_full_name $port]
     if {[get_property $port direction] eq "input"} {
-      set cells [all_fanout -from $port -endpoints_only -only_cells -flat]
+      set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
     } else {
-      set cells [all_fanin -to $port -startpoints_only -only_cells -flat]
+      set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
     }
+    # cells that are no registers have no clock arrival below and drop out there
     foreach cell $cells {
-      if {[get_property $cell is_sequential]} {
-        dict lappend registers [get_full_name $cell] $port_name
-      }
+      dict lappend registers [get_full_name $cell] $port_name
     }
   }
-}
-if {![dict size $registers]} {
-  puts "FAIL  no register on a west or east port path"
-  exit 1
 }
 
 dict for {clock pins} $latencies {
@@ -70,6 +66,7 @@ dict for {clock pins} $latencies {
     if {![llength $checked]} {
       continue
     }
+    incr total [llength $checked]
     set ranked [lsort -real -decreasing -index 0 [lmap entry $checked {list [expr {abs([lindex $entry 0])}] {*}$entry}]]
     set worst [lindex $ranked 0 0]
     set state [expr {$worst <= $limit ? "PASS" : "FAIL"}]
@@ -85,6 +82,10 @@ dict for {clock pins} $latencies {
   }
 }
 
+if {!$total} {
+  puts "FAIL  no register on a west or east port path"
+  exit 1
+}
 if {$failures} {
   puts "check_port_skew: $failures clock and corner pairs over $limit ps"
   exit 1
