@@ -270,17 +270,20 @@ $(FINAL)/tiler.odb: $(STAMPS)/5_3_final | $(LIB_COPIES)
 	@cat $(REPORTS)/final_summary.txt
 
 # The layout LEFs are named by absolute paths in a run-time copy of the kit's layer setup,
-# since the copy's relative paths would count from the DEF's folder.
+# since the copy's relative paths would count from the DEF's folder. The SRAM views have no
+# layout, the DEF's finer units and the M7 reserve's blockages are expected warnings, and
+# any other warning stops the stage.
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 $(FINAL)/tiler.gds: $(FINAL)/tiler.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(FINAL)/klayout.lyt --reference-dir $(FINAL) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 	env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tiler -rd in_def=$(FINAL)/tiler.def \
-	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@.new -rd tech_file=$(FINAL)/klayout.lyt \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(FINAL)/tiler.new.gds -rd tech_file=$(FINAL)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
-	@if grep -i "warn\|error" $(LOGS)/gds.log; then echo "the GDS merge reported the lines above"; exit 1; fi
-	mv $@.new $@
+	@if grep -i "warn\|error" $(LOGS)/gds.log | grep -v -e "Matches GDS_ALLOW_EMPTY" -e "DEF UNITS does not match" \
+	  -e "layer 'M7', purpose 'BLK'"; then echo "the GDS merge reported the lines above"; exit 1; fi
+	mv $(FINAL)/tiler.new.gds $@
 
 # scan shift and four-state reset simulations of a gate netlist
 
@@ -370,6 +373,8 @@ port-skew-fault: $(FINAL)/tiler.odb
 OWN := $(BUILD)/own
 OWN_CHECKS := scan_shift:scan-shift reset_x:reset-x floorplan:check-floorplan port_skew:port-skew
 SIGNOFF_OUT ?= build/signoff/tiler
+# --record renews runs/signoff.csv after a change that moves the main figures
+SIGNOFF_FLAGS ?=
 
 own-checks: $(FINAL)/tiler.gds
 	@mkdir -p $(OWN)
@@ -382,7 +387,7 @@ own-checks: $(FINAL)/tiler.gds
 
 signoff: $(FINAL)/tiler.gds
 	$(MAKE) own-checks
-	signoff run signoff/tiler.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT); echo $$? > $(OWN)/signoff.status
+	signoff run signoff/tiler.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(OWN)/signoff.status
 	python3 scripts/own_verdict.py $(OWN) signoff/pending
 	@test "$$(cat $(OWN)/signoff.status)" = 0
 
@@ -460,7 +465,7 @@ SIGNOFF_CORES ?= 6
 test: test-function test-flow
 
 test-function:
-	signoff run signoff/tiler.toml --only lock,design,bench,mutants,goals -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+	signoff run signoff/tiler.toml --only lock,design,bench,coverage,mutants,goals -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 test-flow: ci-flow $(BUILD)/3_3_detail.odb
 	$(MAKE) ci-flow-fault

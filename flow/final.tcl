@@ -2,7 +2,7 @@ source flow/setup.tcl
 set block [ord::get_db_block]
 
 # filler after routing, since filler cells have no signal pins
-filler_placement [lmap vt {R L SL} {string cat FILLER_ASAP7_75t_$vt}] [lmap vt {R L SL} {string cat FILLERxp5_ASAP7_75t_$vt}]
+filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 

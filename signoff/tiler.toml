@@ -1,5 +1,7 @@
 include = "signoff/tiler.limits.toml"
 design = "design.json"
+# about 110,000 instances after the tree and repair: every tool gets four times its usual time
+patience = 4
 
 [files]
 synth = "build/flow/synth/tiler.v"
