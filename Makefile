@@ -116,7 +116,7 @@ endef
 # a stage that fails leaves no output behind that could pass for a finished one
 .DELETE_ON_ERROR:
 
-.PHONY: all test test-function test-flow synth floorplan place chains cts route final scan-shift scan-shift-fault reset-x reset-x-fault check-layout-fault port-skew port-skew-fault own-checks signoff own-verdict-fault congestion clean ci-flow ci-flow-fault check-floorplan check-floorplan-fault openroad FORCE
+.PHONY: all test test-function test-flow synth floorplan place chains cts route final scan-shift scan-shift-fault reset-x reset-x-fault check-layout-fault port-skew port-skew-fault own-checks signoff-run signoff own-verdict-fault congestion clean ci-flow ci-flow-fault check-floorplan check-floorplan-fault openroad FORCE
 all: place
 
 FORCE:
@@ -385,9 +385,12 @@ own-checks: $(FINAL)/tiler.gds
 	  echo "$$name exit $$(cat $(OWN)/$$name.status)"; \
 	done
 
-signoff: $(FINAL)/tiler.gds
-	$(MAKE) own-checks
+signoff-run: $(FINAL)/tiler.gds
+	@mkdir -p $(OWN)
 	signoff run signoff/tiler.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(OWN)/signoff.status
+
+signoff: $(FINAL)/tiler.gds
+	$(MAKE) -j 2 own-checks signoff-run
 	python3 scripts/own_verdict.py $(OWN) signoff/pending
 	@test "$$(cat $(OWN)/signoff.status)" = 0
 
