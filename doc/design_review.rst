@@ -1,9 +1,11 @@
 Design review
 =============
 
-The table holds every fault that the review of the plan showed with a concrete case, before any design
-work. Each row gives the failing case, its severity, the fix now in the plan or the reason for none, and
-the bench run or flow run that covers it.
+The table holds every fault that a review of the plan showed with a concrete case. Rows R1 to R16 come
+from the first review, before any design work, and R17 onwards from a second review made once the RTL
+was written. Each row gives the failing case, its severity, the fix now in the plan or the reason for
+none, and the bench run or flow run that covers it. Cases of the second review that the design already
+handled have no row; the runs that show them are named in the bench.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +109,15 @@ the bench run or flow run that covers it.
      - The workload offers at least one new vertex per primitive, with the fabric accepting every cycle.
      - | ``test=workload``
        | ``goals:cycles_per_vertex``
+   * - R17
+     - After a core reset alone, a geometry pipe that kept its copy of the assembler's vertex slots sent only the new vertices of a primitive that the empty block needs in full, so every later primitive took the wrong vertices.
+     - serious
+     - The interface states that the geometry pipe is reset with the core, drops its untransferred beats, clears its copy of the slots and restarts at a region's first primitive after ``enable`` is written. The bench follows that rule, with the reset landing in an open block.
+     - | ``test=rst_core_w``
+       | ``test=rst_core_b``
+       | ``test=rst_both``
+   * - R19
+     - Blocks of two 16-triangle strips in tile columns 0 and 63 made the binner walk every group between them, 263 cycles a block against the 72 that 36 vertices allow (8.2 cycles a primitive at ``LANES`` = 2).
+     - serious
+     - The walk steps only through covered groups of each row, from a map built one row ahead from the block's rectangles. The same blocks walk in 20 cycles.
+     - | ``test=binning`` (window ``split``)

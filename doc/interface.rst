@@ -530,8 +530,10 @@ Core reset alone
 with the rest of the core state: the open block, the tile states, the combiner
 lines, the queues and the fence queue. ``fence_valid`` is ignored.
 
-The AXI master is not reset with the rest, because the fabric is not. While
-``rst_core_n`` is low it issues no new address. An address that is already
+The AXI master is not reset with the rest, because the fabric is not. It
+issues no new address from the third rising edge of ``clk_core`` once
+``rst_core_n`` is low, until the reset ends. A data beat is offered only once
+its address has been accepted. An address that is already
 valid stays valid until it is accepted, and a data beat whose address has
 been accepted and which is not yet valid is sent with ``axi_wstrb`` 0.
 ``axi_bready`` stays high, and the master leaves reset only once every
@@ -548,13 +550,20 @@ A configuration transfer that is under way when the core reset starts is
 lost. A configuration write made while ``rst_core_n`` is low is carried to the
 core when the reset ends.
 
+The geometry pipe is reset with the core. It drops every beat that has not
+transferred, clears its copy of the assembler's vertex slots, and starts both
+streams again at the first primitive of a region once ``enable`` has been
+written. The assembler then begins with an empty block, so the first primitive
+after the reset takes a vertex beat for each of its distinct indices.
+
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
-When ``rst_core_n`` and ``rst_ring_n`` are low together, as at power-up, the
-AXI master is reset at once, without the drain, because its response count is
-not yet known. The fabric must then be reset with the block, and any response
-that it still owes is dropped. Otherwise each domain acts as its reset alone.
+When ``rst_core_n`` and ``rst_ring_n`` are low together over at least three
+rising edges of ``clk_core``, as at power-up, the AXI master is reset at once,
+without the drain, because its response count is not yet known. The fabric
+must then be reset with the block, and any response that it still owes is
+dropped. Otherwise each domain acts as its reset alone.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~

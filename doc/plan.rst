@@ -59,14 +59,16 @@ Binner
 ~~~~~~
 
 While a block is open the binner keeps each primitive's rectangle and, for each of the 32 tile rows, the
-smallest x0 and the largest x1 of the primitives that cover the row. At close this state moves to the
-walk registers. After the grant the walk visits only the covered rows, and in each the span from x0 to
-x1, ``LANES`` adjacent tiles a cycle. For each tile it forms the 32-bit mask (bit ``p`` set when
-primitive ``p`` covers the tile inside the region), and every lane whose mask is not zero gets an
+smallest x0 of the primitives that cover the row. At close this state moves to the walk registers. After
+the grant the walk visits only the covered rows. A one-row stage ahead of the walk builds the row's map of
+covered groups of ``LANES`` adjacent tiles, counted from the row's x0, from the closed rectangles, and
+the walk steps from one covered group to the next. For each tile it forms the 32-bit mask (bit ``p`` set
+when primitive ``p`` covers the tile inside the region), and every lane whose mask is not zero gets an
 append. A group is issued only when every bank, combiner SRAM and lane that it uses is ready. A walk
-takes the sum over covered rows of ``ceil(span / LANES)`` cycles. At the required rate a block lasts 64
-cycles, so the walk keeps pace while a block's spans hold at most 64 x ``LANES`` tiles (128 at
-``LANES`` = 2, or four a primitive). Larger blocks stall the assembler by the difference.
+takes one cycle for each covered group, so primitives far apart in one row cost no cycles for the tiles
+between them. At the required rate a block lasts 64 cycles, so the walk keeps pace while a block covers at
+most 64 groups (128 tiles at ``LANES`` = 2, or four a primitive). Larger blocks stall the assembler by
+the difference.
 
 Append lanes and tile-state banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -100,8 +102,11 @@ Tile ``(tx, ty)`` is gathered in SRAM ``tx mod 4``, line slot ``(tx / 4) mod 2 +
 8 x 8 window of tiles uses 64 different lines. Each slot has a tag with a valid bit, its chunk and the
 mask of written words. Each SRAM has an input queue of eight entries and writes one word a cycle, and a
 link takes a second write cycle. A full line, a line that another chunk needs, and every open line at
-region close are read out over eight cycles into a 512-bit buffer and offered to the AXI master with
-strobes for the written words. A write to a slot under read-out waits until the read-out ends.
+region close are read out into the SRAM's 512-bit line buffer, one read-port cycle for each written word,
+so a one-entry line takes one cycle. The next read-out can start in the cycle of the last read, and a
+word is read only when the buffer can take it. A complete line passes to the combiner's output register,
+which offers it to the AXI master with strobes for the written words and holds it until it is taken. A
+write to a slot under read-out waits until the read-out ends.
 
 The AXI master takes block, tile-list and header lines in turn. Every line is one address and one data
 beat (``axi_awlen`` 0) with a single ID, and a beat is offered only after its address has been

@@ -12,7 +12,10 @@ STAMP = "// made by model/gen_cases.py\n"
 OP = {"prim": 0x01, "delay": 0x02, "write": 0x03, "fence": 0x04, "stray": 0x05,
       "wait": 0x06, "check": 0x07, "error": 0x08, "core_reset": 0x09, "resume": 0x0A,
       "ring_reset": 0x0B, "latency": 0x0C, "forward": 0x0D, "mode": 0x0E, "lanes": 0x0F,
-      "ring_pulse": 0x10, "test_reset": 0x11, "end": 0xFF}
+      "ring_pulse": 0x10, "test_reset": 0x11, "rate": 0x12, "end": 0xFF}
+
+RATE_OPEN = 1
+RATE_CLOSE = 2
 
 WORKLOAD = 1
 SCREEN_WIDTH = 2048
@@ -185,7 +188,11 @@ class Case:
                 offset, mask, value = next(checks)
                 word |= offset << 64 | mask << 32 | value
             elif kind == "core_reset":
-                word |= event[1]
+                flags, period, low, high = (tuple(event[1:]) + (0, 0, 0))[:4]
+                word |= high << 24 | low << 16 | period << 8 | flags
+            elif kind == "rate":
+                action, number, label = event[1:]
+                word |= int.from_bytes(label.encode("ascii"), "big") << 32 | number << 8 | action
             elif kind == "latency":
                 word |= event[2] << 32 | event[1]
             elif kind == "mode":
@@ -525,6 +532,7 @@ def binning():
     # tile come first, then spans of two.
     c.add("write", tm.REGION_SIZE, 8 | 32 << 8)
     c.delay(300)
+    c.add("write", tm.REGION_SIZE, 34 | 17 << 8)
     for b in range(6):
         for y in range(32):
             x = (0 if b < 4 else 2) + (0 if y % 2 == 0 else 4)
@@ -534,11 +542,70 @@ def binning():
                    last=(b == 5 and y == 31))
     c.wait(3)
     c.fence()
+
+    # A region 34 tiles wide. Tiles (32, 0) and (4, 1) have the same tile index / 8 and the same bank, and
+    # both are appended in every block, next to primitives spread over the whole region.
+    for b in range(8):
+        for p in range(32):
+            a = 4000 + 40 * b + p
+            if p == 0:
+                rect = box(32 * 32 + 3, 3, 32 * 32 + 20, 20)
+            elif p == 1:
+                rect = box(4 * 32 + 5, 32 + 5, 4 * 32 + 25, 32 + 25)
+            elif p == 2 and b % 2 == 0:
+                rect = box(0, 0, 4095, 4095)
+            elif p == 3:
+                rect = box(33 * 32 + 1, 16 * 32 + 1, 33 * 32 + 30, 16 * 32 + 30)
+            else:
+                rect = c.random_rect(34, 17)
+            if b == 7 and p == 31:
+                c.add("write", tm.REGION_SIZE, 64 | 32 << 8)
+            c.prim((a, a + 1, a + 2), rect, last=(b == 7 and p == 31))
+    c.wait(4)
+    c.fence()
+
+    # Vertical strips of 32 triangles over tiles (0, 0) to (0, 15), 34 vertices a block. Every tile is in
+    # combiner SRAM 0, and rows r and r + 8 share a line slot.
+    blocks = 32
+    for b in range(blocks):
+        if b == 2:
+            c.add("rate", RATE_OPEN, 1, "vstrip")
+        if b == blocks - 1:
+            c.add("rate", RATE_CLOSE, 1, "vstrip")
+        for p in range(32):
+            a = 10000 + 32 * b + p
+            y = 32 * (p // 2)
+            x = 4 * (p % 2)
+            c.prim((a, a + 1, a + 2), box(x + 2, y + 2, x + 25, y + 29), last=(b == blocks - 1 and p == 31))
+    c.wait(5)
+    c.fence()
+
+    # Two strips of 16 triangles a block, in tile columns 0 and 63 over rows 0 to 7, 36 vertices a block.
+    # Each row's span runs from column 0 to column 63.
+    for b in range(blocks):
+        if b == 2:
+            c.add("rate", RATE_OPEN, 2, "split")
+        if b == blocks - 1:
+            c.add("rate", RATE_CLOSE, 2, "split")
+        for p in range(32):
+            side = p // 16
+            k = p % 16
+            a = 20000 + 40 * b + 20 * side + k
+            x = 63 * 32 * side + 4 * (k % 2)
+            y = 32 * (k // 2)
+            c.prim((a, a + 1, a + 2), box(x + 2, y + 2, x + 25, y + 29), last=(b == blocks - 1 and p == 31))
+    c.wait(6)
+    c.fence()
     return c
 
 
-# Core reset with a write burst open (1), with responses owed (2, where CONTROL is also written during the
-# reset), and with the ring reset as well (3).
+# Core reset with a data beat waiting for its accepted address (1), with responses owed (2, where CONTROL is
+# also written during the reset), and with the ring reset as well (3). In 1 and 2 the reset lands on
+# primitive 12 to 24 of a strip block, counted from the arm, so the open block holds vertices that the next
+# primitive shares. Run 1 then takes a second core reset with an address held waiting (4).
+STRIP_WINDOW = (32, 12, 24)
+
+
 def reset_case(name, seed, kind):
     c = Case(name, seed)
     c.mode(20, 20, 20, 12 if kind == 1 else 4)
@@ -546,8 +613,13 @@ def reset_case(name, seed, kind):
     c.random_prims(30, 16, 8, 40)
     c.wait(1)
     c.fence()
-    c.add("core_reset", kind | (tm.ENABLE_IN_RESET if kind == 2 else 0))
-    c.random_prims(200, 16, 8, 64, last=False)
+    flags = kind | (tm.ENABLE_IN_RESET if kind == 2 else 0)
+    if kind == 3:
+        c.add("core_reset", flags)
+        c.random_prims(200, 16, 8, 64, last=False)
+    else:
+        c.add("core_reset", flags, *STRIP_WINDOW)
+        c.strip(120, 5000, 8, 40, step=8)
     c.add("resume", None)
     if kind == 3:
         for offset, value in ((tm.RING_BASE, 0x04400), (tm.RING_SIZE, 64), (tm.FENCE_THRESHOLD, threshold(16, 8)),
@@ -564,6 +636,16 @@ def reset_case(name, seed, kind):
     c.random_prims(20, 16, 8, 40)
     c.wait(2)
     c.fence()
+    if kind == 1:
+        c.add("core_reset", 4)
+        c.strip(120, 6000, 8, 40, step=8)
+        c.add("resume", None)
+        c.add("write", tm.CONTROL, 1, 0)
+        c.random_prims(40, 16, 8, 40)
+        c.wait(1)
+        c.check(tm.REGIONS, 0xFFFFFFFF)
+        c.check(tm.STATUS, 0x1F3E)
+        c.fence()
     return c
 
 

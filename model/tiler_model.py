@@ -418,7 +418,7 @@ class Machine:
             for offset in CONFIG_REGISTERS:
                 self.registers[offset] = 0
             self.core_config = dict(self.registers)
-        elif kind in ("delay", "latency", "forward", "mode", "lanes", "ring_pulse", "test_reset", "end"):
+        elif kind in ("delay", "latency", "forward", "mode", "lanes", "ring_pulse", "test_reset", "rate", "end"):
             pass
         else:
             raise StimulusError("unknown event %r" % (kind,))

@@ -35,7 +35,7 @@ module tiler_binner #(
   output                    binner_idle
 );
 
-  localparam [6:0] STEP = LANES;
+  localparam GROUPS = (64 + LANES - 1) / LANES;
 
   // commit and close, registered
   reg       entry_valid;
@@ -81,7 +81,6 @@ module tiler_binner #(
   reg [159:0] open_y1;
   reg [31:0]  open_row;
   reg [191:0] open_span_x0;
-  reg [191:0] open_span_x1;
 
   // A commit of primitive 0 that meets a close belongs to the next block,
   // any other commit in that cycle to the closing one.
@@ -94,7 +93,6 @@ module tiler_binner #(
   wire [159:0] next_y1;
   wire [31:0]  next_row;
   wire [191:0] next_span_x0;
-  wire [191:0] next_span_x1;
 
   genvar p;
   genvar r;
@@ -112,10 +110,8 @@ module tiler_binner #(
       wire hit = covers & (entry_y0 <= r) & (entry_y1 >= r);
       wire held = open_row[r] & ~close_first;
       wire [5:0] span_x0 = open_span_x0[6*r +: 6];
-      wire [5:0] span_x1 = open_span_x1[6*r +: 6];
       assign next_row[r] = held | hit;
       assign next_span_x0[6*r +: 6] = (hit & ~(held & (span_x0 < entry_x0))) ? entry_x0 : span_x0;
-      assign next_span_x1[6*r +: 6] = (hit & ~(held & (span_x1 > entry_x1))) ? entry_x1 : span_x1;
     end
   endgenerate
 
@@ -141,7 +137,6 @@ module tiler_binner #(
     open_y0 <= next_y0;
     open_y1 <= next_y1;
     open_span_x0 <= next_span_x0;
-    open_span_x1 <= next_span_x1;
   end
 
   // closed block
@@ -153,7 +148,6 @@ module tiler_binner #(
   reg [159:0] closed_y0;
   reg [159:0] closed_y1;
   reg [191:0] closed_span_x0;
-  reg [191:0] closed_span_x1;
   reg [31:0]  rows_left;
   reg         granted;
   reg [21:0]  grant_offset;
@@ -166,19 +160,25 @@ module tiler_binner #(
       closed_y0 <= close_first ? open_y0 : next_y0;
       closed_y1 <= close_first ? open_y1 : next_y1;
       closed_span_x0 <= close_first ? open_span_x0 : next_span_x0;
-      closed_span_x1 <= close_first ? open_span_x1 : next_span_x1;
     end
   end
 
   // walk position
-  reg         place_valid;
-  reg [4:0]   place_y;
-  reg [5:0]   place_x;
-  reg [5:0]   place_end;
-  reg [31:0]  place_cover;
-  wire        advance;
-  reg         candidate_valid;
-  reg  [2:0]  issue_quiet;
+  reg              place_valid;
+  reg [4:0]        place_y;
+  reg [5:0]        place_x;
+  reg [5:0]        place_base;
+  reg [GROUPS-1:1] place_rest;
+  reg [31:0]       place_cover;
+  wire             advance;
+  reg              candidate_valid;
+  reg  [2:0]       issue_quiet;
+
+  // row ahead of the walk
+  reg              ahead_valid;
+  reg [4:0]        ahead_y;
+  reg [5:0]        ahead_x0;
+  reg [31:0]       ahead_cover;
 
   // The combiner keeps the block of each entry as the walk block, so a walk
   // starts only after every append of the last one has reached the combiner
@@ -186,10 +186,11 @@ module tiler_binner #(
   wire        walk_clear = ~candidate_valid & issue_quiet[2] & walk_ready;
   wire        grant_here = granted | block_grant_valid;
   wire        walk_start = closed_valid & ~walking & grant_here & walk_clear;
-  wire [6:0]  place_next_x = {1'b0, place_x} + STEP;
-  wire        place_last = (place_next_x > {1'b0, place_end});
+  wire        place_last = (place_rest == {(GROUPS - 1){1'b0}});
   wire        need_row = walking & (~place_valid | (advance & place_last));
   wire        row_found = (rows_left != 32'd0);
+  wire        ahead_load = (walk_start | (walking & (~ahead_valid | need_row))) & row_found;
+  wire        walk_done = need_row & ~ahead_valid & ~row_found;
 
   // first row left, through a log-depth prefix OR rather than a carry chain
   wire [31:0] rows_below [0:5];
@@ -203,17 +204,14 @@ module tiler_binner #(
   wire [31:0] row_first = rows_left & ~rows_below[5];
   reg  [4:0]  row_y;
   reg  [5:0]  row_x0;
-  reg  [5:0]  row_x1;
   integer i;
   always @* begin
     row_y = 5'd0;
     row_x0 = 6'd0;
-    row_x1 = 6'd0;
     for (i = 0; i < 32; i = i + 1) begin
       if (row_first[i]) begin
         row_y = i;
         row_x0 = closed_span_x0[6*i +: 6];
-        row_x1 = closed_span_x1[6*i +: 6];
       end
     end
   end
@@ -226,9 +224,6 @@ module tiler_binner #(
     end
   endgenerate
 
-  wire [5:0] width_last = region_width[5:0] - 6'd1;
-  wire [5:0] row_end = ({1'b0, row_x1} >= region_width) ? width_last : row_x1;
-
   wire [31:0] row_cover;
   generate
     for (p = 0; p < 32; p = p + 1) begin : coverage
@@ -236,11 +231,70 @@ module tiler_binner #(
     end
   endgenerate
 
+  // Groups are counted from the west end of each row, as LANES-wide steps of
+  // the walk, and a group that no rectangle reaches is skipped. Every rectangle
+  // that covers the row starts at or east of that end, so the differences
+  // below never wrap.
+  wire [191:0] ahead_start;
+  wire [191:0] ahead_stop;
+  generate
+    for (p = 0; p < 32; p = p + 1) begin : relative
+      assign ahead_start[6*p +: 6] = closed_x0[6*p +: 6] - ahead_x0;
+      assign ahead_stop[6*p +: 6] = closed_x1[6*p +: 6] - ahead_x0;
+    end
+  endgenerate
+
+  // The first row is taken in the cycle that the walk starts, before the
+  // region cut reaches rows_left, so it is checked against the region here.
+  wire [6:0]        ahead_room = region_width - {1'b0, ahead_x0};
+  wire              ahead_inside = ({1'b0, ahead_y} < region_height) & ({1'b0, ahead_x0} < region_width);
+  wire [GROUPS-1:1] ahead_groups;
+  genvar g;
+  generate
+    for (g = 1; g < GROUPS; g = g + 1) begin : ahead_group
+      localparam [6:0] FIRST = g * LANES;
+      localparam [6:0] LAST = g * LANES + LANES - 1;
+      wire [31:0] reach;
+      for (p = 0; p < 32; p = p + 1) begin : rect
+        assign reach[p] = ahead_cover[p] & ({1'b0, ahead_start[6*p +: 6]} <= LAST) & ({1'b0, ahead_stop[6*p +: 6]} >= FIRST);
+      end
+      assign ahead_groups[g] = (reach != 32'd0) & (FIRST < ahead_room);
+    end
+  endgenerate
+
+  // next covered group of the row
+  wire [GROUPS-1:1] rest_below [0:5];
+  assign rest_below[0] = {place_rest[GROUPS-2:1], 1'b0};
+  generate
+    for (d = 0; d < 5; d = d + 1) begin : rest_prefix
+      assign rest_below[d + 1] = rest_below[d] | (rest_below[d] << (1 << d));
+    end
+  endgenerate
+  wire [GROUPS-1:1] rest_first = place_rest & ~rest_below[5];
+
+  wire [6*GROUPS-1:6] rest_step;
+  generate
+    for (g = 1; g < GROUPS; g = g + 1) begin : step
+      localparam [5:0] OFFSET = g * LANES;
+      assign rest_step[6*g +: 6] = {6{rest_first[g]}} & OFFSET;
+    end
+  endgenerate
+
+  reg  [5:0] rest_offset;
+  integer j;
+  always @* begin
+    rest_offset = 6'd0;
+    for (j = 1; j < GROUPS; j = j + 1)
+      rest_offset = rest_offset | rest_step[6*j +: 6];
+  end
+  wire [5:0] rest_x = place_base + rest_offset;
+
   always @(posedge clk) begin
     if (rst) begin
       closed_valid <= 1'b0;
       walking <= 1'b0;
       granted <= 1'b0;
+      ahead_valid <= 1'b0;
       place_valid <= 1'b0;
       rows_left <= 32'd0;
     end else begin
@@ -248,16 +302,20 @@ module tiler_binner #(
         closed_valid <= 1'b1;
         rows_left <= close_first ? open_row : next_row;
       end else if (walk_start) begin
-        rows_left <= rows_left & row_inside;
-      end else if (need_row) begin
+        rows_left <= rows_left & row_inside & ~row_first;
+      end else if (ahead_load) begin
         rows_left <= rows_left & ~row_first;
-        if (~row_found)
-          closed_valid <= 1'b0;
+      end else if (walk_done) begin
+        closed_valid <= 1'b0;
       end
-      walking <= walk_start | (walking & ~(need_row & ~row_found));
+      walking <= walk_start | (walking & ~walk_done);
       granted <= grant_here & ~walk_start;
+      if (ahead_load)
+        ahead_valid <= 1'b1;
+      else if (need_row)
+        ahead_valid <= 1'b0;
       if (need_row)
-        place_valid <= row_found;
+        place_valid <= ahead_valid & ahead_inside;
     end
   end
 
@@ -266,13 +324,20 @@ module tiler_binner #(
       grant_offset <= block_grant_offset;
     if (walk_start)
       walk_block <= granted ? grant_offset : block_grant_offset;
+    if (ahead_load) begin
+      ahead_y <= row_y;
+      ahead_x0 <= row_x0;
+      ahead_cover <= row_cover;
+    end
     if (need_row) begin
-      place_y <= row_y;
-      place_x <= row_x0;
-      place_end <= row_end;
-      place_cover <= row_cover;
+      place_y <= ahead_y;
+      place_x <= ahead_x0;
+      place_base <= ahead_x0;
+      place_rest <= ahead_groups;
+      place_cover <= ahead_cover;
     end else if (advance) begin
-      place_x <= place_next_x[5:0];
+      place_x <= rest_x;
+      place_rest <= place_rest & ~rest_first;
     end
   end
 
@@ -290,7 +355,7 @@ module tiler_binner #(
       for (p = 0; p < 32; p = p + 1) begin : rect
         assign mask[p] = place_cover[p] & ({1'b0, closed_x0[6*p +: 6]} <= x) & ({1'b0, closed_x1[6*p +: 6]} >= x);
       end
-      assign group_valid[l] = (x <= {1'b0, place_end}) & (mask != 32'd0);
+      assign group_valid[l] = (x < region_width) & (mask != 32'd0);
       assign group_x[6*l +: 6] = x[5:0];
       assign group_mask[32*l +: 32] = mask;
     end
@@ -374,7 +439,7 @@ module tiler_binner #(
   end
 
   // the closed set is free again once its last group is a candidate
-  wire closed_next = entry_close | (closed_valid & ~(need_row & ~row_found));
+  wire closed_next = entry_close | (closed_valid & ~walk_done);
 
   always @(posedge clk) begin
     if (rst)

@@ -33,6 +33,8 @@ module tiler_comb #(
   wire [4*22-1:0]  line_offset;
   wire [4*8-1:0]   line_mask;
   wire [4*512-1:0] line_data;
+  wire [4*8-1:0]   line_last_select;
+  wire [4*64-1:0]  line_last_data;
   wire [3:0]     line_idle;
   wire [3:0]     line_old_block;
 
@@ -143,46 +145,68 @@ module tiler_comb #(
         .line_offset(line_offset[22*m +: 22]),
         .line_mask(line_mask[8*m +: 8]),
         .line_data(line_data[512*m +: 512]),
+        .line_last_select(line_last_select[8*m +: 8]),
+        .line_last_data(line_last_data[64*m +: 64]),
         .old_block(line_old_block[m]),
         .idle(line_idle[m])
       );
     end
   endgenerate
 
-  // One buffer is presented at a time and stays selected until it is taken,
-  // so the line holds still while it waits. The next one is chosen round
-  // robin in the cycle of the transfer.
-  reg  [1:0] current;
-  wire       taken = tile_line_valid & tile_line_ready;
-  wire [3:0] waiting = line_valid & ~({4{taken}} & (4'd1 << current));
-  wire [7:0] doubled = {waiting, waiting};
-  wire [1:0] start = current + 2'd1;
+  // output register, loaded round robin from the complete lines
+  reg  [1:0] last;
+  wire       load = ~tile_line_valid | tile_line_ready;
+  wire [7:0] doubled = {line_valid, line_valid};
+  wire [1:0] start = last + 2'd1;
   wire [2:0] rotated = doubled[start +: 3];
   wire [1:0] step = rotated[0] ? 2'd0 : rotated[1] ? 2'd1 : rotated[2] ? 2'd2 : 2'd3;
+  wire [1:0] pick = start + step;
+  wire       any = (line_valid != 4'd0);
+  wire [3:0] grant = any ? (4'd1 << pick) : 4'd0;
 
-  assign line_taken = {4{taken}} & (4'd1 << current);
+  assign line_taken = {4{load}} & grant;
 
   always @(posedge clk) begin
     if (rst) begin
       tile_line_valid <= 1'b0;
-      current <= 2'd0;
-    end else if (~tile_line_valid | taken) begin
-      tile_line_valid <= (waiting != 4'd0);
-      current <= start + step;
+      last <= 2'd0;
+    end else if (load) begin
+      tile_line_valid <= any;
+      if (any)
+        last <= pick;
     end
   end
 
   integer j;
+  integer k;
+  reg [21:0]  next_offset;
+  reg [511:0] next_data;
+  reg [7:0]   next_mask;
+  reg [7:0]   last_select;
+  reg [63:0]  last_data;
   always @* begin
-    tile_line_mask = 8'd0;
-    tile_line_offset = 22'd0;
-    tile_line_data = 512'd0;
+    next_offset = 22'd0;
+    next_data = 512'd0;
+    next_mask = 8'd0;
+    last_select = 8'd0;
+    last_data = 64'd0;
     for (j = 0; j < 4; j = j + 1) begin
-      if (current == j) begin
-        tile_line_mask = line_mask[8*j +: 8];
-        tile_line_offset = line_offset[22*j +: 22];
-        tile_line_data = line_data[512*j +: 512];
-      end
+      next_offset = next_offset | ({22{grant[j]}} & line_offset[22*j +: 22]);
+      next_data = next_data | ({512{grant[j]}} & line_data[512*j +: 512]);
+      next_mask = next_mask | ({8{grant[j]}} & line_mask[8*j +: 8]);
+      last_select = last_select | ({8{grant[j]}} & line_last_select[8*j +: 8]);
+      last_data = last_data | ({64{grant[j]}} & line_last_data[64*j +: 64]);
+    end
+    for (k = 0; k < 8; k = k + 1)
+      if (last_select[k])
+        next_data[64*k +: 64] = last_data;
+  end
+
+  always @(posedge clk) begin
+    if (load & any) begin
+      tile_line_offset <= next_offset;
+      tile_line_data <= next_data;
+      tile_line_mask <= next_mask;
     end
   end
 

@@ -26,11 +26,13 @@ module tiler_comb_line #(
 
   output reg         line_ready,
 
-  output reg         line_valid,
+  output             line_valid,
   input              line_taken,
-  output reg [21:0]  line_offset,
-  output reg [7:0]   line_mask,
+  output     [21:0]  line_offset,
+  output     [7:0]   line_mask,
   output     [511:0] line_data,
+  output     [7:0]   line_last_select,
+  output     [63:0]  line_last_data,
 
   output             old_block,
   output             idle
@@ -130,7 +132,6 @@ module tiler_comb_line #(
   reg         readout_busy;
   reg [3:0]   readout_slot;
   reg         capture_valid;
-  reg [2:0]   capture_word;
   wire        readout_start;
   wire [3:0]  start_slot;
   wire        write_go;
@@ -211,7 +212,10 @@ module tiler_comb_line #(
         candidate_slot = c;
   end
 
-  wire readout_free = ~readout_busy & ~capture_valid & (~line_valid | line_taken);
+  // a read-out may start in the cycle of the last read before it
+  wire readout_last;
+  wire readout_end = readout_busy & readout_last & ~line_valid;
+  wire readout_free = ~readout_busy | readout_end;
   assign readout_start = readout_free & (evict | (candidate != 16'd0));
   assign start_slot = evict ? head_slot : candidate_slot;
 
@@ -250,10 +254,11 @@ module tiler_comb_line #(
   end
 
   // read-out of the written words only, one a cycle on the read port
-  reg [7:0] readout_left;
-  reg       capture_last;
-  wire [7:0] readout_first = readout_left & ~(readout_left - 8'd1);
-  reg  [2:0] readout_word;
+  reg  [7:0]  readout_left;
+  reg  [21:0] readout_chunk;
+  reg  [7:0]  readout_mask;
+  wire [7:0]  readout_first = readout_left & ~(readout_left - 8'd1);
+  reg  [2:0]  readout_word;
   integer n;
   always @* begin
     readout_word = 3'd0;
@@ -261,23 +266,34 @@ module tiler_comb_line #(
       if (readout_first[n])
         readout_word = n;
   end
-  wire readout_final = (readout_left == readout_first);
+  assign readout_last = (readout_left == readout_first);
+
+  // The SRAM's output is not kept after an idle read cycle, so a word is
+  // read only when the buffer can store it in the next cycle. The last word
+  // of a line also waits for an empty buffer, which keeps the AXI master's
+  // ready out of the tag logic at the cost of a cycle between one-word lines.
+  reg         line_full;
+  reg  [2:0]  capture_word;
+  reg         capture_last;
+  reg  [21:0] capture_chunk;
+  reg  [7:0]  capture_mask;
+  wire        line_left = line_valid & ~line_taken;
+  wire        read_go = readout_last ? readout_end : (readout_busy & ~line_left);
+
+  assign line_valid = line_full | (capture_valid & capture_last);
 
   always @(posedge clk) begin
     if (rst) begin
       readout_busy <= 1'b0;
       capture_valid <= 1'b0;
-      line_valid <= 1'b0;
+      line_full <= 1'b0;
     end else begin
       if (readout_start)
         readout_busy <= 1'b1;
-      else if (readout_final)
+      else if (readout_end)
         readout_busy <= 1'b0;
-      capture_valid <= readout_busy;
-      if (capture_valid & capture_last)
-        line_valid <= 1'b1;
-      else if (line_taken)
-        line_valid <= 1'b0;
+      capture_valid <= read_go;
+      line_full <= line_left;
     end
   end
 
@@ -285,14 +301,26 @@ module tiler_comb_line #(
     if (readout_start) begin
       readout_slot <= start_slot;
       readout_left <= evict ? head_tag_mask : tag_mask[8*candidate_slot +: 8];
-      line_offset <= evict ? head_tag_chunk : tag_chunk[22*candidate_slot +: 22];
-      line_mask <= evict ? head_tag_mask : tag_mask[8*candidate_slot +: 8];
-    end else if (readout_busy) begin
+      readout_chunk <= evict ? head_tag_chunk : tag_chunk[22*candidate_slot +: 22];
+      readout_mask <= evict ? head_tag_mask : tag_mask[8*candidate_slot +: 8];
+    end else if (read_go) begin
       readout_left <= readout_left & ~readout_first;
     end
-    capture_word <= readout_word;
-    capture_last <= readout_final;
   end
+
+  // the last read of a line waits for an empty buffer, so these stay with
+  // the line until it is taken
+  always @(posedge clk) begin
+    capture_word <= readout_word;
+    capture_last <= readout_last;
+    if (readout_end) begin
+      capture_chunk <= readout_chunk;
+      capture_mask <= readout_mask;
+    end
+  end
+
+  assign line_offset = capture_chunk;
+  assign line_mask = capture_mask;
 
   wire [63:0] read_data;
 
@@ -301,7 +329,7 @@ module tiler_comb_line #(
     .write_enable(write_go),
     .write_address({head_slot, write_word}),
     .write_data(write_data),
-    .read_enable(readout_busy),
+    .read_enable(read_go),
     .read_address({readout_slot, readout_word}),
     .read_data(read_data)
   );
@@ -318,6 +346,10 @@ module tiler_comb_line #(
 
   assign line_data = line_words;
 
-  assign idle = fifo_empty & (tag_valid == 16'd0) & ~readout_busy & ~capture_valid & ~line_valid;
+  // the last word joins the line on its way to the output register
+  assign line_last_select = {8{capture_valid & capture_last}} & (8'd1 << capture_word);
+  assign line_last_data = read_data;
+
+  assign idle = fifo_empty & (tag_valid == 16'd0) & ~readout_busy & ~capture_valid & ~line_full;
 
 endmodule

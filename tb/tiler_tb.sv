@@ -29,6 +29,7 @@ module tiler_tb;
   localparam [7:0] OP_LANES = 8'h0F;
   localparam [7:0] OP_RING_PULSE = 8'h10;
   localparam [7:0] OP_TEST_RESET = 8'h11;
+  localparam [7:0] OP_RATE = 8'h12;
   localparam [7:0] OP_END = 8'hFF;
 
   localparam [15:0] REG_CONTROL = 16'h00;
@@ -157,7 +158,23 @@ module tiler_tb;
   reg s_ring_out_valid;
   reg [31:0] s_ring_out_data;
 
+  // Outputs are unknown at power-up until their domain's reset has been seen low at three rising edges, so the
+  // monitors skip every sample taken before that.
+  int core_reset_edges = 0;
+  int ring_reset_edges = 0;
+  bit s_core_defined = 1'b0;
+  bit s_ring_defined = 1'b0;
+
+  always @(posedge clk_core)
+    if (!rst_core_n && core_reset_edges < 3)
+      core_reset_edges++;
+
+  always @(posedge clk_ring)
+    if (!rst_ring_n && ring_reset_edges < 3)
+      ring_reset_edges++;
+
   always @(negedge clk_core) begin
+    s_core_defined = core_reset_edges >= 3;
     s_vtx_valid = vtx_valid;
     s_vtx_ready = vtx_ready;
     s_prim_valid = prim_valid;
@@ -179,6 +196,7 @@ module tiler_tb;
   end
 
   always @(negedge clk_ring) begin
+    s_ring_defined = ring_reset_edges >= 3;
     s_ring_out_valid = ring_out_valid;
     s_ring_out_data = ring_out_data;
   end
@@ -288,6 +306,9 @@ module tiler_tb;
   bit hold_b = 1'b0;
   bit source_reset = 1'b0;
   bit abort_stream = 1'b0;
+  bit stream_hold = 1'b0;
+  bit hold_aw = 1'b0;
+  bit force_w = 1'b0;
   bit present_prim = 1'b0;
   bit present_vertex = 1'b0;
   bit initialised = 1'b0;
@@ -321,6 +342,20 @@ module tiler_tb;
   longint vertices_at_last_prim = 0;
   longint prims_in_window = 0;
 
+  // Rate windows. A window opens at the transfer of one primitive and closes at the transfer of a later one.
+  // It counts the cycles between those two edges, the primitives after the first up to and including the
+  // last, and the vertex beats transferred after the opening edge up to and including the closing edge.
+  bit rate_opening = 1'b0;
+  bit rate_closing = 1'b0;
+  string rate_label;
+  longint rate_start = -1;
+  longint rate_prims = 0;
+  string window_label [$];
+  longint window_start [$];
+  longint window_end [$];
+  longint window_prims [$];
+  longint vertex_cycle [$];
+
   // close latency
   bit latency_armed = 1'b0;
   bit latency_done = 1'b0;
@@ -339,6 +374,7 @@ module tiler_tb;
       if (s_vtx_valid && s_vtx_ready) begin
         vertex_pointer++;
         vertices_accepted++;
+        vertex_cycle.push_back(cycle);
         last_progress = cycle;
         if (measuring && first_prim_cycle >= 0)
           window_vertices++;
@@ -347,7 +383,7 @@ module tiler_tb;
       if (source_reset) begin
         vtx_valid = 1'b0;
         vertex_pointer = vertex_resume;
-      end else if (!vtx_valid && vertex_pointer < vertex_limit) begin
+      end else if (!vtx_valid && !stream_hold && vertex_pointer < vertex_limit) begin
         if (present_vertex || mode_gap == 0 || $urandom_range(99) >= mode_gap) begin
           vtx_valid = 1'b1;
           vtx_data = vertex_record(vertex_pointer);
@@ -472,7 +508,7 @@ module tiler_tb;
 
   // AXI slave
   initial begin : axi_slave
-    wait (initialised);
+    wait (s_core_defined);
     forever begin
       @(core_tick);
       // the fabric is reset with the block and drops what it still owes
@@ -518,8 +554,8 @@ module tiler_tb;
         axi_bvalid = 1'b0;
         last_progress = cycle;
       end
-      axi_awready = (mode_aw_low == 0) || ($urandom_range(99) >= mode_aw_low);
-      axi_wready = !hold_w && ((mode_w_low == 0) || ($urandom_range(99) >= mode_w_low));
+      axi_awready = !hold_aw && ((mode_aw_low == 0) || ($urandom_range(99) >= mode_aw_low));
+      axi_wready = force_w || (!hold_w && ((mode_w_low == 0) || ($urandom_range(99) >= mode_w_low)));
       if (!axi_bvalid && !hold_b && b_due.size() > 0 && b_due[0] <= cycle) begin
         axi_bvalid = 1'b1;
         axi_bresp = b_error[0] ? 2'b10 : 2'b00;
@@ -535,6 +571,7 @@ module tiler_tb;
   bit w_valid_at_grace = 1'b0;
   bit w_grace_beat_seen = 1'b0;
   bit both_reset = 1'b0;
+  bit first_cycle_offer = 1'b0;
   int reset_valid_cycles = 0;
   longint reset_valid_last = 0;
 
@@ -551,7 +588,7 @@ module tiler_tb;
   reg [1:0] p_bresp;
 
   initial begin : protocol_checker
-    wait (initialised);
+    wait (s_core_defined);
     forever begin
       @(core_tick);
       // the master tells a reset of both domains through a synchroniser, so it gets one edge more than the streams
@@ -603,7 +640,7 @@ module tiler_tb;
       if (reset_phase == 2 && cycle <= reset_rise_cycle + 4) begin
         if ((s_vtx_valid && s_vtx_ready) || (s_prim_valid && s_prim_ready))
           fail($sformatf("stream transfer at edge %0d after rst_core_n rose", cycle - reset_rise_cycle));
-        if (cycle == reset_rise_cycle + 1 && !(s_vtx_valid && s_prim_valid))
+        if (cycle == reset_rise_cycle + 1 && first_cycle_offer && !(s_vtx_valid && s_prim_valid))
           fail("bench: no access offered in the first cycle after core reset");
       end
       if (fabric_reset)
@@ -633,6 +670,7 @@ module tiler_tb;
   reg [31:0] ring_words [$];
 
   initial begin : ring_monitor
+    wait (s_ring_defined);
     forever begin
       @(ring_tick);
       if (trace && (s_ring_out_valid || ring_in_valid))
@@ -1105,7 +1143,7 @@ module tiler_tb;
   endtask
 
   task automatic send_prim(input [95:0] data, input bit last);
-    while (!present_prim && mode_gap > 0 && $urandom_range(99) < mode_gap && !abort_stream) begin
+    while ((stream_hold || (!present_prim && mode_gap > 0 && $urandom_range(99) < mode_gap)) && !abort_stream) begin
       prim_valid = 1'b0;
       @(core_tick);
     end
@@ -1137,6 +1175,20 @@ module tiler_tb;
       prims_in_window++;
       vertices_at_last_prim = window_vertices;
     end
+    if (rate_start >= 0)
+      rate_prims++;
+    if (rate_opening) begin
+      rate_opening = 1'b0;
+      rate_start = cycle;
+      rate_prims = 0;
+    end else if (rate_closing && rate_start >= 0) begin
+      rate_closing = 1'b0;
+      window_label.push_back(rate_label);
+      window_start.push_back(rate_start);
+      window_end.push_back(cycle);
+      window_prims.push_back(rate_prims);
+      rate_start = -1;
+    end
   endtask
 
   task automatic pulse_fence();
@@ -1165,6 +1217,11 @@ module tiler_tb;
       idle_window = 1'b0;
     end
     ring_access(1'b1, offset, value, back);
+    // after a core reset the geometry pipe starts again once enable is written
+    if (offset == REG_CONTROL && value[0] && stream_hold) begin
+      stream_hold = 1'b0;
+      $display("CONTROL enable written at cycle %0d, the streams start again", cycle);
+    end
   endtask
 
   // background writes keep their order
@@ -1191,35 +1248,80 @@ module tiler_tb;
     async_delay.push_back(delay);
   endtask
 
-  task automatic core_reset_start(input int kind, input bit enable_in_reset, input int resume_vertex);
+  task automatic core_reset_start(input int kind, input bit enable_in_reset, input int resume_vertex, input int period,
+                                  input int low, input int high, input int next_limit);
     fork
-      core_reset_scenario(kind, enable_in_reset, resume_vertex);
+      core_reset_scenario(kind, enable_in_reset, resume_vertex, period, low, high, next_limit);
     join_none
   endtask
 
-  task automatic core_reset_scenario(input int kind, input bit enable_in_reset, input int resume_vertex);
+  // Kinds: 1 a data beat waiting for its accepted address, 2 responses owed, 3 both resets, 4 an address held
+  // waiting while the fabric takes any data beat offered. With a period, the reset lands on a primitive
+  // whose place in its block (counted from the arm) lies from low to high.
+  task automatic core_reset_scenario(input int kind, input bit enable_in_reset, input int resume_vertex,
+                                     input int period, input int low, input int high, input int next_limit);
     int waited;
+    int aw_waiting;
+    longint arm_prims;
+    longint arm_vertices;
+    longint position;
     $display("core reset scenario %0d armed at cycle %0d", kind, cycle);
-    if (kind == 1)
-      hold_w = 1'b1;
-    else
-      hold_b = 1'b1;
+    arm_prims = prims_accepted;
+    arm_vertices = vertices_accepted;
+    case (kind)
+      1: hold_w = 1'b1;
+      4: begin
+        hold_aw = 1'b1;
+        force_w = 1'b1;
+      end
+      default: hold_b = 1'b1;
+    endcase
     waited = 0;
-    while (kind == 1 ? !(aw_count > w_count) : !(writes_done - b_count >= 2)) begin
+    aw_waiting = 0;
+    forever begin
+      if (kind == 1 && aw_count > w_count && s_wvalid)
+        break;
+      if (kind == 4 && aw_waiting >= 32)
+        break;
+      if ((kind == 2 || kind == 3) && writes_done - b_count >= 2)
+        break;
       @(core_tick);
+      aw_waiting = s_awvalid ? aw_waiting + 1 : 0;
       if (++waited > 50000) begin
         fail("core reset scenario: the traffic it waits for never came");
         break;
       end
     end
 
+    // give the master time to offer a data beat ahead of its address
+    if (kind == 4) begin
+      for (int k = 0; k < 64 && w_count <= aw_count; k++)
+        @(core_tick);
+      $display("axi_awvalid waiting since cycle %0d (address %010h), %0d data beats taken ahead of their addresses",
+               cycle - aw_waiting, s_awaddr, w_count - aw_count);
+    end
+
     // fall 200 ps before an edge with a stream transfer on it
     if (kind == 3)
       ring_acquire();
-    for (int k = 0; k < 400; k++) begin
-      @(core_tick);
-      if ((vtx_valid && vtx_ready) || (prim_valid && prim_ready))
-        break;
+    if (period > 0) begin
+      bit found;
+      found = 1'b0;
+      for (int k = 0; k < 4000 && !found; k++) begin
+        @(core_tick);
+        position = (prims_accepted - arm_prims) % period;
+        found = prim_valid && prim_ready && position >= low && position <= high;
+      end
+      if (!found)
+        fail("core reset scenario: no primitive in the block window was offered");
+      $display("the reset lands on primitive %0d after the arm, %0d of its block, with %0d vertex beats taken since",
+               prims_accepted - arm_prims, position, vertices_accepted - arm_vertices);
+    end else begin
+      for (int k = 0; k < 400; k++) begin
+        @(core_tick);
+        if ((vtx_valid && vtx_ready) || (prim_valid && prim_ready))
+          break;
+      end
     end
     #(period_ns - DRIVE_DELAY - 0.2);
     rst_core_n = 1'b0;
@@ -1241,9 +1343,10 @@ module tiler_tb;
     reset_phase = 1;
     abort_stream = 1'b1;
     source_reset = 1'b1;
+    stream_hold = 1'b1;
     poll_enable = 1'b0;
     vertex_resume = resume_vertex;
-    vertex_limit = vertex_total;
+    vertex_limit = next_limit;
     repeat (2) @(core_tick);
     w_valid_at_grace = axi_wvalid;
     w_grace_beat_seen = 1'b0;
@@ -1251,19 +1354,28 @@ module tiler_tb;
     pulse_fence();
     repeat (4) @(core_tick);
     hold_w = 1'b0;
+    if (kind == 4) begin
+      repeat (16) @(core_tick);
+      $display("axi_awready released at cycle %0d, axi_awvalid %0d, aw %0d w %0d", cycle, s_awvalid, aw_count, w_count);
+      hold_aw = 1'b0;
+      force_w = 1'b0;
+    end
     repeat (kind == 3 ? 60 : 20) @(core_tick);
 
     // a write while the core is in reset is carried to it when the reset ends
     if (enable_in_reset) begin
       reg [31:0] back;
       ring_access(1'b1, REG_CONTROL, 32'd1, back);
+      stream_hold = 1'b0;
       $display("CONTROL enable written in the core reset at cycle %0d", cycle);
       repeat (40) @(core_tick);
     end
 
-    // rise between edges with both streams offering from the first edge after
+    // Rise between edges. Both streams offer from the first edge after it when enable was written in the
+    // reset, and otherwise from the enable write.
     present_prim = 1'b1;
     present_vertex = 1'b1;
+    first_cycle_offer = !stream_hold;
     source_reset = 1'b0;
     @(core_tick);
     reset_rise_cycle = cycle;
@@ -1298,7 +1410,7 @@ module tiler_tb;
     end
     wait_ring(12);
     poll_enable = 1'b1;
-    $display("core reset scenario %0d done at cycle %0d", kind, cycle);
+    $display("core reset scenario %0d done at cycle %0d: aw %0d w %0d b %0d", kind, cycle, aw_count, w_count, b_count);
   endtask
 
   task automatic ring_reset_scenario();
@@ -1427,6 +1539,26 @@ module tiler_tb;
         fail($sformatf("write to chunk %0d at cycle %0d belongs to no region", log_chunk[i], log_cycle[i]));
     if (latency_armed && !latency_done)
       fail("the block whose close latency is measured never reached memory");
+    foreach (window_start[i]) begin
+      longint cycles;
+      longint vertices;
+      longint allowed;
+      cycles = window_end[i] - window_start[i];
+      vertices = 0;
+      foreach (vertex_cycle[k])
+        if (vertex_cycle[k] > window_start[i] && vertex_cycle[k] <= window_end[i])
+          vertices++;
+      // each stream is limited to one item every two cycles on its own, so the busier stream sets the allowance
+      allowed = 2 * (window_prims[i] > vertices ? window_prims[i] : vertices);
+      $display("rate %s: %0d cycles from cycle %0d to %0d, %0d primitives, %0d vertex beats, %0.3f cycles a primitive, %0.3f a vertex, %0d allowed",
+               window_label[i], cycles, window_start[i], window_end[i], window_prims[i], vertices,
+               real'(cycles) / real'(window_prims[i]), real'(cycles) / real'(vertices), allowed);
+      if (cycles > allowed)
+        fail($sformatf("rate %s: %0d cycles for %0d primitives and %0d vertex beats, %0d allowed", window_label[i],
+                       cycles, window_prims[i], vertices, allowed));
+    end
+    if (rate_opening || rate_closing || rate_start >= 0)
+      fail("a rate window was opened and never closed");
     if (first_prim_cycle >= 0) begin
       longint cycles;
       cycles = last_prim_cycle - first_prim_cycle + 1;
@@ -1459,11 +1591,29 @@ module tiler_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     load_case(test_name);
+
+    // power-up, checked as a reset of both domains with the fabric reset alongside
+    reset_fall_cycle = 1;
+    reset_phase = 1;
+    both_reset = 1'b1;
+    fabric_reset = 1'b1;
+    idle_window = 1'b1;
     repeat (5) @(ring_tick);
     rst_ring_n = 1'b1;
     repeat (30) @(core_tick);
+    reset_rise_cycle = cycle;
+    reset_phase = 2;
     #(0.2);
     rst_core_n = 1'b1;
+    fabric_reset = 1'b0;
+    reset_valid_cycles = 0;
+    fork
+      begin
+        repeat (9) @(core_tick);
+        reset_phase = 0;
+        both_reset = 1'b0;
+      end
+    join_none
     repeat (5) @(ring_tick);
     initialised = 1'b1;
     poll_enable = 1'b1;
@@ -1525,10 +1675,18 @@ module tiler_tb;
         end
         OP_ERROR: error_countdown = int'(op[31:0]);
         OP_CORE_RESET: begin
+          int limit;
           resume = pc;
           while (resume < STIM_DEPTH - 1 && stim[resume][127:120] != OP_RESUME)
             resume++;
-          core_reset_start(int'(op[3:0]), op[4], int'(stim[resume][31:0]));
+          limit = vertex_total;
+          for (int i = resume + 1; i < STIM_DEPTH && stim[i][127:120] != OP_END; i++)
+            if (stim[i][127:120] == OP_RESUME) begin
+              limit = int'(stim[i][31:0]);
+              break;
+            end
+          core_reset_start(int'(op[3:0]), op[4], int'(stim[resume][31:0]), int'(op[15:8]), int'(op[23:16]),
+                           int'(op[31:24]), limit);
         end
         OP_RESUME: begin
           if (!abort_stream)
@@ -1561,6 +1719,14 @@ module tiler_tb;
             load_case($sformatf("%s.lanes%0d", test_name, lanes));
             if (case_lanes != lanes || vertex_index[vertex_pointer] != first_index)
               fail("the case for this lane count does not continue the one that was loaded");
+          end
+        end
+        OP_RATE: begin
+          if (op[7:0] == 8'd1) begin
+            rate_label = $sformatf("%0s", op[95:32]);
+            rate_opening = 1'b1;
+          end else begin
+            rate_closing = 1'b1;
           end
         end
         OP_MODE: begin
