@@ -336,6 +336,8 @@ reset-x-fault: $(RESET_NETLIST) | $(SIM_LIBS)
 	@grep -q "^FAIL  settled  vtx_ready = x" $(GATESIM)/unreset/check.txt || { echo "reset_x did not name vtx_ready"; exit 1; }
 	@echo "reset_x rejected the unreset output"
 
+CHECK_DB ?= $(BUILD)/3_3_detail.odb
+
 # The check must also reject a signal wire in a reserved M7 stripe and an SLVT share above
 # 35%, each planted alone in a copy of the database.
 LAYOUT_FAULTS := m7_reserve:m7_reserve/signals slvt:slvt/share
@@ -415,8 +417,6 @@ congestion: $(BUILD)/3_3_detail.odb
 # floorplan and scan targets on the placed database
 
 CHECK_FLOORPLAN = env FLOORPLAN_DB=$(BUILD)/2_6_pins.odb IN_DB=$(1) $(OPENROAD) scripts/check_floorplan.tcl
-
-CHECK_DB ?= $(BUILD)/3_3_detail.odb
 
 check-floorplan: $(CHECK_DB)
 	$(call CHECK_FLOORPLAN,$<)
