@@ -593,8 +593,45 @@ def binning():
             a = 20000 + 40 * b + 20 * side + k
             x = 63 * 32 * side + 4 * (k % 2)
             y = 32 * (k // 2)
+            if b == blocks - 1 and p == 31:
+                c.add("write", tm.REGION_SIZE, 64 | 2 << 8)
             c.prim((a, a + 1, a + 2), box(x + 2, y + 2, x + 25, y + 29), last=(b == blocks - 1 and p == 31))
     c.wait(6)
+    c.fence()
+
+    # A region two tiles high under triangles that span tile rows 0 to 31, 34 vertices a block. Each
+    # triangle covers one or two columns of a two-tile group, 12 groups spread over the width, so rows 0 and
+    # 1 hold 24 groups a block. The 30 rows below the region get no entry and must cost no walk cycle.
+    for b in range(blocks):
+        if b == 2:
+            c.add("rate", RATE_OPEN, 3, "cutrows")
+        if b == blocks - 1:
+            c.add("rate", RATE_CLOSE, 3, "cutrows")
+        groups = [(3 * k + b) % 32 for k in range(12)]
+        for p in range(32):
+            a = 30000 + 40 * b + p
+            x = 64 * groups[p % 12]
+            right = 60 if p % 2 else 25
+            c.prim((a, a + 1, a + 2), box(x + 3, 2, x + right, 32 * 31 + 29), last=(b == blocks - 1 and p == 31))
+    c.wait(7)
+    c.fence()
+
+    # The same region under triangles that stay inside rows 0 and 1, on every other two-tile group of the
+    # width, 34 vertices a block. Each block covers 32 groups and 48 tiles, and its two row spans hold 124
+    # tiles, so a walk of 62 cycles fits the 68 cycles of a block at the required rate. All tiles of a block
+    # lie in combiner SRAMs 0 and 1, or 2 and 3, and the next block moves to the other pair.
+    for b in range(blocks):
+        if b == 2:
+            c.add("rate", RATE_OPEN, 4, "spread")
+        if b == blocks - 1:
+            c.add("rate", RATE_CLOSE, 4, "spread")
+        groups = [(2 * k + b) % 32 for k in range(16)]
+        for p in range(32):
+            a = 40000 + 40 * b + p
+            x = 64 * groups[p % 16]
+            right = 60 if p % 2 else 25
+            c.prim((a, a + 1, a + 2), box(x + 3, 2, x + right, 32 + 29), last=(b == blocks - 1 and p == 31))
+    c.wait(8)
     c.fence()
     return c
 
