@@ -116,7 +116,7 @@ endef
 # a stage that fails leaves no output behind that could pass for a finished one
 .DELETE_ON_ERROR:
 
-.PHONY: all test test-function test-flow synth floorplan place chains cts route final scan-shift scan-shift-fault reset-x reset-x-fault check-layout-fault port-skew port-skew-fault own-checks signoff-run signoff own-verdict-fault congestion clean ci-flow ci-flow-fault check-floorplan check-floorplan-fault openroad FORCE
+.PHONY: all test test-function test-flow synth floorplan place chains cts route final scan-shift scan-shift-fault reset-x reset-x-fault check-layout-fault port-skew port-skew-fault own-checks signoff-run signoff own-verdict-fault final-image congestion clean ci-flow ci-flow-fault check-floorplan check-floorplan-fault openroad FORCE
 all: place
 
 FORCE:
@@ -268,6 +268,12 @@ $(STAMPS)/5_3_final: $(BUILD)/5_2_route.odb flow/final.tcl $(TREE_INPUTS) FORCE
 $(FINAL)/tiler.odb: $(STAMPS)/5_3_final | $(LIB_COPIES)
 	$(call openroad_stage,final,flow/final.tcl,$(BUILD)/5_2_route.odb,$@)
 	@cat $(REPORTS)/final_summary.txt
+
+# picture of the routed block
+final-image: $(FINAL)/tiler.odb
+	@mkdir -p $(REPORTS)/final
+	env IN_DB=$< REPORT_DIR=$(REPORTS)/final $(OPENROAD) flow/final_image.tcl > $(LOGS)/final_image.log 2>&1 \
+	  || { tail -20 $(LOGS)/final_image.log; exit 1; }
 
 # The layout LEFs are named by absolute paths in a run-time copy of the kit's layer setup,
 # since the copy's relative paths would count from the DEF's folder. The SRAM views have no
