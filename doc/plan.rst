@@ -540,14 +540,17 @@ The ECO passes when the banned-cell count is zero and every target holds with th
 Results
 -------
 
-=================================================  ================================  =================
+=================================================  ================================  ===========================
 target                                             limit                             measured
-=================================================  ================================  =================
-setup and hold, ``func`` and ``shift``, SS and FF  no negative slack                 not yet measured
-cycles per primitive, per new vertex               at most 2.0                       not yet measured
-cells                                              50,000 planned, 100,000 ceiling   not yet measured
-utilization at floorplan                           52%                               not yet measured
-SLVT share                                         at most 35% of instances          not yet measured
-static drop on each rail                           at most 3%                        not yet measured
+=================================================  ================================  ===========================
+setup and hold, ``func`` and ``shift``, SS and FF  no negative slack                 setup -27.5 ps at SS
+cycles per primitive, per new vertex               at most 2.0                       1.25, 1.18
+cells                                              50,000 planned, 100,000 ceiling   109,339 routed
+utilization at floorplan                           52%                               52.2%
+SLVT share                                         at most 35% of instances          0.8%
+static drop on each rail                           at most 3%                        0.90%
 banned cells after the ECO                         0                                 not yet measured
-=================================================  ================================  =================
+=================================================  ================================  ===========================
+
+Slack, cells, utilization, SLVT share and drop are from run signoff-4cfdbb6 (``runs/first_pass.rst``),
+on the RTL of commit 61895f8. The rates are from the bench's workload at commit a194e93.

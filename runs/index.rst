@@ -2,9 +2,10 @@ Runs
 ====
 
 Each run that decided something has a record in this folder. Slack is at the
-slow corner with 5% OCV and 30 ps setup uncertainty, from placement estimates
-(no clock tree, no parasitics). Hold, overflow and DRC stay empty until the
-clock tree and routing exist.
+slow corner with 5% OCV and 30 ps setup uncertainty. Up to detailed placement it
+comes from placement estimates, with no clock tree and no parasitics; for the
+routed run it comes from the flow's own extraction of the final layout. Hold is
+the worst of the slow and fast corners.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +87,14 @@ clock tree and routing exist.
      - 
      - 15,825
      - ``trial_size.rst``
+   * - signoff-4cfdbb6
+     - 4cfdbb6 (RTL 61895f8)
+     - 2
+     - GDS, full sign-off
+     - -27.5
+     - -796
+     - +0.4 (FF)
+     - 0 at global route
+     - router 0; deck 395 (M7.W.2)
+     - @@AREA@@
+     - ``first_pass.rst``

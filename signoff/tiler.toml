@@ -90,8 +90,8 @@ model = ["sim/fakeregfile_128x64.v"]
 
 [[allow]]
 what = "constant_output"
-names = ["axi_awlen*", "axi_awcache*", "axi_awprot*", "axi_wlast", "axi_bready"]
-reason = "the interface fixes these AXI fields: every write is one beat with fixed attributes, and responses are always taken"
+names = ["axi_awlen*", "axi_awcache*", "axi_awprot*", "axi_wlast", "axi_bready", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "the interface fixes these AXI fields: every write is one 64-byte-aligned beat with fixed attributes, and responses are always taken"
 
 [[crossing]]
 scheme = "reset"
