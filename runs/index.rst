@@ -96,5 +96,5 @@ the worst of the slow and fast corners.
      - +0.4 (FF)
      - 0 at global route
      - router 0; deck 395 (M7.W.2)
-     - @@AREA@@
+     - 15,748
      - ``first_pass.rst``
