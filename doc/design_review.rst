@@ -116,7 +116,7 @@ handled have no row; the runs that show them are named in the bench.
      - | ``test=rst_core_w``
        | ``test=rst_core_b``
        | ``test=rst_both``
-   * - R19
+   * - R18
      - Blocks of two 16-triangle strips in tile columns 0 and 63 made the binner walk every group between them, 263 cycles a block against the 72 that 36 vertices allow (8.2 cycles a primitive at ``LANES`` = 2).
      - serious
      - The walk steps only through covered groups of each row, from a map built one row ahead from the block's rectangles. The same blocks walk in 20 cycles.

@@ -23,7 +23,7 @@ reason from a report, a review or a failing test.
 
 The first pass to GDS (run signoff-4cfdbb6, `runs/first_pass.rst`) used the RTL
 of commit 61895f8. Commit a194e93 changed the binner and the combiner after
-the second review of the plan (design review R17 to R19), so the frozen RTL
+the second review of the plan (design review R17 and R18), so the frozen RTL
 has not been laid out yet: the next pass takes it to GDS.
 
 `make signoff` ran in a clean checkout of commit 4cfdbb6 (run
@@ -49,19 +49,21 @@ The rows of `signoff/pending` hold each miss with its figure.
 
 The project's own checks on the final database: the shift through all 17
 chains and the four-state reset simulation pass, and `check_floorplan` passes
-(53.7% utilization with 109,339 cells, no signal wire in the M7 reserve, SLVT share 0.8%). Port
-registers lie up to 36.5 ps from the mean clock arrival at the slow corner
+(53.7% utilization with 109,339 cells, no signal wire in the M7 reserve,
+SLVT share 0.8%). Port registers lie up to 36.5 ps from the mean clock arrival at the slow corner
 (`axi_awaddr` registers), against the plan's 30 ps; 18.4 ps at the fast
 corner.
 
-Known weaknesses, found by probes and unit benches but not yet fixed:
+Known misses and weaknesses, from the bench, probes and unit benches, not yet fixed:
 
 - Blocks whose entries fall in only two of the four combiner SRAMs, about one
   entry a line, run at 2.95 cycles a primitive against the required 2.0
   (window `spread` of bench run `binning`: 2,739 cycles against 1,972 allowed
   over 29 blocks of 32 two-tile groups). The same 32 groups spread over all
   four SRAMs meet the rate (1,969 cycles). The plan's drain figure assumes
-  lines that fill, and the design has no fix for this pattern yet.
+  lines that fill, and the design has no fix for this pattern yet. While
+  that run fails, signoff cannot measure coverage or mutants; both were last
+  measured at commit a194e93, before the window was added.
 - Three mutants survive. One holds the ring's configuration request for a
   single ring cycle, which the core still captures at the specified clock
   ratio. One makes the binner count combiner SRAM 0 as used, which adds stall
@@ -129,8 +131,10 @@ content of their inputs changes.
 | `make port-skew` | port registers within 30 ps of their clock's mean arrival, with the final parasitics |
 | `make signoff` | all of the above and the signoff run |
 
-Each own check has a target with `-fault` appended that plants a fault in a
-copy and must see the check fail.
+Each own check has a fault target (`scan-shift-fault`, `reset-x-fault`,
+`check-floorplan-fault`, `check-layout-fault`, `port-skew-fault` and
+`own-verdict-fault`) that plants a fault in a copy and must see the check
+fail.
 
 | folder | contents |
 |---|---|
