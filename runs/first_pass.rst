@@ -133,7 +133,8 @@ Sign-off
 --------
 
 ``make signoff`` ran the project's own checks beside ``signoff run signoff/tiler.toml --record`` on 12
-jobs. The own checks took about 20 minutes and the signoff run more than 70 minutes.
+jobs. The own checks took about 20 minutes and the signoff run 79 minutes, most of it in the routing
+check and the timing audits.
 
 .. code-block:: text
 
@@ -149,7 +150,13 @@ jobs. The own checks took about 20 minutes and the signoff run more than 70 minu
    drc           FAIL  rule/M7.W.2: 395 of 'Max. horizontal width of M7 : 640nm'
    electrical    FAIL  slew/func/SS: 94 pins over; worst combiner/_46487_/A2 0.3435 ns (at most 0.32)
    slack         FAIL  setup/func/SS: -0.027514 ns, 110 of 39625 endpoints miss, by 0.7969 ns in all
-   routing, goals, record                                   not finished when this record was written
+   routing, goals                                           PASS
+   levels, faults                                           N/A
+   record                                                   N/A   18 figures written to runs/signoff.csv
+   SIGNOFF FAIL tiler (not signed off): 22 passed; failed: gatesim, structure, crossings, drc, slack, electrical
+
+Commit 4cfdbb6 had no ``signoff/pending`` yet, so the verdict is FAIL. Every failed check now has a row
+there, and the signoff run would read OPEN with them.
 
 Own checks on the final database:
 

@@ -28,7 +28,9 @@ has not been laid out yet: the next pass takes it to GDS.
 
 `make signoff` ran in a clean checkout of commit 4cfdbb6 (run
 signoff-4cfdbb6, `runs/first_pass.rst`), from synthesis to GDS and through
-every check in both modes at the slow and fast corners. It is not signed off.
+every check in both modes at the slow and fast corners, in 79 minutes for
+the signoff run. Its verdict was SIGNOFF FAIL, with 22 checks passed and 6
+failed. It is not signed off.
 The rows of `signoff/pending` hold each miss with its figure.
 
 | check | result in run signoff-4cfdbb6 |
@@ -42,10 +44,10 @@ The rows of `signoff/pending` hold each miss with its figure.
 | gatesim | fail: the 36 runs from random starts pass on both netlists; the 12 from all ones stop in the bench's ring monitor at 4.1 ns, before the ring reset has acted (the bench waits for the resets since commit a194e93) |
 | drc | fail: 395 markers of M7.W.2, the M7 landings of the M6-to-M9 via stacks under the 1.6 um M9 straps |
 | electrical | fail: 94 pins over the 320 ps slew limit at SS after routing (worst 343.5 ps, in the combiner) |
-| slack | fail: setup at SS -27.5 ps, 110 endpoints, TNS -0.80 ns; hold met at every corner |
+| slack | fail: setup at SS -27.5 ps, 110 endpoints, TNS -0.80 ns; hold met at every corner (worst +0.7 ps) |
 | clocks, sdc, constrained, exceptions | pass (clock-pin slew at TT at most 60 ps, port registers within signoff's bar) |
-| macros, ir | pass |
-| routing, goals, record | not finished when this was written: the routing check was still confirming markers at its tiles' edges |
+| macros, ir, routing, goals | pass (no router marker, no open or short) |
+| record | figures written to `runs/signoff.csv` by `--record`, not compared |
 
 The project's own checks on the final database: the shift through all 17
 chains and the four-state reset simulation pass, and `check_floorplan` passes
