@@ -156,7 +156,7 @@ check and the timing audits.
    SIGNOFF FAIL tiler (not signed off): 22 passed; failed: gatesim, structure, crossings, drc, slack, electrical
 
 Commit 4cfdbb6 had no ``signoff/pending`` yet, so the verdict is FAIL. Every failed check now has a row
-there, and the signoff run would read OPEN with them.
+there.
 
 Own checks on the final database:
 
