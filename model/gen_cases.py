@@ -564,14 +564,19 @@ def binning():
     c.wait(4)
     c.fence()
 
+    # Each rate window opens at the third block of its section and closes at the last.
+    blocks = 32
+
+    def rate_window(b, number, name):
+        if b == 2:
+            c.add("rate", RATE_OPEN, number, name)
+        if b == blocks - 1:
+            c.add("rate", RATE_CLOSE, number, name)
+
     # Vertical strips of 32 triangles over tiles (0, 0) to (0, 15), 34 vertices a block. Every tile is in
     # combiner SRAM 0, and rows r and r + 8 share a line slot.
-    blocks = 32
     for b in range(blocks):
-        if b == 2:
-            c.add("rate", RATE_OPEN, 1, "vstrip")
-        if b == blocks - 1:
-            c.add("rate", RATE_CLOSE, 1, "vstrip")
+        rate_window(b, 1, "vstrip")
         for p in range(32):
             a = 10000 + 32 * b + p
             y = 32 * (p // 2)
@@ -583,10 +588,7 @@ def binning():
     # Two strips of 16 triangles a block, in tile columns 0 and 63 over rows 0 to 7, 36 vertices a block.
     # Each row's span runs from column 0 to column 63.
     for b in range(blocks):
-        if b == 2:
-            c.add("rate", RATE_OPEN, 2, "split")
-        if b == blocks - 1:
-            c.add("rate", RATE_CLOSE, 2, "split")
+        rate_window(b, 2, "split")
         for p in range(32):
             side = p // 16
             k = p % 16
@@ -603,10 +605,7 @@ def binning():
     # triangle covers one or two columns of a two-tile group, 12 groups spread over the width, so rows 0 and
     # 1 hold 24 groups a block. The 30 rows below the region get no entry and must cost no walk cycle.
     for b in range(blocks):
-        if b == 2:
-            c.add("rate", RATE_OPEN, 3, "cutrows")
-        if b == blocks - 1:
-            c.add("rate", RATE_CLOSE, 3, "cutrows")
+        rate_window(b, 3, "cutrows")
         groups = [(3 * k + b) % 32 for k in range(12)]
         for p in range(32):
             a = 30000 + 40 * b + p
@@ -621,10 +620,7 @@ def binning():
     # tiles, so a walk of 62 cycles fits the 68 cycles of a block at the required rate. All tiles of a block
     # lie in combiner SRAMs 0 and 1, or 2 and 3, and the next block moves to the other pair.
     for b in range(blocks):
-        if b == 2:
-            c.add("rate", RATE_OPEN, 4, "spread")
-        if b == blocks - 1:
-            c.add("rate", RATE_CLOSE, 4, "spread")
+        rate_window(b, 4, "spread")
         groups = [(2 * k + b) % 32 for k in range(16)]
         for p in range(32):
             a = 40000 + 40 * b + p
