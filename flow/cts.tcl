@@ -4,7 +4,7 @@ set block [ord::get_db_block]
 estimate_parasitics -placement
 
 # The SRAM clock pins leave the tree builder's sinks, since it would give them a macro tree of
-# their own, clocked well before the flops. Each is hung on a leaf of the register tree after.
+# their own, clocked well before the flops. Each is hung on the register tree after.
 set macro_clocks {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -25,9 +25,8 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# tree walks through the buffers below a net, stopping at clock gates
-proc tree_walk {net} {
-  set buffers {}
+# flops below a net, through buffers, stopping at clock gates
+proc tree_sinks {net} {
   set sinks {}
   set pending [list $net]
   while {[llength $pending]} {
@@ -40,14 +39,13 @@ proc tree_walk {net} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match BUF* $master]} {
-        lappend buffers $inst
         lappend pending [[$inst findITerm Y] getNet]
       } elseif {[string match SDF* $master]} {
         lappend sinks $inst
       }
     }
   }
-  return [list $buffers $sinks]
+  return $sinks
 }
 
 proc arrival {pin_name} {
@@ -77,7 +75,7 @@ proc net_driver {net} {
 # register tree: every buffer above an ungated flop
 sta::worst_slack_cmd max
 set core_net [[$block findBTerm clk_core] getNet]
-lassign [tree_walk $core_net] tree_buffers ungated
+set ungated [tree_sinks $core_net]
 set ungated_mean [mean [lmap flop $ungated {arrival "[$flop getName]/CLK"}]]
 set register_tree {}
 foreach flop $ungated {
@@ -122,7 +120,7 @@ proc hang {iterm below label} {
 # register tree where its branch delay brings its flops to the mean.
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lassign [tree_walk [[$inst findITerm GCLK] getNet]] branch_buffers gated
+    set gated [tree_sinks [[$inst findITerm GCLK] getNet]]
     set branch [expr {[mean [lmap flop $gated {arrival "[$flop getName]/CLK"}]] - [arrival "[$inst getName]/CLK"]}]
     hang [$inst findITerm CLK] $branch "clock gate [$inst getName]"
   }
