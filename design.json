@@ -18,6 +18,7 @@
     "rtl/tiler_comb_line.v",
     "rtl/tiler_comb.v",
     "rtl/tiler_axi.v",
+    "rtl/tiler_line_slice.v",
     "rtl/tiler_alloc_fence.v",
     "rtl/tiler_alloc_region.v",
     "rtl/tiler_alloc.v",
@@ -68,10 +69,10 @@
       "+test=axierror",
       "+test=binning",
       "+test=rst_core_w",
-      "+test=rst_core_b",
+      "+test=rst_core_b +ring_ns=9.97",
       "+test=rst_both",
       "+test=rst_ring",
-      "+test=mixed",
+      "+test=mixed +ring_ns=10.03",
       "+test=bigring"
     ]
   },

@@ -121,6 +121,12 @@ module tiler #(
   wire [7:0]   block_line_mask;
   wire         vbuf_ready_for_close;
   wire         vbuf_idle;
+  wire         sliced_line_valid;
+  wire         sliced_line_ready;
+  wire [21:0]  sliced_line_offset;
+  wire [511:0] sliced_line_data;
+  wire [7:0]   sliced_line_mask;
+  wire         block_slice_idle;
 
   // allocator
   wire [6:0]   region_width;
@@ -144,6 +150,12 @@ module tiler #(
   wire [21:0]  header_line_offset;
   wire [511:0] header_line_data;
   wire [7:0]   header_line_mask;
+  wire         sliced_header_valid;
+  wire         sliced_header_ready;
+  wire [21:0]  sliced_header_offset;
+  wire [511:0] sliced_header_data;
+  wire [7:0]   sliced_header_mask;
+  wire         header_slice_idle;
   wire         flush;
   wire [5:0]   status_flags;
   wire [4:0]   status_fences;
@@ -192,6 +204,7 @@ module tiler #(
   wire [7:0]   tile_line_mask;
   wire         comb_idle;
   wire         writes_idle;
+  wire         lines_idle;
   wire         bresp_error;
 
   // ring crossings
@@ -425,27 +438,60 @@ module tiler #(
     .comb_idle(comb_idle)
   );
 
+  // line slices on the long runs to the east edge
+  tiler_line_slice #(
+    .WIDTH(542)
+  ) block_slice (
+    .clk(clk_core),
+    .rst_port(core_rst_port),
+    .rst(core_rst),
+    .in_valid(block_line_valid),
+    .in_ready(block_line_ready),
+    .in_data({block_line_offset, block_line_mask, block_line_data}),
+    .out_valid(sliced_line_valid),
+    .out_ready(sliced_line_ready),
+    .out_data({sliced_line_offset, sliced_line_mask, sliced_line_data}),
+    .idle(block_slice_idle)
+  );
+
+  tiler_line_slice #(
+    .WIDTH(542)
+  ) header_slice (
+    .clk(clk_core),
+    .rst_port(core_rst_port),
+    .rst(core_rst),
+    .in_valid(header_line_valid),
+    .in_ready(header_line_ready),
+    .in_data({header_line_offset, header_line_mask, header_line_data}),
+    .out_valid(sliced_header_valid),
+    .out_ready(sliced_header_ready),
+    .out_data({sliced_header_offset, sliced_header_mask, sliced_header_data}),
+    .idle(header_slice_idle)
+  );
+
+  assign lines_idle = writes_idle & block_slice_idle & header_slice_idle;
+
   tiler_axi write_master (
     .clk(clk_core),
     .rst_port(core_rst_port),
     .rst(core_rst),
     .full_reset(ring_reset_seen),
     .ring_base(ring_base),
-    .block_line_valid(block_line_valid),
-    .block_line_ready(block_line_ready),
-    .block_line_offset(block_line_offset),
-    .block_line_data(block_line_data),
-    .block_line_mask(block_line_mask),
+    .block_line_valid(sliced_line_valid),
+    .block_line_ready(sliced_line_ready),
+    .block_line_offset(sliced_line_offset),
+    .block_line_data(sliced_line_data),
+    .block_line_mask(sliced_line_mask),
     .tile_line_valid(tile_line_valid),
     .tile_line_ready(tile_line_ready),
     .tile_line_offset(tile_line_offset),
     .tile_line_data(tile_line_data),
     .tile_line_mask(tile_line_mask),
-    .header_line_valid(header_line_valid),
-    .header_line_ready(header_line_ready),
-    .header_line_offset(header_line_offset),
-    .header_line_data(header_line_data),
-    .header_line_mask(header_line_mask),
+    .header_line_valid(sliced_header_valid),
+    .header_line_ready(sliced_header_ready),
+    .header_line_offset(sliced_header_offset),
+    .header_line_data(sliced_header_data),
+    .header_line_mask(sliced_header_mask),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),
@@ -496,7 +542,7 @@ module tiler #(
     .xbar_idle(xbar_idle),
     .comb_idle(comb_idle),
     .vbuf_idle(vbuf_idle),
-    .writes_idle(writes_idle),
+    .writes_idle(lines_idle),
     .sweep_valid(sweep_valid),
     .sweep_write(sweep_write),
     .sweep_address(sweep_address),

@@ -59,7 +59,7 @@ module tiler_asm (
   // stage 2
   reg        s2_valid;
   reg [47:0] s2_index;
-  reg [1:0]  s2_new;
+  reg [2:0]  s2_new;
   reg [2:0]  s2_pending;
   reg [2:0]  s2_hit;
   reg [17:0] s2_hit_slot;
@@ -67,7 +67,6 @@ module tiler_asm (
   reg        s2_dup20;
   reg        s2_dup21;
   reg [6:0]  s2_base;
-  reg [1:0]  s2_count;
   reg [5:0]  s2_slot;
   reg [4:0]  s2_number;
   reg [22:0] s2_rect;
@@ -171,20 +170,20 @@ module tiler_asm (
   assign new_vertex[1] = ~hit[1] & ~dup10;
   assign new_vertex[2] = ~hit[2] & ~dup20 & ~dup21;
 
-  wire new_none = ~new_vertex[0] & ~new_vertex[1] & ~new_vertex[2];
-  wire new_all = new_vertex[0] & new_vertex[1] & new_vertex[2];
-  wire new_one = (new_vertex[0] ^ new_vertex[1] ^ new_vertex[2]) & ~new_all;
-  wire new_two = ~new_none & ~new_one & ~new_all;
+  wire new_any = |new_vertex;
+  wire new_several = (new_vertex[0] & new_vertex[1]) | (new_vertex[0] & new_vertex[2]) | (new_vertex[1] & new_vertex[2]);
+  wire new_all = &new_vertex;
 
   // vertices of the open block up to the primitive in stage 2, from registers only, so the
-  // compare does not feed an adder
+  // compare feeds neither the count nor an adder
+  wire [1:0] s2_count = {1'b0, s2_new[0]} + {1'b0, s2_new[1]} + {1'b0, s2_new[2]};
   wire [6:0] s2_end = s2_base + {5'd0, s2_count};
   wire [6:0] vertex_total = s2_valid ? s2_end : vertex_count;
 
   wire at_62 = (vertex_total == 7'd62);
   wire at_63 = (vertex_total == 7'd63);
   wire at_64 = (vertex_total == 7'd64);
-  wire overflow = (new_one & at_64) | (new_two & (at_63 | at_64)) | (new_all & (at_62 | at_63 | at_64));
+  wire overflow = (new_any & at_64) | (new_several & at_63) | (new_all & at_62);
 
   // a nearly full block takes one extra cycle to register the overflow decision
   wire hold = last_pending | prims_full | (near_full & ~(checked & ~overflow_checked));
@@ -248,14 +247,16 @@ module tiler_asm (
   end
 
   always @(posedge gated_clk) begin
-    if (rst | close_taken | advance) begin
+    if (rst | close_taken | advance)
       checked <= 1'b0;
-      overflow_checked <= 1'b0;
-    end else if (prim_out_valid & near_full & ~checked) begin
+    else if (prim_out_valid & near_full & ~checked)
       checked <= 1'b1;
-      overflow_checked <= overflow;
-    end
   end
+
+  // read only while checked is set, when it holds the check cycle's value until the primitive
+  // advances or the block closes, so it is loaded every cycle to keep enables off the compare
+  always @(posedge gated_clk)
+    overflow_checked <= overflow;
 
   // stage 2 registers
   always @(posedge gated_clk) begin
@@ -279,14 +280,13 @@ module tiler_asm (
   always @(posedge gated_clk) begin
     if (advance) begin
       s2_index <= {index2, index1, index0};
-      s2_new <= new_vertex[1:0];
+      s2_new <= new_vertex;
       s2_hit <= hit;
       s2_hit_slot <= hit_slot;
       s2_dup10 <= dup10;
       s2_dup20 <= dup20;
       s2_dup21 <= dup21;
       s2_base <= vertex_total;
-      s2_count <= {new_two | new_all, new_one | new_all};
       s2_number <= prim_count[4:0];
       s2_rect <= {prim_out_empty, prim_out_y1, prim_out_y0, prim_out_x1, prim_out_x0};
     end

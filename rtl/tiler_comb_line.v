@@ -253,6 +253,22 @@ module tiler_comb_line #(
     end
   end
 
+  // An eviction that finds the read port idle and the buffer empty reads
+  // its first word in the cycle it starts, so the head writes in the next
+  // cycle. Only the read enable waits for the chunk compare.
+  wire        direct_ready = ~readout_busy & ~line_valid;
+  wire        direct = evict & direct_ready;
+  wire [7:0]  head_first = head_tag_mask & ~(head_tag_mask - 8'd1);
+  wire        head_single = (head_tag_mask == head_first);
+  reg  [2:0]  head_first_word;
+  integer f;
+  always @* begin
+    head_first_word = 3'd0;
+    for (f = 0; f < 8; f = f + 1)
+      if (head_first[f])
+        head_first_word = f;
+  end
+
   // read-out of the written words only, one a cycle on the read port
   reg  [7:0]  readout_left;
   reg  [21:0] readout_chunk;
@@ -289,10 +305,10 @@ module tiler_comb_line #(
       line_full <= 1'b0;
     end else begin
       if (readout_start)
-        readout_busy <= 1'b1;
+        readout_busy <= ~(direct & head_single);
       else if (readout_end)
         readout_busy <= 1'b0;
-      capture_valid <= read_go;
+      capture_valid <= read_go | direct;
       line_full <= line_left;
     end
   end
@@ -300,7 +316,7 @@ module tiler_comb_line #(
   always @(posedge clk) begin
     if (readout_start) begin
       readout_slot <= start_slot;
-      readout_left <= evict ? head_tag_mask : tag_mask[8*candidate_slot +: 8];
+      readout_left <= evict ? (head_tag_mask & ~({8{direct_ready}} & head_first)) : tag_mask[8*candidate_slot +: 8];
       readout_chunk <= evict ? head_tag_chunk : tag_chunk[22*candidate_slot +: 22];
       readout_mask <= evict ? head_tag_mask : tag_mask[8*candidate_slot +: 8];
     end else if (read_go) begin
@@ -311,11 +327,14 @@ module tiler_comb_line #(
   // the last read of a line waits for an empty buffer, so these stay with
   // the line until it is taken
   always @(posedge clk) begin
-    capture_word <= readout_word;
-    capture_last <= readout_last;
+    capture_word <= readout_busy ? readout_word : head_first_word;
+    capture_last <= readout_busy ? readout_last : head_single;
     if (readout_end) begin
       capture_chunk <= readout_chunk;
       capture_mask <= readout_mask;
+    end else if (direct) begin
+      capture_chunk <= head_tag_chunk;
+      capture_mask <= head_tag_mask;
     end
   end
 
@@ -329,8 +348,8 @@ module tiler_comb_line #(
     .write_enable(write_go),
     .write_address({head_slot, write_word}),
     .write_data(write_data),
-    .read_enable(read_go),
-    .read_address({readout_slot, readout_word}),
+    .read_enable(read_go | direct),
+    .read_address(readout_busy ? {readout_slot, readout_word} : {head_slot, head_first_word}),
     .read_data(read_data)
   );
 
