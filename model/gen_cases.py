@@ -12,7 +12,7 @@ STAMP = "// made by model/gen_cases.py\n"
 OP = {"prim": 0x01, "delay": 0x02, "write": 0x03, "fence": 0x04, "stray": 0x05,
       "wait": 0x06, "check": 0x07, "error": 0x08, "core_reset": 0x09, "resume": 0x0A,
       "ring_reset": 0x0B, "latency": 0x0C, "forward": 0x0D, "mode": 0x0E, "lanes": 0x0F,
-      "ring_pulse": 0x10, "test_reset": 0x11, "rate": 0x12, "end": 0xFF}
+      "ring_pulse": 0x10, "test_reset": 0x11, "rate": 0x12, "drain": 0x13, "end": 0xFF}
 
 RATE_OPEN = 1
 RATE_CLOSE = 2
@@ -190,11 +190,16 @@ class Case:
             elif kind == "core_reset":
                 flags, period, low, high = (tuple(event[1:]) + (0, 0, 0))[:4]
                 word |= high << 24 | low << 16 | period << 8 | flags
-            elif kind == "rate":
+            elif kind == "rate" or (kind == "drain" and event[1] == RATE_OPEN):
                 action, number, label = event[1:]
                 word |= int.from_bytes(label.encode("ascii"), "big") << 32 | number << 8 | action
+            elif kind == "drain":
+                action, allowed, entries = event[1:]
+                word |= entries << 64 | allowed << 32 | action
             elif kind == "latency":
                 word |= event[2] << 32 | event[1]
+                if len(event) > 3:
+                    word |= 1 << 80 | event[3] << 64
             elif kind == "mode":
                 gap, aw_low, w_low, b_delay, flags = event[1:]
                 word |= flags << 32 | b_delay << 24 | w_low << 16 | aw_low << 8 | gap
@@ -626,9 +631,86 @@ def binning():
             a = 40000 + 40 * b + p
             x = 64 * groups[p % 16]
             right = 60 if p % 2 else 25
+            if b == blocks - 1 and p == 31:
+                c.add("write", tm.REGION_SIZE, 64 | 32 << 8)
             c.prim((a, a + 1, a + 2), box(x + 3, 2, x + right, 32 + 29), last=(b == blocks - 1 and p == 31))
     c.wait(8)
     c.fence()
+
+    # Blocks of 32 primitives on three shared vertices. A primitive listed in a block covers the tiles given,
+    # and the rest of the block covers none.
+    empty = box(50, 50, 40, 40)
+    index = [50000]
+
+    def tiles(x0, y0, x1, y1):
+        return box(32 * x0 + 3, 32 * y0 + 3, 32 * x1 + 28, 32 * y1 + 28)
+
+    def block(rects, last=False):
+        a = index[0]
+        index[0] += 3
+        for p in range(32):
+            c.prim((a, a + 1, a + 2), rects[p] if p < len(rects) else empty, last=last and p == 31)
+
+    # Drain at one-entry lines. Block b covers tile columns 8 (b mod 8) to 8 (b mod 8) + 7 over all 32 rows,
+    # one row a primitive. Rows y and y + 8 share a line slot, and so do columns x and x + 8, so every entry
+    # evicts a line that holds one entry and leaves in a line of its own. Each SRAM reads out one such line a
+    # cycle, so the four SRAMs could send four lines a cycle and the write channel, at one line a cycle, sets
+    # the pace. The allowance for each block is the largest of its lines at one a cycle, its one-entry
+    # read-outs in one SRAM, its walk groups at LANES = 2 and its primitives at one a cycle.
+    blocks = 12
+    drained = []
+    for b in range(blocks):
+        if b == 2:
+            c.add("drain", RATE_OPEN, 5, "drain")
+        if b == blocks - 1:
+            allowed = sum(max(n + tm.block_chunks(3), n // 4, n // 2, 32) for n in drained[2:])
+            c.add("drain", RATE_CLOSE, allowed, sum(drained[2:]))
+        x = 8 * (b % 8)
+        block([tiles(x, y, x + 7, y) for y in range(32)], last=(b == blocks - 1))
+        drained.append(8 * 32)
+    c.wait(9)
+    c.fence()
+
+    # Entries of one walk still queued in the combiner when a later walk starts. Six blocks put six entries
+    # in each of the 64 lines of an 8 x 8 tile window, the next block covers the window eight columns east,
+    # whose tiles share those lines, so each of its entries waits for a six-word read-out, and two blocks of
+    # one tile each follow at once. The combiner must keep the block of each queued entry until the entry
+    # is written.
+    for repeat in range(3):
+        x = 16 * repeat
+        for b in range(6):
+            block([tiles(x, 0, x + 7, 7)])
+        block([tiles(x + 8, 0, x + 15, 7)])
+        for k in range(3):
+            block([tiles(20 + k, 20, 20 + k, 20)])
+    block([], last=True)
+    c.wait(10)
+    c.fence()
+
+    # Close latency with combiner SRAM 0 busy. The reference block fills the line of tile (2, 0) with its
+    # seventh entry while the combiner is idle. In the next region six blocks put six entries in each of the
+    # 16 lines of SRAM 0 (tiles 0 and 4 of rows 0 to 7) and in tile (2, 0), one more block fills those 16
+    # lines, and the block after it appends to the same tiles, so its entries wait for 16 read-outs of eight
+    # words. Tile (2, 0) uses SRAM 2, bank 2 and none of SRAM 0's banks, so its block must close as fast as
+    # the reference, less one line of arbitration at the write channel and one cycle of margin.
+    probe = tiles(2, 0, 2, 0)
+    zero = [tiles(x, 0, x, 7) for x in (0, 4)]
+    for busy in (False, True):
+        for b in range(6):
+            block((zero if busy else [empty, empty]) + [probe])
+        if busy:
+            block(zero)
+            block(zero)
+        block([empty] * 5 + [probe])
+        if busy:
+            c.add("latency", 1 << 5, 36, 2)
+        else:
+            c.add("latency", 1 << 5, 36)
+        c.prim((60000, 60001, 60002), empty)
+        c.delay(100)
+        c.prim((60000, 60001, 60002), empty, last=True)
+        c.wait(11 + busy)
+        c.fence()
     return c
 
 

@@ -418,7 +418,8 @@ class Machine:
             for offset in CONFIG_REGISTERS:
                 self.registers[offset] = 0
             self.core_config = dict(self.registers)
-        elif kind in ("delay", "latency", "forward", "mode", "lanes", "ring_pulse", "test_reset", "rate", "end"):
+        elif kind in ("delay", "latency", "forward", "mode", "lanes", "ring_pulse", "test_reset", "rate", "drain",
+                      "end"):
             pass
         else:
             raise StimulusError("unknown event %r" % (kind,))

@@ -6,7 +6,6 @@ module tiler_tb;
   localparam int VERTEX_DEPTH = 8192;
   localparam int EXPECT_DEPTH = 65536;
   localparam [7:0] NODE = 8'h40;
-  localparam real RING_PERIOD = 10.0;
   localparam real DRIVE_DELAY = 0.05;
   localparam longint WATCHDOG_IDLE = 20000;
   localparam longint WATCHDOG_TOTAL = 400000;
@@ -30,6 +29,7 @@ module tiler_tb;
   localparam [7:0] OP_RING_PULSE = 8'h10;
   localparam [7:0] OP_TEST_RESET = 8'h11;
   localparam [7:0] OP_RATE = 8'h12;
+  localparam [7:0] OP_DRAIN = 8'h13;
   localparam [7:0] OP_END = 8'hFF;
 
   localparam [15:0] REG_CONTROL = 16'h00;
@@ -117,6 +117,7 @@ module tiler_tb;
 
   // clocks
   real period_ns = 0.9375;
+  real ring_period = 10.0;
   longint cycle = 0;
   realtime core_tick_time = 0;
   longint ring_cycle = 0;
@@ -134,13 +135,15 @@ module tiler_tb;
     end
   end
 
+  // A ring period a little off 10 ns lets the phase between the clocks drift through every value in a run.
   initial begin
+    void'($value$plusargs("ring_ns=%f", ring_period));
     #3.1;
     forever begin
       clk_ring = 1'b1;
-      #(RING_PERIOD / 2.0);
+      #(ring_period / 2.0);
       clk_ring = 1'b0;
-      #(RING_PERIOD / 2.0);
+      #(ring_period / 2.0);
     end
   end
 
@@ -356,11 +359,24 @@ module tiler_tb;
   longint window_prims [$];
   longint vertex_cycle [$];
 
-  // close latency
+  // Drain windows open and close in the same way. Their allowance, in cycles, and the tile-list entries of
+  // their blocks come from the stimulus, and the lines that the write channel carries inside are counted.
+  bit rate_drain = 1'b0;
+  longint drain_allowed = 0;
+  longint drain_entries = 0;
+  bit window_drain [$];
+  longint window_allowed [$];
+  longint window_entries [$];
+
+  // Close latency. Each measurement is armed by the stimulus and may be bounded, beside its own bound, by the
+  // one before it plus an allowance.
   bit latency_armed = 1'b0;
   bit latency_done = 1'b0;
   longint latency_start = -1;
   longint latency_bound = 0;
+  longint latency_last = -1;
+  longint latency_reference = -1;
+  longint latency_allowance = -1;
   reg [31:0] latency_mask = '0;
 
   // vertex stream
@@ -460,10 +476,20 @@ module tiler_tb;
           longint latency;
           latency = (aw_cycle < w_cycle ? aw_cycle : w_cycle) - latency_start;
           latency_done = 1'b1;
+          latency_last = latency;
           $display("close latency %0d cycles from the closing primitive to the address of its first tile-list line (bound %0d)",
                    latency, latency_bound);
           if (latency > latency_bound)
             fail($sformatf("block close to tile-list line took %0d cycles, bound %0d", latency, latency_bound));
+          if (latency_allowance >= 0) begin
+            $display("close latency %0d cycles against %0d in the reference case, %0d allowed above it", latency,
+                     latency_reference, latency_allowance);
+            if (latency_reference < 0)
+              fail("bench: a close latency is bounded by a reference that was never measured");
+            else if (latency > latency_reference + latency_allowance)
+              fail($sformatf("block close to tile-list line took %0d cycles, %0d more than the reference case",
+                             latency, latency - latency_reference));
+          end
         end
       end
     end
@@ -1187,6 +1213,9 @@ module tiler_tb;
       window_start.push_back(rate_start);
       window_end.push_back(cycle);
       window_prims.push_back(rate_prims);
+      window_drain.push_back(rate_drain);
+      window_allowed.push_back(drain_allowed);
+      window_entries.push_back(drain_entries);
       rate_start = -1;
     end
   endtask
@@ -1422,7 +1451,7 @@ module tiler_tb;
     ring_in_data = {1'b1, 1'b0, 6'd0, NODE, REG_REGION_SIZE};
     @(ring_tick);
     ring_in_data = 32'h0000_0303;
-    #(RING_PERIOD - 1.0 - 2.0);
+    #(ring_period - 1.0 - 2.0);
     rst_ring_n = 1'b0;
     @(ring_tick);
     ring_in_valid = 1'b0;
@@ -1472,7 +1501,7 @@ module tiler_tb;
     ring_acquire();
     ring_reset_window = 1'b1;
     @(ring_tick);
-    #(RING_PERIOD - 1.0 - 2.0);
+    #(ring_period - 1.0 - 2.0);
     rst_ring_n = 1'b0;
     #(4.0);
     rst_ring_n = 1'b1;
@@ -1543,7 +1572,21 @@ module tiler_tb;
       longint cycles;
       longint vertices;
       longint allowed;
+      longint lines;
       cycles = window_end[i] - window_start[i];
+      if (window_drain[i]) begin
+        lines = 0;
+        foreach (log_cycle[k])
+          if (log_cycle[k] > window_start[i] && log_cycle[k] <= window_end[i])
+            lines++;
+        $display("drain %s: %0d cycles from cycle %0d to %0d, %0d lines written, %0d entries in its blocks, %0.3f cycles a line, %0.3f an entry, %0d allowed",
+                 window_label[i], cycles, window_start[i], window_end[i], lines, window_entries[i],
+                 real'(cycles) / real'(lines), real'(cycles) / real'(window_entries[i]), window_allowed[i]);
+        if (cycles > window_allowed[i])
+          fail($sformatf("drain %s: %0d cycles for %0d entries, %0d allowed", window_label[i], cycles,
+                         window_entries[i], window_allowed[i]));
+        continue;
+      end
       vertices = 0;
       foreach (vertex_cycle[k])
         if (vertex_cycle[k] > window_start[i] && vertex_cycle[k] <= window_end[i])
@@ -1697,7 +1740,13 @@ module tiler_tb;
         OP_RING_PULSE: ring_pulse_scenario();
         OP_TEST_RESET: test_mode_reset();
         OP_LATENCY: begin
+          while (latency_armed && !latency_done && !abort_stream)
+            @(core_tick);
+          latency_reference = latency_last;
+          latency_allowance = op[80] ? longint'(op[79:64]) : -1;
           latency_armed = 1'b1;
+          latency_done = 1'b0;
+          latency_start = -1;
           latency_mask = op[31:0];
           latency_bound = longint'(op[63:32]);
         end
@@ -1721,11 +1770,14 @@ module tiler_tb;
               fail("the case for this lane count does not continue the one that was loaded");
           end
         end
-        OP_RATE: begin
+        OP_RATE, OP_DRAIN: begin
           if (op[7:0] == 8'd1) begin
             rate_label = $sformatf("%0s", op[95:32]);
+            rate_drain = op[127:120] == OP_DRAIN;
             rate_opening = 1'b1;
           end else begin
+            drain_allowed = longint'(op[63:32]);
+            drain_entries = longint'(op[95:64]);
             rate_closing = 1'b1;
           end
         end
