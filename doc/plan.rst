@@ -45,6 +45,8 @@ compare. Stage 2 takes the new indices in order, one a cycle. For each it alloca
 slot, takes one vertex beat, compares the record's index field and writes the record into the filling
 vertex buffer. The primitive then enters the open block and its rectangle is committed to the binner. A
 primitive with at most one new index costs one cycle, and one with ``k`` new indices costs ``k`` cycles.
+Stage 1 registers only which indices are new, and stage 2 counts them, so the compare across the 64
+entries feeds its flops with little logic after it.
 A strip block of 32 primitives and 34 vertices therefore takes 31 + 3 = 34 cycles, against 64 at the
 required rate of one primitive and one new vertex every two cycles.
 
@@ -53,7 +55,11 @@ primitive with ``prim_last``. The close waits until the allocator holds no ungra
 has finished the previous walk and the block writer has read out the buffer that the next block fills.
 After the grant the writer sends the two primitive-table lines, then reads one record a cycle and sends
 a line for every pair, so a block of ``V`` vertices leaves in ``V`` cycles. Its lines cross the middle
-third to the AXI master with one register on the way.
+third to the AXI master through a register slice (``tiler_line_slice``) placed mid-die. The slice holds
+two lines, so one line a cycle still flows, and its valid, data and ready all come from flops, so no
+signal of the handshake travels more than about half the die in a cycle. A line in the slice belongs
+to the writer until the master takes it, so it is cleared by the core logic's reset and kept while the
+master drains, as the writer's own output register would be.
 
 Binner
 ~~~~~~
@@ -69,6 +75,13 @@ takes one cycle for each covered group, so primitives far apart in one row cost 
 between them. At the required rate a block lasts 64 cycles, so the walk keeps pace while a block covers at
 most 64 groups (128 tiles at ``LANES`` = 2, or four a primitive). Larger blocks stall the assembler by
 the difference.
+
+Rows below the region never reach the walk. The first block after a region change can hold primitives
+taken while a taller region was open, or before a smaller size was carried to the core, but its rows are
+cut to the region in which it is granted before the stage ahead of the walk reads them. The ahead stage's
+own test of the region's bottom edge therefore never decides which rows are walked, and no port can show
+whether that test is right. Such a block is still run, the first of a 64 x 2 region that follows a
+64 x 32 one, and its tile lists are checked.
 
 Append lanes and tile-state banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -103,14 +116,40 @@ Tile ``(tx, ty)`` is gathered in SRAM ``tx mod 4``, line slot ``(tx / 4) mod 2 +
 mask of written words. Each SRAM has an input queue of eight entries and writes one word a cycle, and a
 link takes a second write cycle. A full line, a line that another chunk needs, and every open line at
 region close are read out into the SRAM's 512-bit line buffer, one read-port cycle for each written word,
-so a one-entry line takes one cycle. The next read-out can start in the cycle of the last read, and a
+so a one-entry line takes one read cycle. The next read-out can start in the cycle of the last read, and a
 word is read only when the buffer can take it. A complete line passes to the combiner's output register,
 which offers it to the AXI master with strobes for the written words and holds it until it is taken. A
 write to a slot under read-out waits until the read-out ends.
 
+When the entry at the head of a queue needs its slot's line read out, and the read port is idle and the
+line buffer empty, the first word is read in the cycle that the read-out starts, with its address taken
+from the head's copy of the tag. The entry writes in the next cycle. A one-entry line therefore costs its
+SRAM two cycles, and the buffer, whose last word waits until it is empty, also takes a one-word line every
+second cycle. A line of seven entries and a link takes eight cycles on each port. The AXI port carries one
+line a cycle for block, tile-list and header lines together.
+
+=================================  ===============  ======================  ==================  ========
+lines                              cycles a line    combiner, lines         AXI port, lines     limit
+                                   on one SRAM      a cycle                 a cycle
+=================================  ===============  ======================  ==================  ========
+filled, over four SRAMs            8                0.5                     1                   combiner
+one entry a line, four SRAMs       2                2                       1                   AXI port
+one entry a line, two SRAMs        2                1                       1                   combiner
+=================================  ===============  ======================  ==================  ========
+
+With one-entry lines in two SRAMs the combiner has no capacity beyond the port's, so every cycle in which
+the port takes a block line instead, or the other SRAM's line, is lost to the busier SRAM. A block of 19
+block lines and 48 one-entry lines, 32 of them in one SRAM, needs 67 port cycles and 64 cycles of that
+SRAM, and so takes longer than its 68 cycles at the required rate. Spread over four SRAMs the same lines
+are limited by the port alone.
+
 The AXI master takes block, tile-list and header lines in turn. Every line is one address and one data
 beat (``axi_awlen`` 0) with a single ID, and a beat is offered only after its address has been
-accepted, so the master sends one line a cycle when the fabric accepts it.
+accepted, so the master sends one line a cycle when the fabric accepts it. Header lines come from the
+allocator in the middle of the die and reach the master through a second slice of the same kind,
+because their handshake would otherwise run from the die's centre to the east edge and back in one
+cycle. Tile-list lines leave the combiner's output register in the east third, within about 60 um of
+the master, and need none. The region close counts a line in either slice as a write not yet done.
 
 The allocator grants chunks from the tail of the ring, one grant a cycle. The update that adds the
 grant, wraps it to offset 0 when it does not fit before the ring end and checks it against the head is
@@ -254,6 +293,14 @@ A transfer that is under way when the core is reset therefore completes without 
 keeps the configuration at 0, and the ring side never waits on a core in reset. A write that comes during
 the core reset waits for the acknowledge to fall and is loaded after the reset.
 
+A request held for only one ``clk_ring`` cycle is still loaded. It stays high for 10 ns, which spans ten
+or eleven rising edges of ``clk_core`` whatever the phase, and the first synchroniser flop needs one.
+Both periods are fixed in ``func``, and only a core period above 10 ns could miss such a request, which
+no mode allows because ``shift`` runs both clocks at 10 ns with the crossing idle. The length of the
+request beyond its first ring cycle therefore cannot be seen at the ports through the load. Two bench runs
+use a ring period 0.3% off 10 ns, so that the phase between the clocks drifts through every value and the
+rest of the handshake is exercised at all of them.
+
 Memories
 --------
 
@@ -286,13 +333,25 @@ replaces it, with the tap cells and the macros, at 52% utilization and a 3:2 rat
    H      = W / 1.5              rounded to the 0.27 um row
 
 The plan's 50,000 instances of 0.13 um2 (A_cells = 6,500 um2) would give a core of 200.1 um by
-133.4 um. The first synthesis at ``LANES`` = 2 (run place-lanes2 in the runs folder, RTL of commit
-09651ed) measured A_cells = 14,947 um2 with scan flops, about 5,800 taps (A_taps = 223 um2, estimate)
-and A_macros = 7,236 um2, so A_core is 43,370 um2 and the core is W = 254.232 um by H = 169.560 um. The
-die adds 1.08 um on every side for the pins. The flop-heavy units (the combiner's queues, tags and line
-buffers, the binner's two block states) take the cell area to more than twice the plan's figure. The
-outline follows each synthesis until it is fixed at RTL freeze. The starting 52% leaves room for the clock tree and for timing and hold repair, which commonly
-add 8% to 24% of cell area on this kit.
+133.4 um. The flop-heavy units (the combiner's queues, tags and line buffers, the binner's two block
+states) take the cell area to more than twice that figure.
+
+The outline is fixed at RTL freeze, so that later netlists and the late kit update keep the top level's
+view of the block. The floorplan stage on the RTL of commit 50cf093 measured A_cells = 15,740.9 um2 with
+scan flops, A_macros = 7,236.3 um2 and A_taps = 230.1 um2 (an estimate from the rows and the tap pitch):
+
+.. code-block:: text
+
+   A_core = 23,207.3 / 0.52           = 44,629.4 um2
+   W      = sqrt(1.5 * 44,629.4)      = 258.73 um  ->  258.714 um (4,791 sites)
+   H      = 258.714 / 1.5             = 172.48 um  ->  172.530 um (639 rows)
+   die    = (W + 2 * 1.08) x (H + 2 * 1.08) = 260.874 um x 174.690 um = 45,572 um2
+
+The die adds 1.08 um on every side for the pins. The flow takes W and H as fixed figures and reports the
+utilization against them. The register slices on the AXI master's inputs, added after freeze for
+timing, raise the cell area to 17,148.9 um2 and the utilization at floorplan to 55.1%. The starting
+utilization leaves room for the clock tree and for timing and hold repair, which commonly add 8% to 24%
+of cell area on this kit.
 
 Data flows from west to east, and every macro stands against the north or the south edge of the core.
 
