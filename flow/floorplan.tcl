@@ -38,20 +38,18 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# core at the target utilization, taps included
-set utilization $::env(CORE_UTILIZATION)
-set aspect $::env(CORE_ASPECT)
+# The outline is frozen, so later netlists and the ECO keep the top level's view of the
+# block. Utilization is reported against it.
+set width $::env(CORE_WIDTH)
+set height $::env(CORE_HEIGHT)
 set row 0.27
 set site 0.054
+if {abs($width / $site - round($width / $site)) > 1e-6 || abs($height / $row - round($height / $row)) > 1e-6} {
+  error "core $width x $height is not a whole number of sites and rows"
+}
 set tap [$db findMaster TAPCELL_ASAP7_75t_R]
 set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
-set tap_total 0.0
-for {set pass 0} {$pass < 4} {incr pass} {
-  set area [expr {($cell_area + $macro_area + $tap_total) / $utilization}]
-  set width [expr {round(sqrt($area * $aspect) / $site) * $site}]
-  set height [expr {round($width / $aspect / $row) * $row}]
-  set tap_total [expr {($height / $row) * ($width / $::env(TAP_DISTANCE) + 2) * $tap_area}]
-}
+set tap_total [expr {($height / $row) * ($width / $::env(TAP_DISTANCE) + 2) * $tap_area}]
 
 set margin $::env(CORE_MARGIN)
 set die_width [expr {$width + 2 * $margin}]
@@ -67,6 +65,7 @@ puts $report [format "macro area                 %10.1f um2" $macro_area]
 puts $report [format "tap area (estimate)        %10.1f um2" $tap_total]
 puts $report [format "core                       %10.3f x %.3f um" $width $height]
 puts $report [format "die                        %10.3f x %.3f um" $die_width $die_height]
+puts $report [format "die area                   %10.1f um2" [expr {$die_width * $die_height}]]
 puts $report [format "utilization                %10.1f %%" [expr {100.0 * ($cell_area + $macro_area + $tap_total) / ($width * $height)}]]
 close $report
 

@@ -8,7 +8,7 @@ proc item {name ok detail} {
   }
 }
 
-foreach name {FLOORPLAN_DB IN_DB CORE_UTILIZATION CORE_ASPECT MACRO_HALO RESERVE_PITCH MAX_ROUTING_LAYER} {
+foreach name {FLOORPLAN_DB IN_DB CORE_WIDTH CORE_HEIGHT CORE_UTILIZATION CORE_ASPECT MACRO_HALO RESERVE_PITCH MAX_ROUTING_LAYER} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL  setting $name is missing"
     exit 1
@@ -63,9 +63,12 @@ set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $::env(FLOORPLAN_DB)
 set target [expr {100.0 * $::env(CORE_UTILIZATION)}]
 set planned [utilization [[$floorplan getChip] getBlock]]
-item utilization/floorplan [expr {abs($planned - $target) <= 1.0}] [format "%.1f %% of the core, target %.1f %%" $planned $target]
+# the outline is frozen, so the netlist's changes since RTL freeze move the utilization
+item utilization/floorplan [expr {$planned >= $target - 1.0 && $planned <= $target + 4.0}] [format "%.1f %% of the core, target %.1f %% to %.1f %%" $planned [expr {$target - 1.0}] [expr {$target + 4.0}]]
 set placed [utilization $block]
 item utilization/placed [expr {$placed >= $target - 1.0 && $placed <= $target + 15.0}] [format "%.1f %% of the core, target %.1f %% to %.1f %%" $placed [expr {$target - 1.0}] [expr {$target + 15.0}]]
+set frozen [expr {abs(($x1 - $x0) - $::env(CORE_WIDTH)) < 1e-3 && abs(($y1 - $y0) - $::env(CORE_HEIGHT)) < 1e-3}]
+item outline/core $frozen [format "%.3f x %.3f um, frozen at %s x %s um" [expr {$x1 - $x0}] [expr {$y1 - $y0}] $::env(CORE_WIDTH) $::env(CORE_HEIGHT)]
 set aspect [expr {($x1 - $x0) / ($y1 - $y0)}]
 item outline/aspect [expr {abs($aspect / $::env(CORE_ASPECT) - 1.0) <= 0.01}] [format "%.3f east-west to north-south, target %s" $aspect $::env(CORE_ASPECT)]
 

@@ -1,7 +1,7 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling at twice the planned 50,000 instances
+# twice the first estimate of 50,000 instances; the frozen RTL synthesises to about 111,000 cells
 cells = 100000
 
 [limits]
@@ -90,3 +90,9 @@ max = 2.0
 figure = "cycles_per_vertex"
 value = "bench_workload_cycles / bench_workload_vertices"
 max = 2.0
+
+# outline frozen at RTL freeze: die 260.874 x 174.690 um, core 258.714 x 172.530 um at 52% utilization and 3:2
+[[goal]]
+figure = "die_area_um2"
+min = 45560.0
+max = 45585.0
