@@ -30,29 +30,31 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offs
 set m6_offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset $m6_offset -starts_with GROUND
 
-# M9 straps sit in the free two thirds of each reserve pitch, one per net, so every M7 via
-# landing stays outside the reserved stripes. Offsets give the centre of the first strap.
+# M7, M8 and M9 straps sit in the free two thirds of each reserve pitch, one per net, so
+# no M7 shape lands in the reserved stripes. Offsets give the centre of the first strap.
 set first [expr {floor($core_x / $pitch) * $pitch + 2 * $pitch / 3.0 + 2.0}]
 if {$first < $core_x} {
   set first [expr {$first + $pitch}]
 }
+set offset [expr {$first - $core_x}]
+
+# The M7 straps are narrow, because the deck allows no M7 shape wider than 640 nm across its
+# run. A via stack from M6 straight to the 1.6 um M9 straps would land that wide on M7.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$pitch / 3.0 - 0.544}] \
+  -pitch $pitch -offset $offset -starts_with GROUND
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset [expr {$m6_offset + 2.352}] \
+  -starts_with GROUND
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing [expr {$pitch / 3.0 - 1.6}] \
-  -pitch $pitch -offset [expr {$first - $core_x}] -starts_with GROUND
+  -pitch $pitch -offset $offset -starts_with GROUND
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # the deck wants wider cut spacing than pdngen's default arrays above M6
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch 0.114
-
-# M8 has a grid of its own, since pdngen takes M6 straps with no crossing M8 above them for
-# broken channels. The straps lie in the gaps between M6 pairs, so the M8 landings of the
-# M6 to M9 stacks never touch an M8 strap of the other net.
-define_pdn_grid -name upper -voltage_domains CORE
-add_pdn_stripe -grid upper -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset [expr {$m6_offset + 2.352}] \
-  -starts_with GROUND
-add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supply pins run east-west on M4, reached by M5 straps over each macro
 define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram7_256x34 fakeregfile_128x64} \
