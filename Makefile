@@ -1,6 +1,8 @@
 DESIGN := tiler
 LANES ?= 2
-NUM_CORES ?= 4
+# Placement and routing repeat exactly only at one thread count, so the count is fixed here
+# and recorded in every stage's stamp.
+override NUM_CORES := 8
 
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -69,9 +71,12 @@ FAST_MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro)_fast.lib)
 export FAST_LIBS = $(addprefix $(LIB_DIR)/,$(call kit_libs,$(PLACE_VT),FF)) $(FAST_MACRO_LIBS)
 export SDC_FILE := constraints/tiler_func.sdc
 
+# outline frozen at RTL freeze, derived in the plan's floorplan section
+export CORE_WIDTH ?= 258.714
+export CORE_HEIGHT ?= 172.530
+export CORE_MARGIN ?= 1.08
 export CORE_UTILIZATION ?= 0.52
 export CORE_ASPECT ?= 1.5
-export CORE_MARGIN ?= 1.08
 export MACRO_HALO ?= 2.16
 export BANK_CHANNEL ?= 10
 export EAST_STRIP ?= 20
@@ -84,7 +89,7 @@ export PLACE_DENSITY ?= 0.62
 export SETUP_MARGIN_PS ?= 0
 export REPAIR_TNS_PERCENT ?= 20
 
-FLOORPLAN_SETTINGS := CORE_UTILIZATION CORE_ASPECT CORE_MARGIN TAP_DISTANCE
+FLOORPLAN_SETTINGS := CORE_WIDTH CORE_HEIGHT CORE_MARGIN TAP_DISTANCE
 MACRO_SETTINGS := BANK_CHANNEL EAST_STRIP
 TAP_SETTINGS := MACRO_HALO TAP_DISTANCE
 PDN_SETTINGS := RESERVE_PITCH
@@ -99,7 +104,7 @@ YOSYS := yosys
 # hashes and values, and is rewritten only when that list differs, so its date moves only then.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach v,$(1),"$(v)=$($(v))"); } > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach v,NUM_CORES $(1),"$(v)=$($(v))"); } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
@@ -116,7 +121,7 @@ endef
 # a stage that fails leaves no output behind that could pass for a finished one
 .DELETE_ON_ERROR:
 
-.PHONY: all test test-function test-flow synth floorplan place chains cts route final scan-shift scan-shift-fault reset-x reset-x-fault check-layout-fault port-skew port-skew-fault own-checks signoff-run signoff own-verdict-fault final-image congestion clean ci-flow ci-flow-fault check-floorplan check-floorplan-fault openroad FORCE
+.PHONY: all test test-function test-flow synth floorplan place chains cts route final scan-shift scan-shift-fault reset-x reset-x-fault check-layout-fault port-skew port-skew-fault own-checks signoff-run signoff own-verdict-fault final-image grid-drc congestion clean ci-flow ci-flow-fault check-floorplan check-floorplan-fault openroad FORCE
 all: place
 
 FORCE:
@@ -221,7 +226,8 @@ export CTS_CLUSTER_SIZE ?= 20
 export CTS_CLUSTER_DIAMETER ?= 40
 export HOLD_MARGIN_PS ?= 10
 export CTS_MACRO_BELOW_PS ?= 40
-CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BELOW_PS
+export CTS_PORT_SKEW_PS ?= 15
+CTS_SETTINGS := CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_MACRO_BELOW_PS CTS_PORT_SKEW_PS
 CTS_REPAIR_SETTINGS := PLACE_DONT_USE SETUP_MARGIN_PS REPAIR_TNS_PERCENT HOLD_MARGIN_PS PLACE_VT
 TREE_INPUTS := flow/setup.tcl flow/timing_tree.tcl flow/route_report.tcl $(wildcard constraints/*.sdc)
 
@@ -233,7 +239,7 @@ $(BUILD)/4_2_cts.odb: $(STAMPS)/4_2_cts | $(LIB_COPIES)
 	$(call openroad_stage,4_2_cts,flow/cts.tcl,$(BUILD)/4_1_chains.odb,$@)
 	@cat $(REPORTS)/4_2_cts_summary.txt
 
-$(STAMPS)/4_3_cts_repair: $(BUILD)/4_2_cts.odb flow/cts_repair.tcl $(TREE_INPUTS) FORCE
+$(STAMPS)/4_3_cts_repair: $(BUILD)/4_2_cts.odb flow/cts_repair.tcl flow/repair_sequence.tcl $(TREE_INPUTS) FORCE
 	$(call stamp,$(CTS_REPAIR_SETTINGS))
 $(BUILD)/4_3_cts_repair.odb: $(STAMPS)/4_3_cts_repair | $(LIB_COPIES)
 	$(call openroad_stage,4_3_cts_repair,flow/cts_repair.tcl,$(BUILD)/4_2_cts.odb,$@)
@@ -241,12 +247,14 @@ $(BUILD)/4_3_cts_repair.odb: $(STAMPS)/4_3_cts_repair | $(LIB_COPIES)
 
 # routing
 
-export ROUTE_ADJUSTMENT ?= 0.25
-GLOBAL_ROUTE_SETTINGS := MAX_ROUTING_LAYER ROUTE_ADJUSTMENT
+export ROUTE_ADJUSTMENT ?= 0.2
+export ROUTE_ADJUSTMENT_M2 ?= 0.5
+export ROUTE_ADJUSTMENT_M3 ?= 0.3
+GLOBAL_ROUTE_SETTINGS := MAX_ROUTING_LAYER ROUTE_ADJUSTMENT ROUTE_ADJUSTMENT_M2 ROUTE_ADJUSTMENT_M3
 
 route: $(BUILD)/5_2_route.odb
 
-$(STAMPS)/5_1_global_route: $(BUILD)/4_3_cts_repair.odb flow/global_route.tcl $(TREE_INPUTS) FORCE
+$(STAMPS)/5_1_global_route: $(BUILD)/4_3_cts_repair.odb flow/global_route.tcl flow/repair_sequence.tcl $(TREE_INPUTS) FORCE
 	$(call stamp,$(GLOBAL_ROUTE_SETTINGS))
 $(BUILD)/5_1_global_route.odb: $(STAMPS)/5_1_global_route | $(LIB_COPIES)
 	$(call openroad_stage,5_1_global_route,flow/global_route.tcl,$(BUILD)/4_3_cts_repair.odb,$@)
@@ -257,16 +265,26 @@ $(STAMPS)/5_2_route: $(BUILD)/5_1_global_route.odb flow/setup.tcl flow/detail_ro
 $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
 	$(call openroad_stage,5_2_route,flow/detail_route.tcl,$(BUILD)/5_1_global_route.odb,$@)
 
+# repair on the routed block's extracted parasitics, then incremental routing
+
+ECO_REPAIR_SETTINGS := $(CTS_REPAIR_SETTINGS) MAX_ROUTING_LAYER
+
+$(STAMPS)/5_3_eco: $(BUILD)/5_2_route.odb flow/eco_repair.tcl flow/repair_sequence.tcl $(TREE_INPUTS) FORCE
+	$(call stamp,$(ECO_REPAIR_SETTINGS))
+$(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco | $(LIB_COPIES)
+	$(call openroad_stage,5_3_eco,flow/eco_repair.tcl,$(BUILD)/5_2_route.odb,$@)
+	@cat $(REPORTS)/5_3_eco_changes.txt
+
 # filler, the final views and the GDS
 
 FINAL := $(BUILD)/final
 
 final: $(FINAL)/tiler.gds
 
-$(STAMPS)/5_3_final: $(BUILD)/5_2_route.odb flow/final.tcl $(TREE_INPUTS) FORCE
+$(STAMPS)/5_4_final: $(BUILD)/5_3_eco.odb flow/final.tcl $(TREE_INPUTS) FORCE
 	$(call stamp)
-$(FINAL)/tiler.odb: $(STAMPS)/5_3_final | $(LIB_COPIES)
-	$(call openroad_stage,final,flow/final.tcl,$(BUILD)/5_2_route.odb,$@)
+$(FINAL)/tiler.odb: $(STAMPS)/5_4_final | $(LIB_COPIES)
+	$(call openroad_stage,final,flow/final.tcl,$(BUILD)/5_3_eco.odb,$@)
 	@cat $(REPORTS)/final_summary.txt
 
 # picture of the routed block
@@ -281,15 +299,40 @@ final-image: $(FINAL)/tiler.odb
 # any other warning stops the stage.
 GDS_FILES = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-$(FINAL)/tiler.gds: $(FINAL)/tiler.odb
+# def folder, def, output gds, log
+define stream_gds
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(FINAL)/klayout.lyt --reference-dir $(FINAL) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-	env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tiler -rd in_def=$(FINAL)/tiler.def \
-	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(FINAL)/tiler.new.gds -rd tech_file=$(FINAL)/klayout.lyt \
-	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
-	@if grep -i "warn\|error" $(LOGS)/gds.log | grep -v -e "Matches GDS_ALLOW_EMPTY" -e "DEF UNITS does not match" \
+	  --output $(1)/klayout.lyt --reference-dir $(1) --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+	env GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=tiler -rd in_def=$(2) \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$(3:.gds=.new.gds) -rd tech_file=$(1)/klayout.lyt \
+	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+	@if grep -i "warn\|error" $(4) | grep -v -e "Matches GDS_ALLOW_EMPTY" -e "DEF UNITS does not match" \
 	  -e "layer 'M7', purpose 'BLK'"; then echo "the GDS merge reported the lines above"; exit 1; fi
-	mv $(FINAL)/tiler.new.gds $@
+	mv $(3:.gds=.new.gds) $(3)
+endef
+
+$(FINAL)/tiler.gds: $(FINAL)/tiler.odb
+	$(call stream_gds,$(FINAL),$(FINAL)/tiler.def,$@,$(LOGS)/gds.log)
+
+# The kit's deck on the power grid from M5 up, ahead of any routing, with its markers
+# counted by rule. The rails on M1 and M2 are the kit's own pattern and would take the deck
+# most of an hour. signoff's drc judges the classes on the final GDS.
+GRID := $(BUILD)/grid
+
+grid-drc: $(BUILD)/2_6_pins.odb
+	@mkdir -p $(GRID)
+	env IN_DB=$< $(OPENROAD) flow/write_def.tcl > $(LOGS)/grid_def.log 2>&1 || { tail -20 $(LOGS)/grid_def.log; exit 1; }
+	mv $(BUILD)/2_6_pins.def $(GRID)/tiler.def
+	$(call stream_gds,$(GRID),$(GRID)/tiler.def,$(GRID)/tiler.gds,$(LOGS)/grid_gds.log)
+	python3 -c "import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  [layout.delete_layer(index) for index in list(layout.layer_indexes()) if layout.get_info(index).layer < 50]; \
+	  layout.write(sys.argv[2])" $(GRID)/tiler.gds $(GRID)/upper.gds
+	klayout -b -rd in_gds=$(abspath $(GRID))/upper.gds -rd report_file=$(abspath $(GRID))/drc.lyrdb \
+	  -r $(PLATFORM_DIR)/drc/asap7.lydrc > $(LOGS)/grid_drc.log 2>&1 || { tail -20 $(LOGS)/grid_drc.log; exit 1; }
+	@python3 -c "import sys, xml.etree.ElementTree as t; r = t.parse(sys.argv[1]).getroot(); \
+	  items = r.find('items'); assert items is not None, 'no items section'; \
+	  import collections; c = collections.Counter(i.findtext('category') for i in items); \
+	  [print(n, k) for k, n in sorted(c.items())]; print(sum(c.values()), 'markers')" $(GRID)/drc.lyrdb | tee $(REPORTS)/grid_drc.txt
 
 # scan shift and four-state reset simulations of a gate netlist
 

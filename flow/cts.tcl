@@ -135,6 +135,59 @@ foreach entry $macro_clocks {
   hang $iterm $::env(CTS_MACRO_BELOW_PS) "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Port registers far from the mean arrival, at the die's east and west edges, get their leaf
+# buffer hung on a register-tree net nearer the mean, since the top level budgets the ports
+# from the mean.
+estimate_parasitics -placement
+set port_registers {}
+foreach pattern {vtx_* prim_* axi_*} {
+  foreach port [get_ports $pattern] {
+    if {[get_property $port direction] eq "input"} {
+      set cells [get_fanout -from $port -endpoints_only -only_cells -flat]
+    } else {
+      set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
+    }
+    foreach cell $cells {
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} {
+        dict set port_registers [$inst getName] $inst
+      }
+    }
+  }
+}
+set leaves {}
+dict for {name inst} $port_registers {
+  set time [arrival "$name/CLK"]
+  if {abs($time - $ungated_mean) > $::env(CTS_PORT_SKEW_PS)} {
+    set leaf [net_driver [[$inst findITerm CLK] getNet]]
+    if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
+      dict set leaves [$leaf getName] $leaf
+    }
+  }
+}
+dict for {name leaf} $leaves {
+  set flops [tree_sinks [[$leaf findITerm Y] getNet]]
+  set below [expr {[mean [lmap flop $flops {arrival "[$flop getName]/CLK"}]] - [arrival "$name/A"]}]
+
+  # the leaf may not hang below itself
+  set whole_tree $register_tree
+  set pending [list $leaf]
+  while {[llength $pending]} {
+    set buffer [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    dict unset register_tree $buffer
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend pending $inst
+      }
+    }
+  }
+  hang [$leaf findITerm A] $below "port register leaf $name"
+  set register_tree $whole_tree
+}
+puts "port register leaves moved: [dict size $leaves]"
+
 # buffers left without loads once the gates moved
 set removed 0
 set found 1

@@ -21,6 +21,26 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 unset_dont_touch $scan_ties
 global_connect
 
+# The block-line slice halves the run from the vertex buffers to the AXI master, so its
+# registers are held to the middle of the die.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set region [odb::dbRegion_create $block block_slice]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region \
+  [expr {[$core xMin] + int(0.4 * [$core dx])}] [expr {[$core yMin] + int(0.25 * [$core dy])}] \
+  [expr {[$core xMin] + int(0.6 * [$core dx])}] [expr {[$core yMin] + int(0.75 * [$core dy])}]
+set group [odb::dbGroup_create $region block_slice]
+foreach inst [$block getInsts] {
+  if {[string match block_slice.* [$inst getName]] || [string match block_slice/* [$inst getName]]} {
+    $group addInst $inst
+  }
+}
+if {[llength [$group getInsts]] == 0} {
+  error "no block_slice cells to hold in the middle of the die"
+}
+puts "block_slice: [llength [$group getInsts]] cells held in the middle of the die"
+
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 global_connect
 

@@ -99,11 +99,13 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "each reset port is synchronised by two flops in its own domain"
 
+# While shifting, scan_en holds every flop on its scan input, so rst_ring_n reaches no
+# register in that mode and needs no entry there.
 [[crossing]]
 scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
+from = ["rst_core_n"]
 modes = ["shift"]
-reason = "test_mode selects the reset ports directly, held inactive while shifting"
+reason = "test_mode passes rst_core_n straight to the logic, and it is held inactive while shifting"
 
 [[crossing]]
 scheme = "synchroniser"
