@@ -269,7 +269,18 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/5_2_route
 
 ECO_REPAIR_SETTINGS := $(CTS_REPAIR_SETTINGS) MAX_ROUTING_LAYER
 
-$(STAMPS)/5_3_eco: $(BUILD)/5_2_route.odb flow/eco_repair.tcl flow/repair_sequence.tcl $(TREE_INPUTS) FORCE
+ROUTED_SPEF := $(BUILD)/extract/5_2_route.spef
+
+$(STAMPS)/5_3_extract: $(BUILD)/5_2_route.odb flow/setup.tcl flow/eco_extract.tcl FORCE
+	$(call stamp)
+$(ROUTED_SPEF): $(STAMPS)/5_3_extract
+	$(call openroad_stage,5_3_extract,flow/eco_extract.tcl,$(BUILD)/5_2_route.odb,$@)
+
+$(ROUTED_SPEF): export KIT_DIR := $(PLATFORM_DIR)
+$(ROUTED_SPEF): export SPEF := $(ROUTED_SPEF)
+$(BUILD)/5_3_eco.odb: export SPEF := $(ROUTED_SPEF)
+
+$(STAMPS)/5_3_eco: $(BUILD)/5_2_route.odb $(ROUTED_SPEF) flow/eco_repair.tcl flow/repair_sequence.tcl $(TREE_INPUTS) FORCE
 	$(call stamp,$(ECO_REPAIR_SETTINGS))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco | $(LIB_COPIES)
 	$(call openroad_stage,5_3_eco,flow/eco_repair.tcl,$(BUILD)/5_2_route.odb,$@)
@@ -510,14 +521,15 @@ ci-flow-fault:
 	@echo "ci_flow_check rejected every planted fault"
 
 # The test that CI runs: the bench and its mutants, and the flow through placement with its
-# own checks and signoff's early run on the placed database. The keep-outs are judged only
+# own checks and signoff's early run on the placed database. The goals wait for make signoff,
+# since the die area among them is measured on the final database. The keep-outs are judged only
 # after legalization, so the flow goes on past global placement to the detailed placement.
 SIGNOFF_CORES ?= 6
 
 test: test-function test-flow
 
 test-function:
-	signoff run signoff/tiler.toml --only lock,design,bench,coverage,mutants,goals -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+	signoff run signoff/tiler.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
 test-flow: ci-flow $(BUILD)/3_3_detail.odb
 	$(MAKE) ci-flow-fault
@@ -530,3 +542,5 @@ clean:
 # any script in the flow's environment, e.g. make openroad SCRIPT=x.tcl IN_DB=build/flow/3_3_detail.odb
 openroad:
 	env IN_DB=$(IN_DB) $(OPENROAD) $(SCRIPT)
+
+include flow/eco.mk

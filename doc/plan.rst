@@ -586,7 +586,7 @@ Liberty and extraction data, and raises wire capacitance by 10% on M1 to M3 and 
 ECO script then:
 
 - swaps INVxp33 and INVxp67 for INVx1, and BUFx2 and BUFx3 for BUFx4, in every Vt.
-- swaps the SLVT AOI and OAI cells with more than four inputs (five to nine, 20 cells in all) for their
+- swaps the SLVT AOI and OAI cells with more than four inputs (five to nine, 21 cells in all) for their
   LVT twins, and treats A2O1A1O1Ixp25, a five-input and-or-invert, the same way.
 - repairs setup and hold with the new capacitance using only allowed cells, and routes the touched nets
   incrementally.

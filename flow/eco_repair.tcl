@@ -4,14 +4,10 @@ set_dont_use $::env(PLACE_DONT_USE)
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
-# the routed block's own parasitics at both corners
-set eco [file join [file dirname $::env(OUT_DB)] eco]
-file mkdir $eco
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $eco/routed.spef
+# The routed block's parasitics come from a session of their own, since extraction drops
+# the router's patches from the wires that this stage keeps.
 foreach corner {slow fast} {
-  read_spef -corner $corner $eco/routed.spef
+  read_spef -corner $corner $::env(SPEF)
 }
 report_worst_slack -max
 report_worst_slack -min

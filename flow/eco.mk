@@ -1,0 +1,71 @@
+# late kit update: run-time copies of the kit, then the ECO on the frozen database
+
+KIT := build/kit
+KIT_VT := LVT RVT SLVT
+KIT_CORNERS := SS TT FF
+KIT_LIBRARIES := $(foreach corner,$(KIT_CORNERS),$(call kit_libs,$(KIT_VT),$(corner)))
+KIT_SOURCES := $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules \
+  $(wildcard $(foreach lib,$(KIT_LIBRARIES),$(KIT_LIB)/$(lib) $(KIT_LIB)/$(lib).gz))
+
+ECO := build/eco
+ECO_STAMPS := $(ECO)/stamps
+ECO_FINAL := $(ECO)/final
+ECO_SPEF := $(ECO)/extract/frozen.spef
+FROZEN_DB ?= $(FINAL)/tiler.odb
+
+.PHONY: kit eco banned banned-fault
+
+kit: $(KIT)/update.txt
+
+$(ECO_STAMPS)/kit: scripts/kit_update.py $(KIT_SOURCES) FORCE
+	$(call stamp,KIT_LIBRARIES)
+$(KIT)/update.txt: $(ECO_STAMPS)/kit
+	@mkdir -p $(@D)
+	python3 scripts/kit_update.py $(KIT) --platform $(PLATFORM_DIR) --liberty $(KIT_LIBRARIES) > $@
+	@grep -v ": 0 banned" $@
+
+# The ECO reads the updated Liberty in place of the flow's, and keeps its logs and reports
+# apart from the frozen build's. Private, so that a rebuild of the frozen database that
+# it sets off keeps the flow's own settings.
+ECO_TARGETS := $(ECO_SPEF) $(ECO_FINAL)/tiler.odb $(ECO_FINAL)/tiler.gds
+$(ECO_TARGETS): private LOGS := $(ECO)/logs
+$(ECO_TARGETS): private REPORTS := $(ECO)/reports
+$(ECO_TARGETS): private export REPORT_DIR := $(ECO)/reports
+$(ECO_TARGETS): private export KIT_DIR := $(KIT)
+$(ECO_TARGETS): private export SPEF := $(ECO_SPEF)
+$(ECO_TARGETS): private export SLOW_LIBS = $(addprefix $(KIT)/,$(call kit_libs,$(PLACE_VT),SS)) $(MACRO_LIBS)
+$(ECO_TARGETS): private export FAST_LIBS = $(addprefix $(KIT)/,$(call kit_libs,$(PLACE_VT),FF)) $(FAST_MACRO_LIBS)
+
+# frozen wires with the updated rules
+$(ECO_STAMPS)/eco_extract: $(FROZEN_DB) $(KIT)/update.txt flow/setup.tcl flow/eco_extract.tcl FORCE
+	$(call stamp)
+$(ECO_SPEF): $(ECO_STAMPS)/eco_extract
+	$(call openroad_stage,eco_extract,flow/eco_extract.tcl,$(FROZEN_DB),$@)
+
+ECO_INPUTS := flow/setup.tcl flow/eco_kit.tcl flow/repair_sequence.tcl flow/route_report.tcl $(wildcard constraints/*.sdc)
+
+$(ECO_STAMPS)/eco: $(FROZEN_DB) $(ECO_SPEF) $(KIT)/update.txt $(ECO_INPUTS) FORCE
+	$(call stamp,$(ECO_REPAIR_SETTINGS) SDC_FILE)
+$(ECO_FINAL)/tiler.odb: $(ECO_STAMPS)/eco | $(FAST_MACRO_LIBS)
+	$(call openroad_stage,eco,flow/eco_kit.tcl,$(FROZEN_DB),$@)
+	@cat $(ECO)/reports/eco_changes.txt $(ECO)/reports/eco_summary.txt
+
+$(ECO_FINAL)/tiler.def $(ECO_FINAL)/tiler.v $(ECO_FINAL)/tiler.spef: $(ECO_FINAL)/tiler.odb
+	@test -f $@
+
+$(ECO_FINAL)/tiler.gds: $(ECO_FINAL)/tiler.odb
+	$(call stream_gds,$(ECO_FINAL),$(ECO_FINAL)/tiler.def,$@,$(ECO)/logs/gds.log)
+
+eco: $(ECO_FINAL)/tiler.gds
+
+banned: $(ECO_FINAL)/tiler.odb
+	env IN_DB=$< $(OPENROAD) scripts/count_banned.tcl
+
+# The count must reject the frozen database, which still holds the banned cells.
+banned-fault: $(FROZEN_DB)
+	@mkdir -p $(ECO)/fault
+	@if env IN_DB=$< $(OPENROAD) scripts/count_banned.tcl > $(ECO)/fault/banned.txt 2>&1; then \
+	  tail -5 $(ECO)/fault/banned.txt; echo "count_banned passed a database with banned cells"; exit 1; fi
+	@grep -E "^FAIL  banned cells: [0-9]+ instances" $(ECO)/fault/banned.txt \
+	  || { tail -5 $(ECO)/fault/banned.txt; echo "count_banned failed without counting"; exit 1; }
+	@echo "count_banned rejected the frozen database"

@@ -1,0 +1,270 @@
+source flow/setup.tcl
+set block [ord::get_db_block]
+
+# updated kit at both corners
+define_corners slow fast
+foreach lib $::env(SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+source $::env(KIT_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+proc frozen_view {block} {
+  set view {}
+  foreach area [list [$block getDieArea] [$block getCoreArea]] {
+    lappend view [$area xMin] [$area yMin] [$area xMax] [$area yMax]
+  }
+  foreach bterm [$block getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend view [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend view [$inst getName] {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]
+    }
+  }
+  return $view
+}
+
+proc cell_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $state
+}
+
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    set list {}
+    foreach iterm [$net getITerms] {
+      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+proc signal_pins {master} {
+  set names {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      lappend names [$mterm getName]
+    }
+  }
+  return [lsort $names]
+}
+
+proc banned_instances {block banned} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $banned [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# banned masters and their twins: INVx1 and BUFx4 in the same Vt, LVT for the SLVT
+# and-or-invert cells with more than four inputs
+set banned [dict create]
+foreach library [$db getLibs] {
+  foreach master [$library getMasters] {
+    if {![regexp {^(.+)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base vt]} {
+      continue
+    }
+    set twin ""
+    if {$base in {INVxp33 INVxp67}} {
+      set twin INVx1_ASAP7_75t_$vt
+    } elseif {$base in {BUFx2 BUFx3}} {
+      set twin BUFx4_ASAP7_75t_$vt
+    } elseif {$vt eq "SL" && [regexp {^(?:(?:AOI|OAI)[0-9]+|[AO][0-9](?:[AO][0-9])+I)(?:x|xp)} $base]} {
+      set inputs 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
+          incr inputs
+        }
+      }
+      if {$inputs > 4} {
+        set twin ${base}_ASAP7_75t_L
+      }
+    }
+    if {$twin eq ""} {
+      continue
+    }
+    set twin_master [$db findMaster $twin]
+    if {$twin_master eq "NULL"} {
+      error "[$master getName] has no twin $twin"
+    }
+    if {[signal_pins $master] ne [signal_pins $twin_master]} {
+      error "[$master getName] and $twin differ in pins: [signal_pins $master] against [signal_pins $twin_master]"
+    }
+    dict set banned [$master getName] $twin
+  }
+}
+set banned_before [banned_instances $block $banned]
+puts "banned instances before the swap: $banned_before"
+
+remove_fillers
+set frozen_before [frozen_view $block]
+set cells_before [cell_state $block]
+set pins_before [net_pins $block]
+
+# The router tracks every change from here on, the swaps included.
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# swap
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $banned $master]} {
+    replace_cell [$inst getName] [dict get $banned $master]
+    incr swapped
+  }
+}
+set banned_swapped [banned_instances $block $banned]
+puts "swapped $swapped instances, $banned_swapped banned instances left"
+if {$banned_swapped > 0} {
+  error "banned instances are left after the swap"
+}
+
+# The frozen wires were extracted with the updated rules in a session of their own,
+# because extraction drops the router's patches from the wires that it reads, and the
+# untouched nets keep their wires through this stage.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(SPEF)
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+
+# repair with allowed cells only
+set_dont_use [concat [dict keys $banned] $::env(PLACE_DONT_USE)]
+source flow/repair_sequence.tcl
+
+# Only swapped, new and resized cells may move, so the rest of the routing stands.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+      && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# nets whose pins changed, or whose cells moved or changed size, are routed again
+set cells_after [cell_state $block]
+set changed_cells {}
+set added 0
+set resized 0
+set moved 0
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    incr added
+    lappend changed_cells $name
+    continue
+  }
+  set before [dict get $cells_before $name]
+  if {[lindex $before 0] ne [lindex $state 0]} {
+    incr resized
+    lappend changed_cells $name
+  } elseif {[lrange $before 1 2] ne [lrange $state 1 2]} {
+    incr moved
+    lappend changed_cells $name
+  }
+}
+set removed 0
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    incr removed
+  }
+}
+set changed_cells [lsort $changed_cells]
+set pins_after [net_pins $block]
+set rerouted 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[lsearch -sorted -exact $changed_cells [[$iterm getInst] getName]] >= 0} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    incr rerouted
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -save_guide_updates -verbose 1
+
+filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
+global_connect
+check_placement
+
+# outline, pins and macros stay exactly as frozen, since the top has routed around them
+if {[frozen_view $block] ne $frozen_before} {
+  error "the outline, a pin or a macro differs from the frozen database"
+}
+set banned_after [banned_instances $block $banned]
+
+set report [open $::env(REPORT_DIR)/$::env(STAGE)_changes.txt w]
+puts $report [format "banned before  %6d" $banned_before]
+puts $report [format "banned after   %6d" $banned_after]
+puts $report [format "cells swapped  %6d" $swapped]
+puts $report [format "cells added    %6d" $added]
+puts $report [format "cells removed  %6d" $removed]
+puts $report [format "cells resized  %6d" $resized]
+puts $report [format "cells moved    %6d" $moved]
+puts $report [format "nets rerouted  %6d" $rerouted]
+close $report
+if {$banned_after > 0} {
+  error "$banned_after banned instances after repair"
+}
+
+# database and DEF first, since extraction drops the router's patches
+set final [file dirname $::env(OUT_DB)]
+file mkdir $final
+write_db $::env(OUT_DB)
+write_def $final/tiler.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $final/tiler.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(KIT_DIR)/rcx_patterns.rules
+file delete -force $final/tiler.spef
+write_spef $final/tiler.spef
+if {![file exists $final/tiler.spef]} {
+  error "no parasitics were extracted"
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $final/tiler.spef
+}
+source flow/route_report.tcl
