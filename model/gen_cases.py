@@ -711,6 +711,35 @@ def binning():
         c.prim((60000, 60001, 60002), empty, last=True)
         c.wait(11 + busy)
         c.fence()
+
+    # Close latency past a full queue of combiner SRAM 0. The measured block covers tiles (3, 4) to (4, 7)
+    # and (8, 4) to (8, 7), so its walk issues eight groups with an entry for SRAM 0, then two groups in
+    # SRAMs 1 and 2 at the east end of row 7, and then tile (2, 8), whose entry fills its line in SRAM 2. In
+    # the reference region SRAM 0 writes each entry at once. In the next one the block before has just
+    # filled the 16 lines of tiles (4, 0) to (4, 7) and (8, 0) to (8, 7), so the eight entries wait for
+    # their lines to be read out and fill SRAM 0's queue. The groups after them use none of SRAM 0's
+    # resources, so they must still issue at once. The bound at the ports adds a cycle for each group ahead
+    # of tile (2, 8). The closing primitive is held back until the walk that fills the lines is done, which
+    # the close would otherwise wait for.
+    probe = tiles(2, 8, 2, 8)
+    lines = [tiles(4, 0, 4, 7), tiles(8, 0, 8, 7)]
+    ahead = [tiles(3, 4, 4, 7), tiles(8, 4, 8, 7), tiles(9, 7, 10, 7), tiles(13, 7, 14, 7)]
+    for busy in (False, True):
+        for b in range(6):
+            block((lines if busy else []) + [probe])
+        if busy:
+            block(lines)
+        block(ahead + [probe])
+        c.delay(16)
+        if busy:
+            c.add("latency", 1 << len(ahead), 36 + 10, 2)
+        else:
+            c.add("latency", 1 << len(ahead), 36 + 10)
+        c.prim((60000, 60001, 60002), empty)
+        c.delay(100)
+        c.prim((60000, 60001, 60002), empty, last=True)
+        c.wait(13 + busy)
+        c.fence()
     return c
 
 
@@ -817,6 +846,33 @@ def mixed():
     c.check(tm.STATUS, 0x1F3E)
     c.add("write", tm.CONTROL, 3)
     c.delay(200)
+    c.check(tm.STATUS, 0x1F3E)
+
+    # Two indices of one primitive that differ in a single bit are two new vertices, and an exact repeat
+    # is one. Each pair of positions is tried with each bit set in either index of the pair, and every
+    # third primitive repeats one of the pair in its remaining position.
+    near = random.Random(12)
+    for first, second in ((0, 1), (0, 2), (1, 2)):
+        other = 3 - first - second
+        for bit in range(16):
+            for high in (first, second):
+                indices = [near.randrange(0x10000) for _ in range(3)]
+                indices[first] = indices[second] = indices[first] & ~(1 << bit)
+                indices[high] |= 1 << bit
+                if bit % 3 == 1:
+                    indices[other] = indices[first]
+                elif bit % 3 == 2:
+                    indices[other] = indices[second]
+                c.prim(indices, c.random_rect(20, 10))
+
+    # indices one bit away from those already in the block
+    for bit in range(16):
+        indices = [near.randrange(0x10000) for _ in range(3)]
+        c.prim(indices, c.random_rect(20, 10))
+        c.prim((indices[1], indices[2] ^ 1 << bit, indices[0] ^ 1 << (15 - bit)), c.random_rect(20, 10),
+               last=(bit == 15))
+    c.wait(4)
+    c.fence_all()
     c.check(tm.STATUS, 0x1F3E)
     return c
 

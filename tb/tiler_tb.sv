@@ -369,7 +369,7 @@ module tiler_tb;
   longint window_entries [$];
 
   // Close latency. Each measurement is armed by the stimulus and may be bounded, beside its own bound, by the
-  // one before it plus an allowance.
+  // last measurement that had no allowance, plus an allowance of its own.
   bit latency_armed = 1'b0;
   bit latency_done = 1'b0;
   longint latency_start = -1;
@@ -476,8 +476,9 @@ module tiler_tb;
           longint latency;
           latency = (aw_cycle < w_cycle ? aw_cycle : w_cycle) - latency_start;
           latency_done = 1'b1;
-          latency_last = latency;
-          $display("close latency %0d cycles from the closing primitive to the address of its first tile-list line (bound %0d)",
+          if (latency_allowance < 0)
+            latency_last = latency;
+          $display("close latency %0d cycles from the closing primitive to the address of the measured tile-list line (bound %0d)",
                    latency, latency_bound);
           if (latency > latency_bound)
             fail($sformatf("block close to tile-list line took %0d cycles, bound %0d", latency, latency_bound));
