@@ -544,3 +544,4 @@ openroad:
 	env IN_DB=$(IN_DB) $(OPENROAD) $(SCRIPT)
 
 include flow/eco.mk
+include flow/handoff.mk

@@ -148,7 +148,7 @@ foreach pattern {vtx_* prim_* axi_*} {
       set cells [get_fanin -to $port -startpoints_only -only_cells -flat]
     }
     foreach cell $cells {
-      set inst [$block findInst [get_full_name $cell]]
+      set inst [sta::sta_to_db_inst $cell]
       if {$inst ne "NULL" && [string match SDF* [[$inst getMaster] getName]]} {
         dict set port_registers [$inst getName] $inst
       }
@@ -156,8 +156,12 @@ foreach pattern {vtx_* prim_* axi_*} {
   }
 }
 set leaves {}
+set unclocked 0
 dict for {name inst} $port_registers {
-  set time [arrival "$name/CLK"]
+  if {[catch {arrival "$name/CLK"} time]} {
+    incr unclocked
+    continue
+  }
   if {abs($time - $ungated_mean) > $::env(CTS_PORT_SKEW_PS)} {
     set leaf [net_driver [[$inst findITerm CLK] getNet]]
     if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
@@ -186,7 +190,7 @@ dict for {name leaf} $leaves {
   hang [$leaf findITerm A] $below "port register leaf $name"
   set register_tree $whole_tree
 }
-puts "port register leaves moved: [dict size $leaves]"
+puts "port registers: [dict size $port_registers], without a clk_core arrival: $unclocked, leaf buffers moved: [dict size $leaves]"
 
 # buffers left without loads once the gates moved
 set removed 0
