@@ -139,6 +139,7 @@ foreach entry $macro_clocks {
 # buffer hung on a register-tree net nearer the mean, since the top level budgets the ports
 # from the mean.
 estimate_parasitics -placement
+sta::worst_slack_cmd max
 set port_registers {}
 foreach pattern {vtx_* prim_* axi_*} {
   foreach port [get_ports $pattern] {
@@ -191,6 +192,9 @@ dict for {name leaf} $leaves {
   set register_tree $whole_tree
 }
 puts "port registers: [dict size $port_registers], without a clk_core arrival: $unclocked, leaf buffers moved: [dict size $leaves]"
+if {$unclocked == [dict size $port_registers]} {
+  error "no port register has a clk_core arrival"
+}
 
 # buffers left without loads once the gates moved
 set removed 0
