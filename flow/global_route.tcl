@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 
 # M1 carries only the cells' pins. The M7 reserve is already a routing blockage.
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-# M2 carries the V1 landings of nearly every pin, so less of it is given to global routes
+# M2 and M3 can be adjusted apart from the rest, since M2 carries the landings of the pins
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 set_global_routing_layer_adjustment M2 $::env(ROUTE_ADJUSTMENT_M2)
 set_global_routing_layer_adjustment M3 $::env(ROUTE_ADJUSTMENT_M3)
