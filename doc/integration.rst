@@ -230,14 +230,22 @@ The timing views' port arcs pass through no macro, since every port is registere
 Open items
 ----------
 
-The items below are open for the frozen database. Each is completed with its figure and the run that
-measured it.
+The items below are open for the frozen database. Each names the run that gave its figure.
 
-==============================  ===================================================  ===========
-item                            what is to be given                                  status
-==============================  ===================================================  ===========
-port-register skew              worst distance of a port register from the mean      open
-                                clock arrival at SS and FF, against 30 ps
-setup at SS                     worst slack and failing endpoints in ``func``        open
-bench window spread             the binning run's window spread against its rate     open
-==============================  ===================================================  ===========
+==============================  ===================================================  ==============================
+item                            last figure                                          run
+==============================  ===================================================  ==============================
+sign-off                        no ``make signoff`` of the frozen RTL yet; the last   signoff-4cfdbb6 (RTL 61895f8)
+                                one, of the earlier RTL, gave SIGNOFF FAIL
+routing                         global routing of the frozen RTL had not converged   closure-1
+                                when the run ended; no routed database exists
+port-register skew              +14.5 ps at SS and +13.5 ps at FF after the tree's   closure-1
+                                repair, with placement parasitics (30 ps allowed)
+setup at SS                     -0.2 ps after the tree's repair, with placement      closure-1
+                                parasitics
+bench window ``spread``         2,331 cycles against 1,972 allowed                   bench, commit 0b86d17
+timing and power views          not built; ``make handoff`` needs the final          
+                                database
+static IR drop                  0.90% (VDD) and 0.89% (VSS), on the earlier grid     signoff-4cfdbb6
+                                and outline
+==============================  ===================================================  ==============================

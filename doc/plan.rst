@@ -383,10 +383,9 @@ east   ``axi_*``                                         640    169.6 um        
 south  ``fence_valid``, ``ring_*``, clock, reset, scan   107    254.2 um           2.38 um on M5
 =====  ================================================  =====  =================  ===========================
 
-West and east pins alternate between M4 (0.048 um pitch) and M6 (0.064 um pitch). The west edge is the
-tightest, because the vertex buffers cover 93.6 um of it and its pins fit in the 76.0 um between them. A
-pin every 0.43 um on each layer is 8.9 M4 or 6.7 M6 tracks, which leaves room for pin access. The east
-edge has 11 M4 or 8.3 M6 tracks a pin. On the south edge the ring, fence, clock and reset pins lie
+West and east pins lie on M4 (0.048 um pitch). The west edge is the tightest, because the vertex
+buffers cover 93.6 um of it and its pins fit in the 76.0 um between them. A pin every 0.213 um is 4.4
+M4 tracks, which leaves room for pin access. The east edge has 5.5 M4 tracks a pin. On the south edge the ring, fence, clock and reset pins lie
 below the allocator and ring node in the middle third, and the scan pins spread along the rest. Buses run
 in bit order from south to north on the west and east edges and from west to east on the south edge,
 with each valid and ready beside its bus. The top receives this order in the pin order file.
@@ -397,10 +396,10 @@ Routing and the M7 reserve
 Signals use M1 to M7, and M8 and M9 carry power. The top level owns the middle third of every 12 um of M7,
 measured from the die's west edge (x from ``12k + 4`` to ``12k + 8`` um). These stripes are M7 routing
 blockages over the full die height, so the block's LEF shows them free. M7 has a 0.064 um pitch, so each
-12 um holds 187.5 tracks, of which 62.5 are the top's and 125 are left. Under each of the two M9 straps
-in that pitch the via stacks from M6 put an M7 landing every 4.32 um, which takes about 25 tracks a strap
-from long routes. About 75 tracks in every 12 um then serve the block's long vertical routes (estimate).
-Over the 202.3 um die that is 17 reserved stripes (1,062 tracks) and about 1,270 free through-tracks.
+12 um holds 187.5 tracks, of which 62.5 are the top's and 125 are left. The two M7 supply straps of
+0.544 um in that pitch, under the M9 straps, take about 17 tracks, so about 108 tracks in every 12 um
+serve the block's own vertical routes (estimate). Over the 260.9 um die that is 22 reserved stripes, the
+last one cut by the die's east edge.
 
 The 512-bit paths run east and west on M4 and M6, which the reserve does not touch. In the east third
 each combiner pair's line spreads along the whole edge, so about 512 bits cross its middle from north to
@@ -414,8 +413,9 @@ layer     direction    width     pitch of a net   connection
 ========  ===========  ========  ===============  ==========================================================
 M1, M2    east-west    0.018 um  0.54 um          followpins on the row edges
 M5        north-south  0.12 um   2.16 um          to M2 and M6, and over every macro to its M4 pins
-M6        east-west    0.288 um  4.32 um          to M5, and by stacks with M7 and M8 landings to M9
-M8        east-west    1.6 um    8.64 um          in the gaps between M6 pairs, to M9
+M6        east-west    0.288 um  4.32 um          to M5 and M7
+M7        north-south  0.544 um  12 um            under the M9 straps, outside the reserved stripes, to M8
+M8        east-west    1.6 um    8.64 um          in the gaps between M6 pairs, to M7 and M9
 M9        north-south  1.6 um    12 um            the block's supply pins, outside the reserved stripes
 ========  ===========  ========  ===============  ==========================================================
 
@@ -434,7 +434,7 @@ M2 to M5 stack, one cut a layer (46.2 ohm)                  5.8 uA a stack    0.
 M5 strap (3.86 ohm/um), 4.32 um between M6 straps           10.8 uA/um        0.10 mV
 M5 to M6 via, one cut (11.8 ohm)                            47 uA a via       0.55 mV
 M6 strap (1.32 ohm/um), 12 um between M9 straps             21.6 uA/um        0.51 mV
-M6 to M9 stack, ten cuts a layer (2.3 ohm)                  259 uA a stack    0.59 mV
+M6 to M9 through M7 and M8 (figure of the earlier stack)    259 uA a stack    0.59 mV
 total                                                                         2.1 mV, 0.3%
 ==========================================================  ================  =============
 

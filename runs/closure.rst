@@ -1,0 +1,185 @@
+Closure of the frozen RTL
+=========================
+
+Run closure-1 took the RTL of commit 0b86d17 (the frozen RTL with the changes below) from synthesis
+through placement, the clock tree, repair and routing in ``build/flow``, on 8 threads. It did not reach
+``make signoff``. The figures of the earlier layout come from run signoff-4cfdbb6 (``first_pass.rst``).
+
+RTL changes for timing
+----------------------
+
+The two worst setup paths of run signoff-4cfdbb6 were a handshake across the die and a count behind a
+wide compare.
+
+.. code-block:: text
+
+   Startpoint: vertex_buffers/block_line_valid$_SDFFE_PP0P_
+   Endpoint: write_master/line_data[0][343]$_DFFE_PP_
+                                   -27.51   slack (VIOLATED)
+   Startpoint: intake/prim_head[11]$_DFFE_PP_
+   Endpoint: assembler/s2_count[0]$_DFFE_PP_
+                                   -20.16   slack (VIOLATED)
+
+The block lines now pass a two-entry register slice (``block_slice``) held to the middle of the die, so
+valid, data and ready each cross about half the die in a cycle. The header lines get a second slice,
+since the allocator sits in the middle of the die and its ready came back from the east edge in the
+same cycle. The tile-list lines leave the combiner within about 60 um of the master and need none.
+The assembler's stage 1 now registers which indices are new, and stage 2 counts them from flops, so the
+count no longer follows the 64-entry compare in the same cycle. The bench's cycle counts did not change
+with the assembler change; the slices moved the workload from 3,844 to 3,758 cycles.
+
+The slices add 2,174 flops. The cell area with scan flops went from 15,740.9 um2 to 17,148.9 um2 at the
+floorplan, and the utilization in the frozen outline from 52.0% to 55.1%.
+
+Combiner rate for one-entry lines
+---------------------------------
+
+Window ``spread`` of bench run ``binning`` puts each block's entries in two of the four combiner SRAMs,
+one entry a line. Cycle counts on each SRAM and on the AXI port showed the cause: an entry that pushes
+out another tile's line cost its SRAM three cycles in series (tag compare, one-word read, write).
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - window ``spread`` (cycles, 1,972 allowed)
+     - kept
+   * - before (commit a194e93)
+     - 2,739
+     - 
+   * - first word read in the cycle the read-out starts, from the head's copy of the tag
+     - 2,312
+     - yes
+   * - wait for the line buffer instead of starting a slower read-out
+     - 2,315
+     - no
+   * - write one cycle later through a register, and back-to-back one-word lines into the buffer
+       (AXI ready taken straight into the tag logic, not timing-clean)
+     - 2,126
+     - no
+   * - with the slices of the section above
+     - 2,331
+     - 
+
+Even the third attempt, which stands for a combiner with no cost of its own, misses, because each
+normal block needs 67 of its 68 cycles on the AXI port, and the blocks whose every tile fills a chunk
+wait about 59 cycles a block for the lanes' spare chunks. The plan's combiner section gives the rate
+table. The window stays in the run and fails, with its row in ``signoff/pending``.
+
+Bench, coverage and mutants
+---------------------------
+
+Every bench run passes apart from window ``spread``. Run ``binning`` gained a drain window (2,285 cycles
+against 2,340 at the AXI port's rate), entries queued across walks, which fail with the combiner's
+``walk_ready`` forced high, and close latencies behind a busy combiner SRAM 0. Run ``mixed`` gained
+primitives whose indices differ in single bits.
+
+While ``binning`` fails, signoff measures neither coverage nor mutants in the repository. Both were
+measured on a copy with only the ``rate_window(b, 4, "spread")`` call of ``model/gen_cases.py`` removed
+and the cases generated again, where every bench run passed:
+
+.. code-block:: text
+
+   coverage  lines 99.743 % (1165 of 1168), branches 99.169 % (597 of 602)
+   mutants   29 of 30 caught (1 set aside by rule), 19 of 20 in control logic (2 proved equivalent)
+   survivors ring_node.config_request held one ring cycle; binner.ahead_inside stuck at 1
+
+The plan explains why no port can see either survivor. Before the bench changes of this run, the same
+copy gave 27 of 30, with an assembler compare bit and the binner's combiner SRAM 0 wait also surviving.
+
+Power grid
+----------
+
+The M6-to-M9 via stacks of run signoff-4cfdbb6 landed 1.6 um wide on M7 under the M9 straps, which
+broke M7.W.2 (at most 640 nm across an M7 shape) 395 times. The grid now has 0.544 um M7 straps under
+the M9 straps, outside the reserve, and connects M6 to M7, M7 to M8 and M8 to M9. ``make grid-drc``
+runs the kit's deck on the grid from M5 up before any routing:
+
+.. code-block:: text
+
+   2 'V5.M6.AUX.2'
+   28 'V6.M7.AUX.2'
+   70 'V7.M8.AUX.2'
+   100 markers
+
+All three are via-width classes that stock blocks also break, which signoff counts and does not
+judge. No M7.W.2 marker is left. The rails on M1 and M2 were not run through the deck here.
+
+Placement
+---------
+
+The outline is the frozen one (258.714 um x 172.530 um core). Global placement took 2,856 s on 8
+threads, 48 minutes, nearly all of it in the resizer's passes inside the timing-driven iterations.
+
+.. code-block:: text
+
+   placed cells (taps and fill excluded)  121520
+   cell area                              17508.3 um2
+   utilization (cells, taps, macros)      55.8 %
+   SLVT share of cells                    0.2 %
+   WNS at the slow corner                 -18.8 ps
+   TNS at the slow corner                 -278.1 ps
+
+The worst paths after placement run from the core reset's synchroniser to the enables of the block
+slice's output register, through the AXI master's hold and ready. The placer keeps every cell that is
+not in the slice's group out of the group's box, so the box of 52 um x 86 um in the middle of the die
+held only the slice's 1,087 flops, pressed against its east edge at about 152 um from the west edge of
+the core, and their input muxes sat just outside. The box should be narrowed to the flops and their
+muxes in the next placement; this run keeps it.
+
+Clock tree and repair
+---------------------
+
+The clock stage now also moves the leaf buffers of port registers that lie more than 15 ps from the
+mean arrival. On this tree 7 leaves at the east and west edges moved, for example:
+
+.. code-block:: text
+
+   port register leaf clkbuf_leaf_104_clk_core_regs: 36.9 ps below, target 275.6 ps, on clkbuf_7_35__f_clk_core_regs, off by +3.3 ps
+   port registers: 1282, without a clk_core arrival: 0, leaf buffers moved: 7
+
+After the repair, with placement parasitics, ``check_port_skew`` reads the worst port register +14.5 ps
+from the mean at SS and +13.5 ps at FF (limit 30 ps). Run signoff-4cfdbb6 had 36.5 ps at SS after
+extraction; the routed figure of this run is not measured yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS (ps)
+     - hold SS (ps)
+     - setup FF (ps)
+     - hold FF (ps)
+     - time (s)
+   * - clock tree, before repair
+     - -285.0
+     - -347.2
+     - +30.8
+     - -228.2
+     - 
+   * - repair after the tree
+     - -0.2
+     - +19.1
+     - +148.4
+     - -12.8 (one endpoint)
+     - 924
+
+The slack before the repair is against port budgets that still count from the ideal clock.
+
+Global routing
+--------------
+
+The first global route gave M2 an adjustment of 0.5 and M3 0.3 (0.2 above), to move routes off M2,
+which carried 52.8% of its tracks in run signoff-4cfdbb6 before a detailed route that started with
+46,164 violations. The router did not converge: after the first pass it ran its extra iterations, the
+later ones about four minutes each, and was stopped at iteration 20 of 50.
+
+.. code-block:: text
+
+   M2         Horizontal    1289570        614322          52.36%
+   M3         Vertical      1671353       1143902          31.56%
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 20/50
+
+The adjustments went back to 0.25 on every layer, the setting that routed run signoff-4cfdbb6 with no
+overflow.
