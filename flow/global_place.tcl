@@ -22,24 +22,54 @@ unset_dont_touch $scan_ties
 global_connect
 
 # The block-line slice halves the run from the vertex buffers to the AXI master, so its
-# registers are held to the middle of the die.
+# flops and the gates that feed only them are held to a narrow box in the middle of the die.
+# The placer keeps every other cell out of the box, so it is sized to the group.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set group_insts {}
+foreach inst [$block getInsts] {
+  if {[string match block_slice.* [$inst getName]] || [string match block_slice/* [$inst getName]]} {
+    dict set group_insts [$inst getName] $inst
+  }
+}
+if {[dict size $group_insts] == 0} {
+  error "no block_slice cells to hold in the middle of the die"
+}
+foreach flop [dict values $group_insts] {
+  set net [[$flop findITerm D] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {![$iterm isOutputSignal] || [dict exists $group_insts [$driver getName]]
+        || [[$driver getMaster] isBlock] || [string match *DFF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set only_slice 1
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![dict exists $group_insts [[$load getInst] getName]]} {
+        set only_slice 0
+      }
+    }
+    if {$only_slice} {
+      dict set group_insts [$driver getName] $driver
+    }
+  }
+}
 set region [odb::dbRegion_create $block block_slice]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region \
-  [expr {[$core xMin] + int(0.4 * [$core dx])}] [expr {[$core yMin] + int(0.25 * [$core dy])}] \
-  [expr {[$core xMin] + int(0.6 * [$core dx])}] [expr {[$core yMin] + int(0.75 * [$core dy])}]
+  [expr {[$core xMin] + int(0.55 * [$core dx])}] [expr {[$core yMin] + int(0.3 * [$core dy])}] \
+  [expr {[$core xMin] + int(0.6 * [$core dx])}] [expr {[$core yMin] + int(0.7 * [$core dy])}]
 set group [odb::dbGroup_create $region block_slice]
-foreach inst [$block getInsts] {
-  if {[string match block_slice.* [$inst getName]] || [string match block_slice/* [$inst getName]]} {
-    $group addInst $inst
-  }
+set area 0.0
+foreach inst [dict values $group_insts] {
+  $group addInst $inst
+  set master [$inst getMaster]
+  set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-if {[llength [$group getInsts]] == 0} {
-  error "no block_slice cells to hold in the middle of the die"
-}
-puts "block_slice: [llength [$group getInsts]] cells held in the middle of the die"
+puts [format "block_slice: %d cells, %.1f um2, held in the middle of the die" [dict size $group_insts] $area]
 
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 global_connect
