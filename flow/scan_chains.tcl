@@ -56,43 +56,50 @@ proc order_chains {flops count} {
 }
 
 # A synchroniser's first stage is followed in its chain by its own second stage, so that its
-# output still reaches no other flop and no chain ends on it.
-proc keep_synchronisers {chain} {
+# output still reaches no other flop and no chain ends on it. A second stage that the columns
+# put in another chain moves to its first stage's chain.
+proc keep_synchronisers {chains} {
   set partners {}
-  foreach inst $chain {
-    set name [$inst getName]
-    if {[regsub {\.stage\$} $name {.q$} partner] || [regsub {\.first\$} $name {.second$} partner]} {
-      set second [$::block findInst $partner]
-      if {$second eq "NULL"} {
-        error "no second stage for $name"
+  foreach chain $chains {
+    foreach inst $chain {
+      set name [$inst getName]
+      if {[regsub {\.stage\$} $name {.q$} partner] || [regsub {\.first\$} $name {.second$} partner]} {
+        set second [$::block findInst $partner]
+        if {$second eq "NULL"} {
+          error "no second stage for $name"
+        }
+        dict set partners $name $second
       }
-      dict set partners $name $second
     }
   }
   set seconds [dict values $partners]
-  set ordered {}
-  foreach inst $chain {
-    if {$inst in $seconds} {
-      continue
-    }
-    lappend ordered $inst
-    if {[dict exists $partners [$inst getName]]} {
-      set second [dict get $partners [$inst getName]]
-      if {$second ni $chain} {
-        error "[$second getName] is not in the chain of its first stage"
+  set total 0
+  set result {}
+  foreach chain $chains {
+    incr total [llength $chain]
+    set ordered {}
+    foreach inst $chain {
+      if {$inst in $seconds} {
+        continue
       }
-      lappend ordered $second
+      lappend ordered $inst
+      if {[dict exists $partners [$inst getName]]} {
+        lappend ordered [dict get $partners [$inst getName]]
+      }
     }
+    if {[dict exists $partners [[lindex $ordered end] getName]]} {
+      error "a chain ends on the synchroniser stage [[lindex $ordered end] getName]"
+    }
+    lappend result $ordered
   }
-  if {[dict exists $partners [[lindex $ordered end] getName]]} {
-    error "a chain ends on the synchroniser stage [[lindex $ordered end] getName]"
+  if {[llength [concat {*}$result]] != $total} {
+    error "a second stage lies in a domain without its first stage"
   }
-  return $ordered
+  return $result
 }
 
-set chains [order_chains $core_flops 16]
-lappend chains {*}[order_chains $ring_flops 1]
-set chains [lmap chain $chains {keep_synchronisers $chain}]
+set chains [keep_synchronisers [order_chains $core_flops 16]]
+lappend chains {*}[keep_synchronisers [order_chains $ring_flops 1]]
 
 # the ties that held SI low until now
 foreach inst [$block getInsts] {
