@@ -1,9 +1,11 @@
 Closure of the frozen RTL
 =========================
 
-Run closure-1 took the RTL of commit 0b86d17 (the frozen RTL with the changes below) from synthesis
-through placement, the clock tree, repair and routing in ``build/flow``, on 8 threads. It did not reach
-``make signoff``. The figures of the earlier layout come from run signoff-4cfdbb6 (``first_pass.rst``).
+Runs closure-1 and closure-2 took the RTL of commit 0b86d17 (the frozen RTL with the changes below)
+from synthesis through placement, the clock tree, repair and global routing, on 8 threads. Closure-2
+differs only in the placement box of the block slice (commit 96809d8) and the scan stitching's
+handling of synchronisers (commit abd13ac). Neither reached detailed routing or ``make signoff``. The
+figures of the earlier layout come from run signoff-4cfdbb6 (``first_pass.rst``).
 
 RTL changes for timing
 ----------------------
@@ -125,7 +127,37 @@ slice's output register, through the AXI master's hold and ready. The placer kee
 not in the slice's group out of the group's box, so the box of 52 um x 86 um in the middle of the die
 held only the slice's 1,087 flops, pressed against its east edge at about 152 um from the west edge of
 the core, and their input muxes sat just outside. The box should be narrowed to the flops and their
-muxes in the next placement; this run keeps it.
+muxes.
+
+Run closure-2 holds the slice's 1,087 flops and the 1,087 gates that feed only them (507 um2) in a box
+of 13 um x 69 um at 0.55 to 0.60 of the core's width. Global placement took 2,473 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - after detailed placement
+     - closure-1
+     - closure-2
+   * - utilization
+     - 55.8%
+     - 55.5%
+   * - cell area (um2)
+     - 17,508.3
+     - 17,371.4
+   * - WNS at SS (ps)
+     - -18.8
+     - -26.1
+   * - TNS at SS (ps)
+     - -278.1
+     - -31.6
+   * - failing endpoints
+     - 
+     - 3
+
+The three failing endpoints of closure-2 read vertex buffer 0 into the block-line register, and are
+left to the repair after the tree. The scan stitching of closure-2 first stopped, because the column
+split put the two stages of ``ring_core.acknowledge_sync`` in neighbouring chains. The second stage
+now moves into its first stage's chain.
 
 Clock tree and repair
 ---------------------
