@@ -215,3 +215,88 @@ later ones about four minutes each, and was stopped at iteration 20 of 50.
 
 The adjustments went back to 0.25 on every layer, the setting that routed run signoff-4cfdbb6 with no
 overflow.
+
+Run closure-2 through global routing
+------------------------------------
+
+The clock stage of closure-2 moved 22 port-register leaves. Global routing at an adjustment of 0.25
+needed 8 extra iterations and ended with no overflow, where closure-1's placement, with the same
+setting, was still iterating at 47 of 50 when the session's runs ended.
+
+.. code-block:: text
+
+   M2              927409        522197           56.31%             0 /  0 /  0
+   M3             1229672        586621           47.71%             0 /  0 /  0
+   M4              975697        372753           38.20%             0 /  0 /  0
+   M7              476257         26504            5.57%             0 /  0 /  0
+   Total          5270453       1857071           35.24%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1326500 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - closure-2 stage
+     - setup SS (ps)
+     - TNS SS (ps)
+     - hold SS (ps)
+     - setup FF (ps)
+     - hold FF (ps)
+     - time (s)
+   * - clock tree, before repair
+     - -264.0
+     - -102,418
+     - -329.0
+     - +27.5
+     - -212.1
+     - 391
+   * - repair after the tree
+     - -46.9
+     - -829
+     - +19.5
+     - +45.3
+     - +9.1
+     - 956
+   * - global route, before repair
+     - -103.6
+     - -58,660
+     - -15.5
+     - 
+     - 
+     - 
+   * - global route, after repair
+     - -30.5
+     - -5,268
+     - +13.8
+     - +123.6
+     - +9.1
+     - 1,662
+
+With the global routes' parasitics estimated, ``check_port_skew`` reads the worst port register +24.8 ps
+from the mean at SS and +19.7 ps at FF (limit 30 ps).
+
+Two paths limit setup, and both need a change beyond repair:
+
+.. code-block:: text
+
+   Startpoint: vertex_buffers/buffer0.memory
+   Endpoint: vertex_buffers/block_line_data[287]$_DFFE_PP_
+                                   -46.91   slack (VIOLATED)     after the tree's repair
+   Startpoint: axi_awready (input port clocked by clk_core)
+   Endpoint: write_master/w_data[294]$_DFFE_PP_
+                                   -30.47   slack (VIOLATED)     after the global route's repair
+
+- The vertex buffer's read data (240 ps from the clock, 47 fF on the SRAM pin) runs to the block-line
+  register, which the placer draws toward the slice box about 110 um east. The box should move west,
+  or the register's cone be held near the SRAM.
+- ``axi_awready`` reaches the enables of the 512 write-data flops in the same cycle, because a data
+  beat may leave in the cycle its address is accepted. Counting that beat from the next cycle takes the
+  port off the enables at no cost in rate; it is an RTL change that this report is the reason for.
+
+Detailed routing of closure-2 started at the end of the session's runs and did not finish; the first
+pass's violation count was not seen. The repair stage after detailed routing (``5_3_eco``) has not run.
+
+Not run
+-------
+
+Detailed routing to the end, the repair after routing, filler, GDS, ``make signoff``, the scan-shift and
+reset simulations on a netlist of this RTL, ``make handoff`` and the late kit update's ECO.

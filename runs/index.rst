@@ -98,3 +98,25 @@ the worst of the slow and fast corners.
      - router 0; deck 395 (M7.W.2)
      - 15,748
      - ``first_pass.rst``
+   * - closure-1
+     - 0b86d17 (flow of a839fb3)
+     - 2
+     - global route, not converged: stopped at extra iteration 20 with M2 at 0.5, and at 47 of 50 with 0.25
+     - -0.2 (tree repair)
+     - -0.2
+     - -12.8 (FF, one endpoint)
+     - not converged
+     - grid from M5 up: 100 (stock classes)
+     - 17,508 placed
+     - ``closure.rst``
+   * - closure-2
+     - 0b86d17 (flow of abd13ac)
+     - 2
+     - global route (detailed route started, not finished)
+     - -30.5
+     - -5,268
+     - +9.1 (FF)
+     - 0, 35.2% used
+     - 
+     - 17,371 placed
+     - ``closure.rst``

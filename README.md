@@ -6,100 +6,96 @@ pipe, packs them into primitive blocks of up to 32 primitives and 64 vertices,
 bins each block into 32 x 32-pixel tiles, and writes the blocks, the tile
 lists and a header for each region into a circular parameter buffer through a
 512-bit AXI4 write master. It is built flat on ASAP7 at 0.9375 ns (1066 MHz),
-with 14 SRAM macros. The specification is in `doc/plan.rst` and
-`doc/interface.rst`, and the review of the plan in `doc/design_review.rst`.
+with 14 SRAM macros, in a frozen outline of 260.874 um x 174.690 um. The
+specification is in `doc/plan.rst` and `doc/interface.rst`, the review of the
+plan in `doc/design_review.rst`, and the guide for the top level in
+`doc/integration.rst`.
 
-![Routed tiler, run signoff-4cfdbb6](runs/images/final_signoff-4cfdbb6.png)
+![Placed tiler, run closure-1](runs/images/place_closure-1.png)
 
-The picture is the routed block of run signoff-4cfdbb6 (254 um x 170 um
-core), supplies and filler left out: vertex buffers at the west edge,
-tile-state banks in the middle third, combiner SRAMs in the east third, and
-the reserved M7 stripes shaded.
+The picture is the placed block of run closure-1 (commit 0b86d17): vertex
+buffers at the west edge, tile-state banks in the middle third, combiner SRAMs
+in the east third, the reserved M7 stripes shaded, and the box that holds the
+block-line slice in the middle of the die. The routed block of the earlier
+RTL is in `runs/images/final_signoff-4cfdbb6.png`.
 
 ## Status
 
-RTL freeze is declared at commit a194e93. From there on an RTL change needs a
-reason from a report, a review or a failing test.
+The block is not signed off. RTL freeze is declared at commit a194e93. Since
+then the RTL changed twice, each time for a reason from a report or a failing
+test: register slices on the block-line and header-line runs to the AXI
+master and a shorter assembler count (the timing report of run
+signoff-4cfdbb6), and a first combiner read in the cycle its read-out starts
+(bench window `spread`). `runs/closure.rst` records both.
 
-The first pass to GDS (run signoff-4cfdbb6, `runs/first_pass.rst`) used the RTL
-of commit 61895f8. Commit a194e93 changed the binner and the combiner after
-the second review of the plan (design review R17 and R18), so the frozen RTL
-has not been laid out yet: the next pass takes it to GDS.
+The last `make signoff` ran in a clean checkout of commit 4cfdbb6 (run
+signoff-4cfdbb6, `runs/first_pass.rst`) on the RTL of commit 61895f8, and gave
+SIGNOFF FAIL with 22 checks passed and 6 failed. The frozen RTL has not
+reached a routed database yet. Run closure-1 took it through placement, the
+clock tree and repair, but its global route did not converge, because the
+slice's placement box left a tenth of the core empty. Run closure-2, with a
+narrow box, routed globally with no overflow at -30.5 ps of setup at SS; its
+detailed route had started and not finished when the runs ended. The rows of
+`signoff/pending` hold each miss of run signoff-4cfdbb6 or of the bench with
+its figure and the change made since.
 
-`make signoff` ran in a clean checkout of commit 4cfdbb6 (run
-signoff-4cfdbb6, `runs/first_pass.rst`), from synthesis to GDS and through
-every check in both modes at the slow and fast corners, in 79 minutes for
-the signoff run. Its verdict was SIGNOFF FAIL, with 22 checks passed and 6
-failed. It is not signed off.
-The rows of `signoff/pending` hold each miss with its figure.
+| check | latest result | run |
+|---|---|---|
+| lock, design | pass | CI function run, commit 96809d8 |
+| bench | 11 of 12 runs pass; run `binning` misses window `spread` (2,331 cycles against 1,972) after three attempts | commit 0b86d17 |
+| coverage | 99.74% of lines, 99.17% of branches, on a copy without window `spread` (signoff cannot run it while `binning` fails) | commit 0b86d17 |
+| mutants | 29 of 30, 19 of 20 in control, on the same copy; the two survivors cannot be seen at a port (plan) | commit 0b86d17 |
+| early (lock, sdc, constrained, exceptions, taps) | pass (PARTIAL, its best verdict) | closure-1, placed |
+| floorplan, scan and layout checks | pass, and each planted fault fails | closure-1, placed |
+| drc of the grid alone, M5 up | no M7.W.2; 100 markers in via-width classes that stock blocks share | closure-1 |
+| equiv, rtl, structure, crossings, gatesim, slack, electrical, drc, lvs, power, ir | not run on the frozen RTL | last: signoff-4cfdbb6 |
 
-| check | result in run signoff-4cfdbb6 |
-|---|---|
-| lock, design, size, bench, coverage, mutants | pass |
-| equiv, rtl | pass (11 of 60,042 compare points rest on 20,000 random cycles) |
-| placement, grid, parasitics, corners, lvs, power | pass (LVS traces metal to the cells' pins; ASAP7 has no device deck) |
-| antenna, rebuilt, frozen | not applicable |
-| structure | fail: `axi_awaddr[5:0]`, always 0 for 64-byte lines, were missing from the list of constant outputs (listed since) |
-| crossings | fail: the shift-mode entry for the reset ports names `rst_ring_n`, which the functional reset entry has already taken |
-| gatesim | fail: the 36 runs from random starts pass on both netlists; the 12 from all ones stop in the bench's ring monitor at 4.1 ns, before the ring reset has acted (the bench waits for the resets since commit a194e93) |
-| drc | fail: 395 markers of M7.W.2, the M7 landings of the M6-to-M9 via stacks under the 1.6 um M9 straps |
-| electrical | fail: 94 pins over the 320 ps slew limit at SS after routing (worst 343.5 ps, in the combiner) |
-| slack | fail: setup at SS -27.5 ps, 110 endpoints, TNS -0.80 ns; hold met at every corner (worst +0.7 ps) |
-| clocks, sdc, constrained, exceptions | pass (clock-pin slew at TT at most 60 ps, port registers within signoff's bar) |
-| macros, ir, routing, goals | pass (no router marker, no open or short) |
-| record | figures written to `runs/signoff.csv` by `--record`, not compared |
+Known misses and weaknesses:
 
-The project's own checks on the final database: the shift through all 17
-chains and the four-state reset simulation pass, and `check_floorplan` passes
-(53.7% utilization with 109,339 cells, no signal wire in the M7 reserve,
-SLVT share 0.8%). Port registers lie up to 36.5 ps from the mean clock arrival at the slow corner
-(`axi_awaddr` registers), against the plan's 30 ps; 18.4 ps at the fast
-corner.
-
-Known misses and weaknesses, from the bench, probes and unit benches, not yet fixed:
-
-- Blocks whose entries fall in only two of the four combiner SRAMs, about one
-  entry a line, run at 2.95 cycles a primitive against the required 2.0
-  (window `spread` of bench run `binning`: 2,739 cycles against 1,972 allowed
-  over 29 blocks of 32 two-tile groups). The same 32 groups spread over all
-  four SRAMs meet the rate (1,969 cycles). The plan's drain figure assumes
-  lines that fill, and the design has no fix for this pattern yet. While
-  that run fails, signoff cannot measure coverage or mutants; both were last
-  measured at commit a194e93, before the window was added.
-- Three mutants survive. One holds the ring's configuration request for a
-  single ring cycle, which the core still captures at the specified clock
-  ratio. One makes the binner count combiner SRAM 0 as used, which adds stall
-  cycles and never loses an entry. The third makes the binner treat a row
-  below the region as inside it; only the first block after a region change
-  can reach such a row, and the specification gives no bound for that.
-- The top-level bench still passes with the combiner's `walk_ready` forced
-  high, and it does not measure the combiner's own throughput. Only unit
-  benches, which are not in the repository, catch those.
+- Window `spread` of bench run `binning` puts one entry a line in two of the
+  four combiner SRAMs. The busier SRAM needs 64 and the AXI port 67 of a
+  block's 68 cycles at the required rate, so the window fails at 2,331 cycles
+  against 1,972 (plan, combiner section). A simulated combiner with no cost of
+  its own still took 2,126.
+- While that window fails, signoff cannot measure coverage or mutants in the
+  repository. Both were measured on a copy with only that window left out.
+- Two mutants survive: the ring's configuration request held one ring cycle,
+  and the binner's test of a row below the region. The plan explains why no
+  port can see either.
+- The clock stage's clean-up removes any buffer left without loads, not only
+  clock buffers.
+- `scripts/scan_shift_tb.sv` and `scripts/reset_x_tb.sv` repeat the bench's
+  port list and instance of `tiler`. They are to share it when the next
+  gate-level run goes.
 - The project's model of the register file keeps its read data over an idle
   read cycle, where the kit's model drives X.
 - The scan port budgets (40% of the chain's period) are the project's own
   choice. The specification gives none.
 - The phase of the reserved M7 stripes (12k + 4 um to 12k + 8 um from the die
-  origin) must be agreed with the top level.
-- The block is about twice the specification's estimate of 50,000 instances
-  (103,630 cells from synthesis, about 110,000 after the tree and repair).
+  origin) must be agreed with the top level. The abstract LEF shows the
+  stripes free, since the top keeps them for its own routes.
+- The block is over twice the specification's estimate of 50,000 instances
+  (about 120,000 cells after placement).
+- The late kit update's ECO, `make handoff` and the ECO's sign-off are written
+  but not run, since no routed frozen database exists yet.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.9375 ns | setup -27.5 ps at SS (110 endpoints), hold met at SS and FF | signoff-4cfdbb6 |
-| cycles per primitive | at most 2.0 | 1.25 (3,844 / 3,072) | bench workload, commit a194e93 |
-| cycles per new vertex | at most 2.0 | 1.18 (3,844 / 3,271) | bench workload, commit a194e93 |
-| instances | about 50,000 | 103,630 synthesised, 109,339 routed | signoff-4cfdbb6 |
-| utilization | 52% at start | 52.2% at floorplan, 53.7% routed | signoff-4cfdbb6 |
-| SLVT share | at most 35% | 0.8% | signoff-4cfdbb6 |
-| signal layers | M1 to M7, a third of M7 reserved | met, no signal wire in the reserve | signoff-4cfdbb6 |
-| clock-pin slew | at most 60 ps, typical corner | met (signoff clocks check) | signoff-4cfdbb6 |
-| port registers | within 30 ps of the mean arrival | 36.5 ps at SS, 18.4 ps at FF | signoff-4cfdbb6 |
-| lines and branches covered | 90% | 99.7%, 99.1% | signoff coverage, commit a194e93 |
-| mutants caught | 85%, 70% in control | 93%, 95% | signoff mutants, commit a194e93 |
-| static IR drop | at most 3% per rail | 0.90% (VDD), 0.89% (VSS), at 144 mW | signoff-4cfdbb6 |
+| clock | 0.9375 ns | setup -30.5 ps at SS (TNS -5.3 ns), hold +13.8 ps at SS and +9.1 ps at FF, at global route; no routed database | closure-2 |
+| cycles per primitive | at most 2.0 | 1.22 (3,758 / 3,072) | bench workload, commit 0b86d17 |
+| cycles per new vertex | at most 2.0 | 1.15 (3,758 / 3,271) | bench workload, commit 0b86d17 |
+| instances | about 50,000 | 119,794 synthesised, 120,175 placed | closure-2 |
+| outline | 260.874 um x 174.690 um die | met (45,572 um2) | closure-2 |
+| utilization | 52% at start | 55.1% at floorplan, 55.5% placed | closure-2 |
+| SLVT share | at most 35% | 0.4% placed | closure-2 |
+| signal layers | M1 to M7, a third of M7 reserved | met on the global routes (M7 5.6% used); no routed database | closure-2 |
+| port registers | within 30 ps of the mean arrival | +24.8 ps at SS, +19.7 ps at FF, at global route (36.5 ps at SS routed in signoff-4cfdbb6) | closure-2 |
+| lines and branches covered | 90% | 99.74%, 99.17% (copy without window `spread`) | commit 0b86d17 |
+| mutants caught | 85%, 70% in control | 97%, 95% (same copy) | commit 0b86d17 |
+| static IR drop | at most 3% per rail | 0.90% (VDD), 0.89% (VSS) on the earlier grid and outline | signoff-4cfdbb6 |
+| banned cells after the kit update | none | not run | |
 
 ## Running
 
@@ -109,11 +105,15 @@ The test that CI runs is
 
     make test
 
-It runs `signoff run signoff/tiler.toml --only lock,design,bench,coverage,mutants,goals`,
+It runs `signoff run signoff/tiler.toml --only lock,design,bench,coverage,mutants`,
 the flow through detailed placement with its own checks and their planted
 faults, and `signoff run signoff/tiler.toml --early` on the placed database.
-It takes about an hour (58 minutes in run ci-61895f8), 40 minutes of it in
-global placement.
+The goals wait for `make signoff`, since the die area among them is measured
+on the final database. The flow runs on 8 threads, fixed in the Makefile and
+recorded in each stage's stamp. CI takes about 65 minutes (estimate from the
+stages of run closure-1), 41 to 48 of them in global placement, most of that
+in the resizer's passes inside the timing-driven placement. That step is
+what stands between CI and its aim of 20 minutes.
 
 `make signoff` rebuilds the level from a clean checkout to GDS in
 `build/flow` and runs the project's own checks beside
@@ -131,7 +131,11 @@ content of their inputs changes.
 | `make reset-x` | a four-state simulation in which no control output is unknown after both resets |
 | `make check-floorplan` | macros, pins, utilization, M7 reserve, SLVT share and scan flops of a database |
 | `make port-skew` | port registers within 30 ps of their clock's mean arrival, with the final parasitics |
+| `make grid-drc` | the kit's deck on the power grid from M5 up, markers counted by rule, before any routing |
 | `make signoff` | all of the above and the signoff run |
+| `make kit`, `eco` | the late kit update's copies of Liberty and extraction data, and the ECO on the final database (`eco/`) |
+| `make banned`, `banned-fault` | the count of banned cells on the ECO's database, and its rejection of the frozen one |
+| `make handoff`, `handoff-eco` | the views for the top level of the frozen and of the ECO's database |
 
 Each own check has a fault target (`scan-shift-fault`, `reset-x-fault`,
 `check-floorplan-fault`, `check-layout-fault`, `port-skew-fault` and
@@ -148,4 +152,5 @@ fail.
 | `scripts/` | the project's own checks and their faults |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | specification, interface and design review |
+| `eco/` | the late kit update: what it changes, and that it needs no patch |
 | `runs/` | run records, the sign-off figures and the layout pictures |
