@@ -129,6 +129,8 @@ held only the slice's 1,087 flops, pressed against its east edge at about 152 um
 the core, and their input muxes sat just outside. The box should be narrowed to the flops and their
 muxes.
 
+The pictures of both placements are ``images/place_closure-1.png`` and ``images/place_closure-2.png``.
+
 Run closure-2 holds the slice's 1,087 flops and the 1,087 gates that feed only them (507 um2) in a box
 of 13 um x 69 um at 0.55 to 0.60 of the core's width. Global placement took 2,473 s.
 

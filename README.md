@@ -11,13 +11,14 @@ specification is in `doc/plan.rst` and `doc/interface.rst`, the review of the
 plan in `doc/design_review.rst`, and the guide for the top level in
 `doc/integration.rst`.
 
-![Placed tiler, run closure-1](runs/images/place_closure-1.png)
+![Placed tiler, run closure-2](runs/images/place_closure-2.png)
 
-The picture is the placed block of run closure-1 (commit 0b86d17): vertex
-buffers at the west edge, tile-state banks in the middle third, combiner SRAMs
-in the east third, the reserved M7 stripes shaded, and the box that holds the
-block-line slice in the middle of the die. The routed block of the earlier
-RTL is in `runs/images/final_signoff-4cfdbb6.png`.
+The picture is the placed block of run closure-2 (RTL of commit 0b86d17, flow
+of commit abd13ac): vertex buffers at the west edge, tile-state banks in the
+middle third, combiner SRAMs in the east third, the reserved M7 stripes
+shaded, and the narrow box of the block-line slice in the middle of the die.
+The routed block of the earlier RTL is in
+`runs/images/final_signoff-4cfdbb6.png`.
 
 ## Status
 
