@@ -42,7 +42,7 @@ its figure and the change made since.
 
 | check | latest result | run |
 |---|---|---|
-| lock, design | pass | CI function run, commit 96809d8 |
+| lock, design | pass (make test-function: PARTIAL, bench, coverage and mutants open on their rows) | commit ed2135a |
 | bench | 11 of 12 runs pass; run `binning` misses window `spread` (2,331 cycles against 1,972) after three attempts | commit 0b86d17 |
 | coverage | 99.74% of lines, 99.17% of branches, on a copy without window `spread` (signoff cannot run it while `binning` fails) | commit 0b86d17 |
 | mutants | 29 of 30, 19 of 20 in control, on the same copy; the two survivors cannot be seen at a port (plan) | commit 0b86d17 |
