@@ -294,8 +294,17 @@ Two paths limit setup, and both need a change beyond repair:
   beat may leave in the cycle its address is accepted. Counting that beat from the next cycle takes the
   port off the enables at no cost in rate; it is an RTL change that this report is the reason for.
 
-Detailed routing of closure-2 started at the end of the session's runs and did not finish; the first
-pass's violation count was not seen. The repair stage after detailed routing (``5_3_eco``) has not run.
+Detailed routing of closure-2 started after the global route and did not finish. Its first pass had
+reached 30% of the die when the run ended:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       Completing 20% with 0 violations.
+       Completing 30% with 12721 violations.
+
+The repair stage after detailed routing (``5_3_eco``) has not run.
 
 Not run
 -------
