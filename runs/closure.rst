@@ -223,7 +223,7 @@ Run closure-2 through global routing
 
 The clock stage of closure-2 moved 22 port-register leaves. Global routing at an adjustment of 0.25
 needed 8 extra iterations and ended with no overflow, where closure-1's placement, with the same
-setting, was still iterating at 47 of 50 when the session's runs ended.
+setting, was still iterating at 47 of 50 when the run was stopped.
 
 .. code-block:: text
 
