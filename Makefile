@@ -280,7 +280,7 @@ $(ROUTED_SPEF): export KIT_DIR := $(PLATFORM_DIR)
 $(ROUTED_SPEF): export SPEF := $(ROUTED_SPEF)
 $(BUILD)/5_3_eco.odb: export SPEF := $(ROUTED_SPEF)
 
-$(STAMPS)/5_3_eco: $(BUILD)/5_2_route.odb $(ROUTED_SPEF) flow/eco_repair.tcl flow/repair_sequence.tcl $(TREE_INPUTS) FORCE
+$(STAMPS)/5_3_eco: $(BUILD)/5_2_route.odb $(ROUTED_SPEF) flow/eco_repair.tcl flow/eco_reroute.tcl flow/repair_sequence.tcl $(TREE_INPUTS) FORCE
 	$(call stamp,$(ECO_REPAIR_SETTINGS))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco | $(LIB_COPIES)
 	$(call openroad_stage,5_3_eco,flow/eco_repair.tcl,$(BUILD)/5_2_route.odb,$@)

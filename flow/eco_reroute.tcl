@@ -1,0 +1,100 @@
+# Cells and net pins are recorded before an edit, so that afterwards only new and resized
+# cells move and only the nets they touch lose their wires.
+
+proc cell_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+  }
+  return $state
+}
+
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    set list {}
+    foreach iterm [$net getITerms] {
+      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
+# legalizes with every cell of unchanged size locked in place
+proc place_changed_cells {block cells_before} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+# Destroys the wires of nets whose pins changed, or whose cells moved or changed size, and
+# returns the counts of cells added, removed, resized and moved, and of nets rerouted.
+proc unroute_changed_nets {block cells_before pins_before} {
+  set counts [dict create added 0 removed 0 resized 0 moved 0 rerouted 0]
+  set cells_after [cell_state $block]
+  set changed_cells {}
+  dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+      dict incr counts added
+      lappend changed_cells $name
+      continue
+    }
+    set before [dict get $cells_before $name]
+    if {[lindex $before 0] ne [lindex $state 0]} {
+      dict incr counts resized
+      lappend changed_cells $name
+    } elseif {[lrange $before 1 2] ne [lrange $state 1 2]} {
+      dict incr counts moved
+      lappend changed_cells $name
+    }
+  }
+  dict for {name state} $cells_before {
+    if {![dict exists $cells_after $name]} {
+      dict incr counts removed
+    }
+  }
+  set changed_cells [lsort $changed_cells]
+  set pins_after [net_pins $block]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+    if {!$touched} {
+      foreach iterm [$net getITerms] {
+        if {[lsearch -sorted -exact $changed_cells [[$iterm getInst] getName]] >= 0} {
+          set touched 1
+          break
+        }
+      }
+    }
+    if {$touched} {
+      dict incr counts rerouted
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  return $counts
+}
+
+proc write_changes {report counts} {
+  foreach {label key} {"cells added" added "cells removed" removed "cells resized" resized
+                       "cells moved" moved "nets rerouted" rerouted} {
+    puts $report [format "%-14s %6d" $label [dict get $counts $key]]
+  }
+}
