@@ -237,8 +237,8 @@ item                            last figure                                     
 ==============================  ===================================================  ==============================
 sign-off                        no ``make signoff`` of the frozen RTL yet; the last   signoff-4cfdbb6 (RTL 61895f8)
                                 one, of the earlier RTL, gave SIGNOFF FAIL
-routing                         global routing of the frozen RTL had not converged   closure-1
-                                when the run ended; no routed database exists
+routing                         global routing with no overflow; detailed routing    closure-2
+                                not finished, so no routed database exists
 port-register skew              +14.5 ps at SS and +13.5 ps at FF after the tree's   closure-1
                                 repair, with placement parasitics (30 ps allowed)
 setup at SS                     -0.2 ps after the tree's repair, with placement      closure-1

@@ -222,8 +222,17 @@ Run closure-2 through global routing
 ------------------------------------
 
 The clock stage of closure-2 moved 22 port-register leaves. Global routing at an adjustment of 0.25
-needed 8 extra iterations and ended with no overflow, where closure-1's placement, with the same
-setting, was still iterating at 47 of 50 when the run was stopped.
+needed 8 extra iterations and ended with no overflow. Closure-1's placement, with the same setting,
+ran all 50 extra iterations in 7,584 s and stopped with overflow:
+
+.. code-block:: text
+
+   M4              975697        424409           43.50%            11 /  1 / 566
+   M6              714284        146227           20.47%             8 /  0 / 590
+   Total          5269852       2095971           39.77%            29 / 21 / 1562
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Closure-2's global route:
 
 .. code-block:: text
 

@@ -101,11 +101,11 @@ the worst of the slow and fast corners.
    * - closure-1
      - 0b86d17 (flow of a839fb3)
      - 2
-     - global route, not converged: stopped at extra iteration 20 with M2 at 0.5, and at 47 of 50 with 0.25
+     - global route, failed: stopped at extra iteration 20 with M2 at 0.5; with 0.25, overflow 1,562 after 50 (GRT-0116)
      - -0.2 (tree repair)
      - -0.2
      - -12.8 (FF, one endpoint)
-     - not converged
+     - 1,562 (M4 566, M6 590)
      - grid from M5 up: 100 (stock classes)
      - 17,508 placed
      - ``closure.rst``

@@ -33,8 +33,9 @@ The last `make signoff` ran in a clean checkout of commit 4cfdbb6 (run
 signoff-4cfdbb6, `runs/first_pass.rst`) on the RTL of commit 61895f8, and gave
 SIGNOFF FAIL with 22 checks passed and 6 failed. The frozen RTL has not
 reached a routed database yet. Run closure-1 took it through placement, the
-clock tree and repair, but its global route did not converge, because the
-slice's placement box left a tenth of the core empty. Run closure-2, with a
+clock tree and repair, but its global route ended with overflow (1,562 after
+50 extra iterations), because the slice's placement box left a tenth of the
+core empty. Run closure-2, with a
 narrow box, routed globally with no overflow at -30.5 ps of setup at SS; its
 detailed route had started and not finished when the runs ended. The rows of
 `signoff/pending` hold each miss of run signoff-4cfdbb6 or of the bench with
