@@ -102,10 +102,11 @@ YOSYS := yosys
 
 # A stage reruns when the content of its inputs or settings changes. Each stamp lists the
 # hashes and values, and is rewritten only when that list differs, so its date moves only then.
+# The list goes to a file of the shell's own, so that two makes can check one stamp at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach v,NUM_CORES $(1),"$(v)=$($(v))"); } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "inputs of $(@F) changed"; fi
+	@{ sha256sum $(filter-out FORCE,$^); printf '%s\n' $(foreach v,NUM_CORES $(1),"$(v)=$($(v))"); } > $@.$$$$.new; \
+	  if cmp -s $@.$$$$.new $@; then rm -f $@.$$$$.new; else mv -f $@.$$$$.new $@; echo "inputs of $(@F) changed"; fi
 endef
 
 # stage name, script, input database, output database
@@ -418,8 +419,10 @@ check-layout-fault: $(CHECK_DB)
 # port registers against the mean clock arrival, with the final parasitics
 export PORT_SKEW_PS ?= 30
 
-port-skew: $(FINAL)/tiler.odb
-	env IN_DB=$< SPEF=$(FINAL)/tiler.spef $(OPENROAD) scripts/check_port_skew.tcl
+PORT_SKEW_DB ?= $(FINAL)/tiler.odb
+
+port-skew: $(PORT_SKEW_DB)
+	env IN_DB=$< SPEF=$(<:.odb=.spef) $(OPENROAD) scripts/check_port_skew.tcl
 
 # The check must reject a port register moved to the root of the clock tree.
 port-skew-fault: $(FINAL)/tiler.odb
@@ -431,31 +434,6 @@ port-skew-fault: $(FINAL)/tiler.odb
 	@grep "^FAIL" $(BUILD)/fault/port_skew.txt
 	@echo "check_port_skew rejected the early port register"
 
-# sign-off: the project's own checks, each leaving its exit status, then the signoff command
-OWN := $(BUILD)/own
-OWN_CHECKS := scan_shift:scan-shift reset_x:reset-x floorplan:check-floorplan port_skew:port-skew
-SIGNOFF_OUT ?= build/signoff/tiler
-# --record renews runs/signoff.csv after a change that moves the main figures
-SIGNOFF_FLAGS ?=
-
-own-checks: $(FINAL)/tiler.gds
-	@mkdir -p $(OWN)
-	@for check in $(OWN_CHECKS); do \
-	  name=$${check%%:*}; target=$${check#*:}; \
-	  $(MAKE) --no-print-directory $$target CHECK_DB=$(FINAL)/tiler.odb > $(OWN)/$$name.log 2>&1; \
-	  echo $$? > $(OWN)/$$name.status; \
-	  echo "$$name exit $$(cat $(OWN)/$$name.status)"; \
-	done
-
-signoff-run: $(FINAL)/tiler.gds
-	@mkdir -p $(OWN)
-	signoff run signoff/tiler.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS); echo $$? > $(OWN)/signoff.status
-
-signoff: $(FINAL)/tiler.gds
-	$(MAKE) -j 2 own-checks signoff-run
-	python3 scripts/own_verdict.py $(OWN) signoff/pending
-	@test "$$(cat $(OWN)/signoff.status)" = 0
-
 # The verdict must fail a check without a result and a failing check without a pending row.
 own-verdict-fault:
 	@rm -rf $(BUILD)/fault/verdict && mkdir -p $(BUILD)/fault/verdict
@@ -463,7 +441,7 @@ own-verdict-fault:
 	@echo 1 > $(BUILD)/fault/verdict/reset_x.status
 	@echo 0 > $(BUILD)/fault/verdict/floorplan.status
 	@printf '' > $(BUILD)/fault/verdict/pending
-	@if python3 scripts/own_verdict.py $(BUILD)/fault/verdict $(BUILD)/fault/verdict/pending > $(BUILD)/fault/verdict/out.txt; then \
+	@if python3 scripts/own_verdict.py frozen $(BUILD)/fault/verdict $(BUILD)/fault/verdict/pending > $(BUILD)/fault/verdict/out.txt; then \
 	  echo "own_verdict passed a failing and a missing check"; exit 1; fi
 	@grep -q "^FAIL  reset_x" $(BUILD)/fault/verdict/out.txt && grep -q "^FAIL  port_skew .*did not run" $(BUILD)/fault/verdict/out.txt \
 	  || { cat $(BUILD)/fault/verdict/out.txt; echo "own_verdict missed a fault"; exit 1; }
@@ -544,4 +522,5 @@ openroad:
 	env IN_DB=$(IN_DB) $(OPENROAD) $(SCRIPT)
 
 include flow/eco.mk
+include flow/signoff.mk
 include flow/handoff.mk

@@ -42,7 +42,7 @@ $(ECO_STAMPS)/eco_extract: $(FROZEN_DB) $(KIT)/update.txt flow/setup.tcl flow/ec
 $(ECO_SPEF): $(ECO_STAMPS)/eco_extract
 	$(call openroad_stage,eco_extract,flow/eco_extract.tcl,$(FROZEN_DB),$@)
 
-ECO_INPUTS := flow/setup.tcl flow/eco_kit.tcl flow/eco_reroute.tcl flow/repair_sequence.tcl flow/route_report.tcl $(wildcard constraints/*.sdc)
+ECO_INPUTS := flow/setup.tcl flow/eco_kit.tcl flow/banned_cells.tcl flow/eco_reroute.tcl flow/repair_sequence.tcl flow/route_report.tcl $(wildcard constraints/*.sdc)
 
 $(ECO_STAMPS)/eco: $(FROZEN_DB) $(ECO_SPEF) $(KIT)/update.txt $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_REPAIR_SETTINGS) SDC_FILE)

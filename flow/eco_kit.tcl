@@ -54,42 +54,30 @@ proc banned_instances {block banned} {
   return $count
 }
 
-# banned masters and their twins: INVx1 and BUFx4 in the same Vt, LVT for the SLVT
-# and-or-invert cells with more than four inputs
+# Each banned master is swapped for a twin with the same pins: INVx1 and BUFx4 in the same Vt,
+# LVT for the SLVT and-or-invert cells.
+source flow/banned_cells.tcl
 set banned [dict create]
-foreach library [$db getLibs] {
-  foreach master [$library getMasters] {
-    if {![regexp {^(.+)_ASAP7_75t_(L|R|SL)$} [$master getName] -> base vt]} {
-      continue
-    }
-    set twin ""
-    if {$base in {INVxp33 INVxp67}} {
-      set twin INVx1_ASAP7_75t_$vt
-    } elseif {$base in {BUFx2 BUFx3}} {
-      set twin BUFx4_ASAP7_75t_$vt
-    } elseif {$vt eq "SL" && [regexp {^(?:(?:AOI|OAI)[0-9]+|[AO][0-9](?:[AO][0-9])+I)(?:x|xp)} $base]} {
-      set inputs 0
-      foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-          incr inputs
-        }
-      }
-      if {$inputs > 4} {
-        set twin ${base}_ASAP7_75t_L
-      }
-    }
-    if {$twin eq ""} {
-      continue
-    }
-    set twin_master [$db findMaster $twin]
-    if {$twin_master eq "NULL"} {
-      error "[$master getName] has no twin $twin"
-    }
-    if {[signal_pins $master] ne [signal_pins $twin_master]} {
-      error "[$master getName] and $twin differ in pins: [signal_pins $master] against [signal_pins $twin_master]"
-    }
-    dict set banned [$master getName] $twin
+foreach name [banned_masters $db] {
+  regexp {^(.+)_ASAP7_75t_(L|R|SL)$} $name -> base vt
+  if {$base in {INVxp33 INVxp67}} {
+    set twin INVx1_ASAP7_75t_$vt
+  } elseif {$base in {BUFx2 BUFx3}} {
+    set twin BUFx4_ASAP7_75t_$vt
+  } else {
+    set twin ${base}_ASAP7_75t_L
   }
+  set twin_master [$db findMaster $twin]
+  if {$twin_master eq "NULL"} {
+    error "$name has no twin $twin"
+  }
+  if {[signal_pins [$db findMaster $name]] ne [signal_pins $twin_master]} {
+    error "$name and $twin differ in pins: [signal_pins [$db findMaster $name]] against [signal_pins $twin_master]"
+  }
+  dict set banned $name $twin
+}
+if {[dict size $banned] == 0} {
+  error "no banned master found among the libraries"
 }
 set banned_before [banned_instances $block $banned]
 puts "banned instances before the swap: $banned_before"

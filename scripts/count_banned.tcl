@@ -13,33 +13,8 @@ if {$block eq "NULL"} {
   exit 1
 }
 
-# the two smallest inverters and buffers in every Vt, and SLVT and-or-invert cells with
-# more than four inputs, counted from the masters' own pins
-set banned {}
-foreach library [$db getLibs] {
-  foreach master [$library getMasters] {
-    set name [$master getName]
-    if {![regexp {^(.+)_ASAP7_75t_(L|R|SL)$} $name -> base vt]} {
-      continue
-    }
-    if {$base in {INVxp33 INVxp67 BUFx2 BUFx3}} {
-      lappend banned $name
-      continue
-    }
-    if {$vt ne "SL" || ![regexp {^(?:(?:AOI|OAI)[0-9]+|[AO][0-9](?:[AO][0-9])+I)(?:x|xp)} $base]} {
-      continue
-    }
-    set inputs 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "INPUT"} {
-        incr inputs
-      }
-    }
-    if {$inputs > 4} {
-      lappend banned $name
-    }
-  }
-}
+source flow/banned_cells.tcl
+set banned [banned_masters $db]
 if {[llength $banned] == 0} {
   puts "FAIL  banned cells: no banned master found among the libraries, so the rule matched nothing"
   exit 1

@@ -4,6 +4,12 @@ import sys
 
 CHECKS = ["scan_shift", "reset_x", "floorplan", "port_skew"]
 
+# pending keys of the ECO level's own checks carry the prefix eco_
+LEVELS = {
+    "frozen": {name: name for name in CHECKS},
+    "eco": {name: "eco_" + name for name in CHECKS + ["banned"]},
+}
+
 
 def pending_rows(path):
     rows = {}
@@ -18,31 +24,33 @@ def pending_rows(path):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: own_verdict.py RESULTS_DIR PENDING")
-    results = pathlib.Path(sys.argv[1])
-    pending = pathlib.Path(sys.argv[2])
+    if len(sys.argv) != 4 or sys.argv[1] not in LEVELS:
+        sys.exit("usage: own_verdict.py frozen|eco RESULTS_DIR PENDING")
+    checks = LEVELS[sys.argv[1]]
+    results = pathlib.Path(sys.argv[2])
+    pending = pathlib.Path(sys.argv[3])
     rows = pending_rows(pending) if pending.exists() else {}
     failed = 0
-    for name in CHECKS:
-        status_file = results / f"{name}.status"
+    for check, name in checks.items():
+        status_file = results / f"{check}.status"
         if not status_file.exists():
-            print(f"FAIL  {name:12s} no result: the check did not run")
+            print(f"FAIL  {name:16s} no result: the check did not run")
             failed += 1
             continue
         text = status_file.read_text().strip()
         if text != "0":
             state = "OPEN" if name in rows else "FAIL"
             failed += state == "FAIL"
-            print(f"{state:4s}  {name:12s} exit {text}, see {name}.log" + (f" ({rows[name]})" if name in rows else ""))
+            print(f"{state:4s}  {name:16s} exit {text}, see {check}.log" + (f" ({rows[name]})" if name in rows else ""))
         elif name in rows:
-            print(f"FAIL  {name:12s} passes but still has a pending row")
+            print(f"FAIL  {name:16s} passes but still has a pending row")
             failed += 1
         else:
-            print(f"PASS  {name:12s}")
+            print(f"PASS  {name:16s}")
+    known = {name for level in LEVELS.values() for name in level.values()}
     for name in rows:
-        if name not in CHECKS:
-            print(f"FAIL  {name:12s} pending row names no own check")
+        if name not in known:
+            print(f"FAIL  {name:16s} pending row names no own check")
             failed += 1
     print("own checks: " + ("FAIL" if failed else "PASS or OPEN"))
     return 1 if failed else 0
