@@ -129,7 +129,7 @@ place_changed_cells $block $cells_before
 set counts [unroute_changed_nets $block $cells_before $pins_before]
 
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -save_guide_updates -verbose 1
+eco_detailed_route $block $::env(REPORT_DIR)/eco_drc.rpt
 
 filler_placement {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 global_connect

@@ -31,6 +31,6 @@ write_changes $report $counts
 close $report
 
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORT_DIR)/eco_drc.rpt -save_guide_updates -verbose 1
+eco_detailed_route $block $::env(REPORT_DIR)/eco_drc.rpt
 global_connect
 write_db $::env(OUT_DB)

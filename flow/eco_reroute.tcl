@@ -98,3 +98,25 @@ proc write_changes {report counts} {
     puts $report [format "%-14s %6d" $label [dict get $counts $key]]
   }
 }
+
+# An incremental detailed route can stop on a pin without an access point on a net that
+# was not touched (DRT-1231). Every signal wire is then routed again on the kept guides.
+proc eco_detailed_route {block report} {
+  if {![catch {detailed_route -output_drc $report -save_guide_updates -verbose 1} message]} {
+    return
+  }
+  puts "detailed route stopped: $message"
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "wires destroyed on $destroyed nets, routing again"
+  detailed_route -output_drc $report -save_guide_updates -verbose 1
+}
