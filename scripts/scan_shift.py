@@ -96,7 +96,7 @@ def simulate(top, testbench, design, liberty, work, plusargs, timeout):
     start = time.time()
     sources = cell_models(design, liberty, work)
     image = work / f"{top}.vvp"
-    run(["iverilog", "-g2012", "-s", top, "-o", str(image), str(testbench)] + design + sources,
+    run(["iverilog", "-g2012", "-I", str(testbench.parent), "-s", top, "-o", str(image), str(testbench)] + design + sources,
         work / "compile.log", timeout)
     built = time.time()
     run(["vvp", "-n", str(image)] + plusargs, work / "simulation.log", timeout)
