@@ -281,7 +281,18 @@ $(ROUTED_SPEF): export KIT_DIR := $(PLATFORM_DIR)
 $(ROUTED_SPEF): export SPEF := $(ROUTED_SPEF)
 $(BUILD)/5_3_eco.odb: export SPEF := $(ROUTED_SPEF)
 
-$(STAMPS)/5_3_eco: $(BUILD)/5_2_route.odb $(ROUTED_SPEF) flow/eco_repair.tcl flow/eco_reroute.tcl flow/repair_sequence.tcl $(TREE_INPUTS) FORCE
+# The detailed router saves its own guides, which the incremental global router can't join to
+# every pin (GRT-0703), so the repair starts from the global router's guides.
+ROUTED_GUIDES := $(BUILD)/extract/5_1_global_route.guide
+
+$(STAMPS)/5_3_guides: $(BUILD)/5_1_global_route.odb flow/setup.tcl flow/write_guides.tcl FORCE
+	$(call stamp)
+$(ROUTED_GUIDES): $(STAMPS)/5_3_guides
+	$(call openroad_stage,5_3_guides,flow/write_guides.tcl,$(BUILD)/5_1_global_route.odb,$@)
+
+$(BUILD)/5_3_eco.odb: export GUIDES := $(ROUTED_GUIDES)
+
+$(STAMPS)/5_3_eco: $(BUILD)/5_2_route.odb $(ROUTED_SPEF) $(ROUTED_GUIDES) flow/eco_repair.tcl flow/eco_reroute.tcl flow/repair_sequence.tcl $(TREE_INPUTS) FORCE
 	$(call stamp,$(ECO_REPAIR_SETTINGS))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco | $(LIB_COPIES)
 	$(call openroad_stage,5_3_eco,flow/eco_repair.tcl,$(BUILD)/5_2_route.odb,$@)

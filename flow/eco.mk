@@ -44,7 +44,14 @@ $(ECO_SPEF): $(ECO_STAMPS)/eco_extract
 
 ECO_INPUTS := flow/setup.tcl flow/eco_kit.tcl flow/banned_cells.tcl flow/eco_reroute.tcl flow/repair_sequence.tcl flow/route_report.tcl $(wildcard constraints/*.sdc)
 
-$(ECO_STAMPS)/eco: $(FROZEN_DB) $(ECO_SPEF) $(KIT)/update.txt $(ECO_INPUTS) FORCE
+# the global router's guides of the frozen database's last route, as the repair after routing wrote them
+FROZEN_GUIDES ?= $(BUILD)/5_3_eco.guide
+$(ECO_FINAL)/tiler.odb: export GUIDES := $(FROZEN_GUIDES)
+
+$(FROZEN_GUIDES): $(BUILD)/5_3_eco.odb
+	@test -f $@
+
+$(ECO_STAMPS)/eco: $(FROZEN_DB) $(FROZEN_GUIDES) $(ECO_SPEF) $(KIT)/update.txt $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_REPAIR_SETTINGS) SDC_FILE)
 $(ECO_FINAL)/tiler.odb: $(ECO_STAMPS)/eco | $(FAST_MACRO_LIBS)
 	$(call openroad_stage,eco,flow/eco_kit.tcl,$(FROZEN_DB),$@)

@@ -89,6 +89,7 @@ set pins_before [net_pins $block]
 
 # The router tracks every change from here on, the swaps included.
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+read_guides $::env(GUIDES)
 global_route -start_incremental
 
 # swap

@@ -19,6 +19,7 @@ source flow/eco_reroute.tcl
 set cells_before [cell_state $block]
 set pins_before [net_pins $block]
 
+read_guides $::env(GUIDES)
 global_route -start_incremental
 source flow/repair_sequence.tcl
 
@@ -31,6 +32,7 @@ write_changes $report $counts
 close $report
 
 global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_eco.rpt
+write_guides [file rootname $::env(OUT_DB)].guide
 eco_detailed_route $block $::env(REPORT_DIR)/eco_drc.rpt
 global_connect
 write_db $::env(OUT_DB)
