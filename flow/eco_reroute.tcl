@@ -120,3 +120,12 @@ proc eco_detailed_route {block report} {
   puts "wires destroyed on $destroyed nets, routing again"
   detailed_route -output_drc $report -save_guide_updates -verbose 1
 }
+
+# On a routed database the incremental global router can't always join the guides of the two
+# nets around a removed buffer (GRT-0703), so repair after routing keeps every buffer.
+if {[info commands repair_timing_with_removal] eq ""} {
+  rename repair_timing repair_timing_with_removal
+  proc repair_timing {args} {
+    repair_timing_with_removal -skip_buffer_removal {*}$args
+  }
+}
