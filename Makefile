@@ -114,7 +114,7 @@ define openroad_stage
 	@mkdir -p $(REPORTS) $(LOGS)
 	@echo "== $(1)"
 	@/usr/bin/time -f "$(1) %e s %M kB" -o $(LOGS)/$(1).time \
-	  env STAGE=$(1) IN_DB=$(3) OUT_DB=$(4) $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 \
+	  env STAGE=$(1) IN_DB=$(3) OUT_DB=$(4) LOG=$(LOGS)/$(1).log $(OPENROAD) $(2) > $(LOGS)/$(1).log 2>&1 \
 	  || { grep -v 'STA-1212\|STA-1111' $(LOGS)/$(1).log | tail -20; exit 1; }
 	@cat $(LOGS)/$(1).time
 endef

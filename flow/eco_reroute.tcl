@@ -99,22 +99,65 @@ proc write_changes {report counts} {
   }
 }
 
-# An incremental detailed route can stop on a pin without an access point on a net that
-# was not touched (DRT-1231). Every signal wire is then routed again on the kept guides.
-proc eco_detailed_route {block report} {
-  if {![catch {detailed_route -output_drc $report -save_guide_updates -verbose 1} message]} {
-    return
+# An incremental detailed route can stop on a pin without an access point on a net that was
+# not touched (DRT-1231). The nets of the pins that the log names lose their wires and the
+# route runs again; after four such rounds every signal wire is routed again on its guides.
+proc pins_without_access {} {
+  set pins {}
+  if {![info exists ::env(LOG)] || ![file exists $::env(LOG)]} {
+    return $pins
   }
-  puts "detailed route stopped: $message"
+  set log [open $::env(LOG)]
+  foreach line [split [read $log] \n] {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  close $log
+  return [lsort -unique $pins]
+}
+
+proc destroy_wire {net} {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    return 1
+  }
+  return 0
+}
+
+proc eco_detailed_route {block report} {
+  set done {}
+  for {set round 1} {$round <= 4} {incr round} {
+    if {![catch {detailed_route -output_drc $report -save_guide_updates -verbose 1} message]} {
+      return
+    }
+    puts "detailed route stopped: $message"
+    set destroyed 0
+    foreach name [pins_without_access] {
+      if {$name in $done} {
+        continue
+      }
+      lappend done $name
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        incr destroyed [destroy_wire [$iterm getNet]]
+      }
+    }
+    puts "round $round: wires destroyed on $destroyed nets of pins without access"
+    if {$destroyed == 0} {
+      break
+    }
+  }
   set destroyed 0
   foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
+    if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+      incr destroyed [destroy_wire $net]
     }
   }
   puts "wires destroyed on $destroyed nets, routing again"
