@@ -13,7 +13,10 @@ Ports
 
 Every input is registered in a flop near its pin, and every output comes from a
 flop. The exceptions are ``axi_awready`` and ``axi_wready``, which drive only
-the enables of the AXI output registers.
+the AXI master's output registers and pointers. ``axi_awready`` reaches
+``axi_wvalid`` but not the data register, which follows the oldest buffered
+line whenever it holds no beat, so ``axi_wdata`` and ``axi_wstrb`` carry no
+meaning while ``axi_wvalid`` is low.
 
 .. list-table::
    :header-rows: 1

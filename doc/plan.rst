@@ -207,7 +207,9 @@ ports                    outside   inside    spent on
 =======================  ========  ========  ==================================================
 
 ``axi_wready`` enables about 600 flops of the data register, so its tree is built next to the east edge
-and must fit in the 437 ps.
+and must fit in the 437 ps. ``axi_awready`` stays off that tree. The data register loads the oldest
+buffered line whenever it holds no beat, and the accepted address only sets ``axi_wvalid``, so an
+address accepted in the same cycle costs the enables no extra logic.
 
 =========  ===========  =============  ==============================================================
 mode       ``scan_en``  ``test_mode``  use

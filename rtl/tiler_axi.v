@@ -186,8 +186,10 @@ module tiler_axi (
       axi_wvalid <= w_load;
   end
 
+  // The data follows the head line whenever the register is free, so that axi_awready
+  // reaches only the valid flop and the pointers, not the 576 enables behind axi_wready.
   always @(posedge clk) begin
-    if (w_load) begin
+    if (w_free) begin
       w_data <= line_data[w_pointer];
       w_strobe <= hold ? 64'd0 : out_strobe;
     end
