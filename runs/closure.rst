@@ -300,20 +300,115 @@ Two paths limit setup, and both need a change beyond repair:
   register, which the placer draws toward the slice box about 110 um east. The box should move west,
   or the register's cone be held near the SRAM.
 - ``axi_awready`` reaches the enables of the 512 write-data flops in the same cycle, because a data
-  beat may leave in the cycle its address is accepted. Counting that beat from the next cycle takes the
-  port off the enables at no cost in rate; it is an RTL change that this report is the reason for.
+  beat may leave in the cycle its address is accepted. Taking the port off the enables is an RTL change
+  that this report is the reason for (run closure-3 below).
 
-Detailed routing of closure-2 started after the global route and did not finish. Its first pass had
-reached 30% of the die when the run ended:
+Detailed routing and the repair after it
+----------------------------------------
+
+Closure-2's global route was routed in detail later on the same database (commit c3d01be's flow,
+7,119 s on 8 threads beside another run). The first pass left 58,781 violations, nearly all on M2 and
+M3 (18,360 M2 end-of-line keep-outs, 8,118 M2 rechecks, 5,287 M2 shorts, 5,440 M3 spacing), where M2
+carries 56% of its tracks. The search-and-repair passes cleared them:
 
 .. code-block:: text
 
-   [INFO DRT-0195] Start 0th optimization iteration.
-       Completing 10% with 0 violations.
-       Completing 20% with 0 violations.
-       Completing 30% with 12721 violations.
+   iteration   0       1       2      3     4    5
+   violations  58,781  11,299  8,563  241   7    0
+   [INFO ANT-0002] Found 0 net violations.
+   Total wire length = 1093680 um.
+   Total number of vias = 1570434.
 
-The repair stage after detailed routing (``5_3_eco``) has not run.
+With the routed block's parasitics (OpenRCX with the kit's rules, extracted in a session of its own),
+setup at SS was -49.95 ps with TNS -9,711 ps, about 20 ps worse than the global route's estimate, and
+hold +4.3 ps. The worst endpoint was a write-data pin of tile-state bank 7.
+
+The repair stage after routing (``5_3_eco``) stopped twice in the incremental global router before
+it could run to the end:
+
+- GRT-0703 (no segment joins the pin position) in its first move: the detailed router's saved guides
+  do not reach every pin's gcell. The stage now loads the global route's own guides first
+  (``flow/write_guides.tcl``).
+- GRT-0703 again when a buffer was removed, because the guides of the two nets around it could not be
+  joined. Repair after routing now keeps every buffer (``-skip_buffer_removal``).
+
+The third attempt repaired setup to -21.2 ps (TNS -204 ps, 23 endpoints, the worst on the write-data
+register behind ``axi_awready``) with 184 cells resized (166 by Vt) and 2 buffers, and hold to +10.0 ps
+with 260 hold buffers. Its incremental detailed route then stopped on DRT-1231:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin vertex_buffers/table_words\[121\]$_SDFFCE_PP0P_/SE does not have access point
+
+The stage then destroyed every signal wire and routed again on the guides, a full detailed route. That
+run was stopped to give its threads to closure-3, so closure-2 has no final database. The stage now
+first destroys only the wires of the nets whose pins the log names and routes again, up to four
+rounds, before it falls back to rerouting everything.
+
+Run closure-3: the AXI data register off axi_awready
+---------------------------------------------------
+
+The path from ``axi_awready`` to the write-data flops could not be met by repair, and counting a beat
+owed from the cycle after its address is accepted, as planned above, would have held each line a cycle
+longer in the master's two-entry buffer and cost a third of the port's rate. The data register instead
+loads the oldest buffered line in every cycle that it holds no beat (commit 7b9d5fd). The accepted
+address then only sets ``axi_wvalid`` and moves the pointers, so ``axi_awready`` reaches a handful of
+flops, and the 576 enables see only ``axi_wready``, as the plan's port budget assumes. The beat that
+leaves is the same line as before; only the data seen while ``axi_wvalid`` is low changes.
+
+The bench gives the same figures as before the change (every run passes but window ``spread``, 2,331
+cycles, workload 3,758 cycles), and on the copy without that window coverage stays at 99.74% of lines
+and 99.17% of branches, with 29 of 30 mutants caught and 19 of 20 in control.
+
+Run closure-3 took this RTL through global routing with the flow of closure-2 (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS (ps)
+     - TNS SS (ps)
+     - hold SS (ps)
+     - hold FF (ps)
+     - time (s)
+   * - synthesis (119,192 cells, 21,785 flops)
+     - 
+     - 
+     - 
+     - 
+     - 196
+   * - placement (55.6%, 119,864 cells)
+     - -4.7
+     - -12.1
+     - 
+     - 
+     - 3,426
+   * - clock tree and its repair (28 port leaves moved)
+     - -1.0
+     - -1.0
+     - +16.9
+     - +9.8
+     - 1,004
+   * - global route, before repair
+     - -196.8
+     - -79,437
+     - -34.9
+     - 
+     - 
+   * - global route, after repair
+     - -5.7
+     - -78.6
+     - +22.0
+     - +8.1
+     - 1,606
+
+Global routing needed 9 extra iterations and ended with no overflow, 35.96% of tracks used (M2 56.07%,
+M7 5.36%) and 1,349 mm of wire. Against closure-2, setup at global route moved from -30.5 ps (TNS
+-5,268 ps) to -5.7 ps (TNS -78.6 ps). The worst paths left are inside the combiner's SRAM 0 and 1
+units (head chunk to head mask, read pointer to tag chunk), each under 6 ps.
+
+.. image:: images/place_closure-3.png
+   :width: 100%
 
 Not run
 -------

@@ -11,10 +11,10 @@ specification is in `doc/plan.rst` and `doc/interface.rst`, the review of the
 plan in `doc/design_review.rst`, and the guide for the top level in
 `doc/integration.rst`.
 
-![Placed tiler, run closure-2](runs/images/place_closure-2.png)
+![Placed tiler, run closure-3](runs/images/place_closure-3.png)
 
-The picture is the placed block of run closure-2 (RTL of commit 0b86d17, flow
-of commit abd13ac): vertex buffers at the west edge, tile-state banks in the
+The picture is the placed block of run closure-3 (RTL of commit 7b9d5fd, flow
+of commit c3d01be): vertex buffers at the west edge, tile-state banks in the
 middle third, combiner SRAMs in the east third, the reserved M7 stripes
 shaded, and the narrow box of the block-line slice in the middle of the die.
 The routed block of the earlier RTL is in
@@ -23,32 +23,41 @@ The routed block of the earlier RTL is in
 ## Status
 
 The block is not signed off. RTL freeze is declared at commit a194e93. Since
-then the RTL changed twice, each time for a reason from a report or a failing
-test: register slices on the block-line and header-line runs to the AXI
-master and a shorter assembler count (the timing report of run
-signoff-4cfdbb6), and a first combiner read in the cycle its read-out starts
-(bench window `spread`). `runs/closure.rst` records both.
+then the RTL changed three times, each time for a reason from a report or a
+failing test: register slices on the block-line and header-line runs to the
+AXI master and a shorter assembler count (the timing report of run
+signoff-4cfdbb6), a first combiner read in the cycle its read-out starts
+(bench window `spread`), and an AXI data register that `axi_awready` no
+longer enables (the global-route timing of run closure-2, commit 7b9d5fd).
+`runs/closure.rst` records all three.
 
 The last `make signoff` ran in a clean checkout of commit 4cfdbb6 (run
 signoff-4cfdbb6, `runs/first_pass.rst`) on the RTL of commit 61895f8, and gave
-SIGNOFF FAIL with 22 checks passed and 6 failed. The frozen RTL has not
-reached a routed database yet. Run closure-1 took it through placement, the
-clock tree and repair, but its global route ended with overflow (1,562 after
-50 extra iterations), because the slice's placement box left a tenth of the
-core empty. Run closure-2, with a
-narrow box, routed globally with no overflow at -30.5 ps of setup at SS; its
-detailed route had started and not finished when the runs ended. The rows of
-`signoff/pending` hold each miss of run signoff-4cfdbb6 or of the bench with
-its figure and the change made since.
+SIGNOFF FAIL with 22 checks passed and 6 failed. Since then:
+
+- Run closure-2 (RTL of commit 0b86d17) was routed in detail with no
+  violation left, and measured -49.95 ps of setup at SS with the routed
+  parasitics. Its repair after routing reached -21.2 ps, the worst path being
+  the one that commit 7b9d5fd removes, before its incremental detailed route
+  stopped on a pin without an access point. The flow now handles both faults
+  that stopped that stage. Closure-2 has no final database.
+- Run closure-3 (RTL of commit 7b9d5fd) reached global routing at -5.7 ps of
+  setup at SS (TNS -78.6 ps), against -30.5 ps (TNS -5.3 ns) for closure-2.
+  Its detailed route is the next step to a final database and `make signoff`.
+
+The rows of `signoff/pending` hold each miss of run signoff-4cfdbb6 or of the
+bench with its figure and the change made since.
 
 | check | latest result | run |
 |---|---|---|
 | lock, design | pass (make test-function: PARTIAL, bench, coverage and mutants open on their rows) | commit ed2135a |
-| bench | 11 of 12 runs pass; run `binning` misses window `spread` (2,331 cycles against 1,972) after three attempts | commit 0b86d17 |
-| coverage | 99.74% of lines, 99.17% of branches, on a copy without window `spread` (signoff cannot run it while `binning` fails) | commit 0b86d17 |
-| mutants | 29 of 30, 19 of 20 in control, on the same copy; the two survivors cannot be seen at a port (plan) | commit 0b86d17 |
+| bench | every run but `binning` passes; `binning` misses window `spread` (2,331 cycles against 1,972) after three attempts | commit 7b9d5fd |
+| coverage | 99.74% of lines, 99.17% of branches, on a copy without window `spread` (signoff cannot run it while `binning` fails) | commit 7b9d5fd |
+| mutants | 29 of 30, 19 of 20 in control, on the same copy; the two survivors cannot be seen at a port (plan) | commit 7b9d5fd |
 | early (lock, sdc, constrained, exceptions, taps) | pass (PARTIAL, its best verdict) | closure-1, placed |
 | floorplan, scan and layout checks | pass, and each planted fault fails | closure-1, placed |
+| scan shift and reset simulations | pass on the chained netlist of closure-2 (before the tree), with the shared harness | closure-2 |
+| detailed route | no violation after 5 passes, no antenna violation | closure-2 |
 | drc of the grid alone, M5 up | no M7.W.2; 100 markers in via-width classes that stock blocks share | closure-1 |
 | equiv, rtl, structure, crossings, gatesim, slack, electrical, drc, lvs, power, ir | not run on the frozen RTL | last: signoff-4cfdbb6 |
 
@@ -64,11 +73,13 @@ Known misses and weaknesses:
 - Two mutants survive: the ring's configuration request held one ring cycle,
   and the binner's test of a row below the region. The plan explains why no
   port can see either.
+- Setup with the routed parasitics came out about 20 ps worse than the global
+  route's estimate in closure-2, so the repair after routing has to find that
+  much again.
+- The repair after routing keeps every buffer, since the incremental global
+  router could not join the guides around a removed one.
 - The clock stage's clean-up removes any buffer left without loads, not only
   clock buffers.
-- `scripts/scan_shift_tb.sv` and `scripts/reset_x_tb.sv` repeat the bench's
-  port list and instance of `tiler`. They are to share it when the next
-  gate-level run goes.
 - The project's model of the register file keeps its read data over an idle
   read cycle, where the kit's model drives X.
 - The scan port budgets (40% of the chain's period) are the project's own
@@ -79,21 +90,21 @@ Known misses and weaknesses:
 - The block is over twice the specification's estimate of 50,000 instances
   (about 120,000 cells after placement).
 - The late kit update's ECO, `make handoff` and the ECO's sign-off are written
-  but not run, since no routed frozen database exists yet.
+  but not run, since no final frozen database exists yet.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.9375 ns | setup -30.5 ps at SS (TNS -5.3 ns), hold +13.8 ps at SS and +9.1 ps at FF, at global route; no routed database | closure-2 |
+| clock | 0.9375 ns | setup -5.7 ps at SS (TNS -78.6 ps), hold +22.0 ps at SS and +8.1 ps at FF, at global route; no final database | closure-3 |
 | cycles per primitive | at most 2.0 | 1.22 (3,758 / 3,072) | bench workload, commit 0b86d17 |
 | cycles per new vertex | at most 2.0 | 1.15 (3,758 / 3,271) | bench workload, commit 0b86d17 |
-| instances | about 50,000 | 119,794 synthesised, 120,175 placed | closure-2 |
+| instances | about 50,000 | 119,192 synthesised, 119,864 placed | closure-3 |
 | outline | 260.874 um x 174.690 um die | met (45,572 um2) | closure-2 |
-| utilization | 52% at start | 55.1% at floorplan, 55.5% placed | closure-2 |
-| SLVT share | at most 35% | 0.4% placed | closure-2 |
-| signal layers | M1 to M7, a third of M7 reserved | met on the global routes (M7 5.6% used); no routed database | closure-2 |
-| port registers | within 30 ps of the mean arrival | +24.8 ps at SS, +19.7 ps at FF, at global route (36.5 ps at SS routed in signoff-4cfdbb6) | closure-2 |
+| utilization | 52% at start | 55.1% at floorplan, 55.6% placed | closure-3 |
+| SLVT share | at most 35% | 0.4% placed | closure-3 |
+| signal layers | M1 to M7, a third of M7 reserved | met on the global routes (M7 5.4% used); closure-2's detailed routes used M2 to M7 only | closure-3, closure-2 |
+| port registers | within 30 ps of the mean arrival | +34.3 ps at SS (the intake's `vertex_spare` registers) and +26.6 ps at FF, placement parasitics on the global-route database; +24.8 ps at SS in closure-2 | closure-3 |
 | lines and branches covered | 90% | 99.74%, 99.17% (copy without window `spread`) | commit 0b86d17 |
 | mutants caught | 85%, 70% in control | 97%, 95% (same copy) | commit 0b86d17 |
 | static IR drop | at most 3% per rail | 0.90% (VDD), 0.89% (VSS) on the earlier grid and outline | signoff-4cfdbb6 |
