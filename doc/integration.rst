@@ -237,15 +237,18 @@ item                            last figure                                     
 ==============================  ===================================================  ==============================
 sign-off                        no ``make signoff`` of the frozen RTL yet; the last   signoff-4cfdbb6 (RTL 61895f8)
                                 one, of the earlier RTL, gave SIGNOFF FAIL
-routing                         global routing with no overflow; detailed routing    closure-2
-                                not finished, so no routed database exists
-port-register skew              +14.5 ps at SS and +13.5 ps at FF after the tree's   closure-1
-                                repair, with placement parasitics (30 ps allowed)
-setup at SS                     -0.2 ps after the tree's repair, with placement      closure-1
-                                parasitics
-bench window ``spread``         2,331 cycles against 1,972 allowed                   bench, commit 0b86d17
+routing                         global routing with no overflow at -5.7 ps of setup  closure-3 (RTL 7b9d5fd)
+                                at SS; no final database yet
+setup after routing             -49.95 ps routed and -21.2 ps after the repair       closure-2 (RTL 0b86d17)
+                                stage, on the RTL before commit 7b9d5fd
+port-register skew              +34.3 ps at SS and +26.6 ps at FF on the global-     closure-3
+                                route database, placement parasitics (30 ps
+                                allowed)
+bench window ``spread``         2,331 cycles against 1,972 allowed                   bench, commit 7b9d5fd
 timing and power views          not built; ``make handoff`` needs the final          
                                 database
+late kit update                 the ECO stage and its sign-off level are written     
+                                and not run
 static IR drop                  0.90% (VDD) and 0.89% (VSS), on the earlier grid     signoff-4cfdbb6
                                 and outline
 ==============================  ===================================================  ==============================

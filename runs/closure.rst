@@ -410,6 +410,16 @@ units (head chunk to head mask, read pointer to tag chunk), each under 6 ps.
 .. image:: images/place_closure-3.png
    :width: 100%
 
+Closure-3's detailed route took 7,339 s on 8 threads, mostly beside closure-2's stages, and ended with
+no violation and no antenna violation:
+
+.. code-block:: text
+
+   iteration   0       1       2      3     4    5   6   7
+   violations  57,609  11,276  9,001  265   15   1   1   0
+   Total wire length = 1115468 um.
+   Total number of vias = 1578778.
+
 Not run
 -------
 

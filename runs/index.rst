@@ -110,13 +110,24 @@ the worst of the slow and fast corners.
      - 17,508 placed
      - ``closure.rst``
    * - closure-2
-     - 0b86d17 (flow of abd13ac)
+     - 0b86d17 (flow of abd13ac, routed with c3d01be)
      - 2
-     - global route (detailed route started, not finished)
-     - -30.5
-     - -5,268
-     - +9.1 (FF)
+     - detailed route; repair after it stopped in its reroute
+     - -49.95 routed, -21.2 after repair
+     - -9,711 routed, -204 after repair
+     - +4.3 routed, +10.0 after repair
      - 0, 35.2% used
-     - 
+     - 0 after 5 passes
      - 17,371 placed
+     - ``closure.rst``
+   * - closure-3
+     - 7b9d5fd (flow of c3d01be)
+     - 2
+     - global route (detailed route running)
+     - -5.7
+     - -78.6
+     - +8.1 (FF)
+     - 0, 36.0% used
+     - 
+     - 17,393 placed
      - ``closure.rst``

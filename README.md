@@ -128,13 +128,16 @@ stages of run closure-1), 41 to 48 of them in global placement, most of that
 in the resizer's passes inside the timing-driven placement. That step is
 what stands between CI and its aim of 20 minutes.
 
-`make signoff` rebuilds the level from a clean checkout to GDS in
-`build/flow` and runs the project's own checks beside
-`signoff run signoff/tiler.toml`. It then compares the own checks with the
-rows of `signoff/pending` that have no colon in their key, and fails on a
-check that failed without a row, a check without a result, or a row whose
-check passes. The stages save a database each and are redone only when the
-content of their inputs changes.
+`make signoff` rebuilds both levels from a clean checkout: the frozen
+database to GDS in `build/flow`, and the late kit update's ECO on it in
+`build/eco`. At each level it runs the project's own checks beside
+`signoff run` (`signoff/tiler.toml`, then `signoff/tiler_eco.toml`), and
+compares the own checks with the rows of `signoff/pending` that have no colon
+in their key. The ECO level adds the count of banned cells, and its own rows
+carry the prefix `eco_`. A level fails on a check that failed without a row,
+a check without a result, or a row whose check passes, and the target fails
+if either level does. The stages save a database each and are redone only
+when the content of their inputs changes.
 
 | target | what it builds or checks |
 |---|---|
@@ -145,7 +148,7 @@ content of their inputs changes.
 | `make check-floorplan` | macros, pins, utilization, M7 reserve, SLVT share and scan flops of a database |
 | `make port-skew` | port registers within 30 ps of their clock's mean arrival, with the final parasitics |
 | `make grid-drc` | the kit's deck on the power grid from M5 up, markers counted by rule, before any routing |
-| `make signoff` | all of the above and the signoff run |
+| `make signoff` | all of the above and the signoff run, at both levels |
 | `make kit`, `eco` | the late kit update's copies of Liberty and extraction data, and the ECO on the final database (`eco/`) |
 | `make banned`, `banned-fault` | the count of banned cells on the ECO's database, and its rejection of the frozen one |
 | `make handoff`, `handoff-eco` | the views for the top level of the frozen and of the ECO's database |
