@@ -101,7 +101,7 @@ proc write_changes {report counts} {
 
 # An incremental detailed route can stop on a pin without an access point on a net that was
 # not touched (DRT-1231). The nets of the pins that the log names lose their wires and the
-# route runs again; after four such rounds every signal wire is routed again on its guides.
+# route runs again; after eight such rounds every signal wire is routed again on its guides.
 proc pins_without_access {} {
   set pins {}
   if {![info exists ::env(LOG)] || ![file exists $::env(LOG)]} {
@@ -128,7 +128,7 @@ proc destroy_wire {net} {
 
 proc eco_detailed_route {block report} {
   set done {}
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 8} {incr round} {
     if {![catch {detailed_route -output_drc $report -save_guide_updates -verbose 1} message]} {
       return
     }

@@ -420,6 +420,27 @@ no violation and no antenna violation:
    Total wire length = 1115468 um.
    Total number of vias = 1578778.
 
+The repair stage after routing then ran on closure-3's routed database with the parasitics that
+OpenRCX extracted from it. Setup at SS read -44.4 ps (TNS -2,954 ps, 297 endpoints), about 39 ps
+worse than the global route's estimate, and hold +1.9 ps. The repair met setup at SS and brought hold
+to +10.0 ps:
+
+.. code-block:: text
+
+   Iter | Removed | Resized | Inserted | Cloned | Pin   | Area  | WNS     | StTNS  | EnTNS   | Viol
+      0 |       0 |       0 |        0 |      0 |     0 | +0.0% | -44.421 | -606.4 | -2954.0 |  297
+  final |       0 |      42 |        1 |      0 |     5 | +0.0% |   0.007 |    0.0 |     0.0 |    0
+   [INFO RSZ-0032] Inserted 332 hold buffers.
+
+   cells added       363
+   cells resized      45
+   cells moved         0
+   nets rerouted     898
+
+Its incremental detailed route stopped twice on DRT-1231, each time on the scan-enable pin of a flop
+(``lanes[1].append_lane.stage_mask[19]`` and ``ring_core.config_width[2]``). Each round destroyed the wires of the named pin's net and routed again, and the
+third round ran through.
+
 Not run
 -------
 
