@@ -438,11 +438,14 @@ to +10.0 ps:
    nets rerouted     898
 
 Its incremental detailed route stopped twice on DRT-1231, each time on the scan-enable pin of a flop
-(``lanes[1].append_lane.stage_mask[19]`` and ``ring_core.config_width[2]``). Each round destroyed the wires of the named pin's net and routed again, and the
-third round ran through.
+(``lanes[1].append_lane.stage_mask[19]`` and ``ring_core.config_width[2]``). Each round destroyed the wires of the named pin's net and routed again. The
+third round got through its first pass (6,435 violations) and the second (2,901), and was still
+repairing when the runs were stopped, so closure-3 has no final database yet.
 
 Not run
 -------
 
-Detailed routing to the end, the repair after routing, filler, GDS, ``make signoff``, the scan-shift and
-reset simulations on a netlist of this RTL, ``make handoff`` and the late kit update's ECO.
+The end of closure-3's incremental detailed route, filler, GDS, ``make signoff`` at either level, the
+scan-shift and reset simulations on a final netlist of this RTL, ``make handoff`` and the late kit
+update's ECO. The port-register skew of closure-3 was measured only on its global-route database with
+placement parasitics (+34.3 ps at SS on the intake's ``vertex_spare`` registers, against 30 ps).

@@ -121,13 +121,13 @@ the worst of the slow and fast corners.
      - 17,371 placed
      - ``closure.rst``
    * - closure-3
-     - 7b9d5fd (flow of c3d01be)
+     - 7b9d5fd (flow of c3d01be, repair stage of 3179ab7)
      - 2
-     - global route (detailed route running)
-     - -5.7
-     - -78.6
-     - +8.1 (FF)
+     - detailed route; repair after it, reroute not finished
+     - -5.7 global route, -44.4 routed, +0.007 after repair
+     - -78.6 global route, -2,954 routed, 0 after repair
+     - +1.9 routed, +10.0 after repair
      - 0, 36.0% used
-     - 
+     - 0 after 8 passes
      - 17,393 placed
      - ``closure.rst``

@@ -42,8 +42,12 @@ SIGNOFF FAIL with 22 checks passed and 6 failed. Since then:
   stopped on a pin without an access point. The flow now handles both faults
   that stopped that stage. Closure-2 has no final database.
 - Run closure-3 (RTL of commit 7b9d5fd) reached global routing at -5.7 ps of
-  setup at SS (TNS -78.6 ps), against -30.5 ps (TNS -5.3 ns) for closure-2.
-  Its detailed route is the next step to a final database and `make signoff`.
+  setup at SS (TNS -78.6 ps), against -30.5 ps (TNS -5.3 ns) for closure-2,
+  and routed in detail with no violation. With its routed parasitics setup
+  read -44.4 ps, and the repair after routing met setup at SS (+0.007 ps) and
+  brought hold to +10.0 ps with 332 hold buffers. Its incremental reroute
+  was still running when the runs ended, so there is no final database and
+  no `make signoff` of this RTL yet.
 
 The rows of `signoff/pending` hold each miss of run signoff-4cfdbb6 or of the
 bench with its figure and the change made since.
@@ -96,7 +100,7 @@ Known misses and weaknesses:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.9375 ns | setup -5.7 ps at SS (TNS -78.6 ps), hold +22.0 ps at SS and +8.1 ps at FF, at global route; no final database | closure-3 |
+| clock | 0.9375 ns | setup -5.7 ps at SS (TNS -78.6 ps) at global route; -44.4 ps routed, +0.007 ps and hold +10.0 ps after the repair stage, before its reroute; no final database | closure-3 |
 | cycles per primitive | at most 2.0 | 1.22 (3,758 / 3,072) | bench workload, commit 0b86d17 |
 | cycles per new vertex | at most 2.0 | 1.15 (3,758 / 3,271) | bench workload, commit 0b86d17 |
 | instances | about 50,000 | 119,192 synthesised, 119,864 placed | closure-3 |
