@@ -101,16 +101,16 @@ Known misses and weaknesses:
 | target | specification | measured | run |
 |---|---|---|---|
 | clock | 0.9375 ns | setup -5.7 ps at SS (TNS -78.6 ps) at global route; -44.4 ps routed, +0.007 ps and hold +10.0 ps after the repair stage, before its reroute; no final database | closure-3 |
-| cycles per primitive | at most 2.0 | 1.22 (3,758 / 3,072) | bench workload, commit 0b86d17 |
-| cycles per new vertex | at most 2.0 | 1.15 (3,758 / 3,271) | bench workload, commit 0b86d17 |
+| cycles per primitive | at most 2.0 | 1.22 (3,758 / 3,072) | bench workload, commits 0b86d17 and 7b9d5fd |
+| cycles per new vertex | at most 2.0 | 1.15 (3,758 / 3,271) | bench workload, commits 0b86d17 and 7b9d5fd |
 | instances | about 50,000 | 119,192 synthesised, 119,864 placed | closure-3 |
 | outline | 260.874 um x 174.690 um die | met (45,572 um2) | closure-2 |
 | utilization | 52% at start | 55.1% at floorplan, 55.6% placed | closure-3 |
 | SLVT share | at most 35% | 0.4% placed | closure-3 |
-| signal layers | M1 to M7, a third of M7 reserved | met on the global routes (M7 5.4% used); closure-2's detailed routes used M2 to M7 only | closure-3, closure-2 |
+| signal layers | M1 to M7, a third of M7 reserved | met on the global routes (M7 5.4% used); the detailed routes stay on M2 to M7, and the reserve was not checked on them | closure-3 |
 | port registers | within 30 ps of the mean arrival | +34.3 ps at SS (the intake's `vertex_spare` registers) and +26.6 ps at FF, placement parasitics on the global-route database; +24.8 ps at SS in closure-2 | closure-3 |
-| lines and branches covered | 90% | 99.74%, 99.17% (copy without window `spread`) | commit 0b86d17 |
-| mutants caught | 85%, 70% in control | 97%, 95% (same copy) | commit 0b86d17 |
+| lines and branches covered | 90% | 99.74%, 99.17% (copy without window `spread`) | commits 0b86d17 and 7b9d5fd |
+| mutants caught | 85%, 70% in control | 97%, 95% (same copy) | commits 0b86d17 and 7b9d5fd |
 | static IR drop | at most 3% per rail | 0.90% (VDD), 0.89% (VSS) on the earlier grid and outline | signoff-4cfdbb6 |
 | banned cells after the kit update | none | not run | |
 
