@@ -239,8 +239,8 @@ sign-off                        no ``make signoff`` of the frozen RTL yet; the l
                                 one, of the earlier RTL, gave SIGNOFF FAIL
 routing                         global routing with no overflow at -5.7 ps of setup  closure-3 (RTL 7b9d5fd)
                                 at SS; no final database yet
-setup after routing             -44.4 ps routed, +0.007 ps after the repair stage;   closure-3 (RTL 7b9d5fd)
-                                its reroute did not finish
+setup after routing             -44.4 ps routed, -19.9 ps on the final database,     closure-3 (RTL 7b9d5fd)
+                                whose reroute left 2,901 violations
 port-register skew              +34.3 ps at SS and +26.6 ps at FF on the global-     closure-3
                                 route database, placement parasitics (30 ps
                                 allowed)

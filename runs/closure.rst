@@ -439,13 +439,29 @@ to +10.0 ps:
 
 Its incremental detailed route stopped twice on DRT-1231, each time on the scan-enable pin of a flop
 (``lanes[1].append_lane.stage_mask[19]`` and ``ring_core.config_width[2]``). Each round destroyed the wires of the named pin's net and routed again. The
-third round got through its first pass (6,435 violations) and the second (2,901), and was still
-repairing when the runs were stopped, so closure-3 has no final database yet.
+third round ran to the router's 64th iteration but stopped improving after the first repair pass, so
+the stage (5,242 s) left 2,901 violations:
+
+.. code-block:: text
+
+   iteration   0      1      2 to 64
+   violations  6,435  2,901  2,901
+   Viol/Layer     M2    V2    M3    V3    M4    V4    M5    M6
+   Short         515    25   474     0   217     8    76    55
+   eolKeepOut    552     0   268     0   138     0    36     9
+   Metal Spacing  77     0   146     0    21     0     4     2
+
+The final stage then extracted the block: setup -19.9 ps at SS (TNS -514 ps), hold +22.0 ps at SS and
++4.7 ps at FF, about 20 ps of setup lost against the repair's own estimate for the new and rerouted
+nets. That database and its GDS are not clean and were not signed off. Two causes are open: the
+router's state after the two stopped rounds in the same session, and new cells placed under wires of
+nets that keep their routes. Both point at a reroute in a fresh session, with the wires over every
+new cell destroyed as well.
 
 Not run
 -------
 
-The end of closure-3's incremental detailed route, filler, GDS, ``make signoff`` at either level, the
+A clean reroute after closure-3's repair, ``make signoff`` at either level, the
 scan-shift and reset simulations on a final netlist of this RTL, ``make handoff`` and the late kit
 update's ECO. The port-register skew of closure-3 was measured only on its global-route database with
 placement parasitics (+34.3 ps at SS on the intake's ``vertex_spare`` registers, against 30 ps).

@@ -123,11 +123,11 @@ the worst of the slow and fast corners.
    * - closure-3
      - 7b9d5fd (flow of c3d01be, repair stage of 3179ab7)
      - 2
-     - detailed route; repair after it, reroute not finished
-     - -5.7 global route, -44.4 routed, +0.007 after repair
-     - -78.6 global route, -2,954 routed, 0 after repair
-     - +1.9 routed, +10.0 after repair
+     - final database, reroute after the repair not clean
+     - -5.7 global route, -44.4 routed, -19.9 final
+     - -78.6 global route, -2,954 routed, -514 final
+     - +4.7 (FF) final
      - 0, 36.0% used
-     - 0 after 8 passes
+     - 0 after the first route, 2,901 after the reroute
      - 17,393 placed
      - ``closure.rst``

@@ -46,8 +46,9 @@ SIGNOFF FAIL with 22 checks passed and 6 failed. Since then:
   and routed in detail with no violation. With its routed parasitics setup
   read -44.4 ps, and the repair after routing met setup at SS (+0.007 ps) and
   brought hold to +10.0 ps with 332 hold buffers. Its incremental reroute
-  was still running when the runs ended, so there is no final database and
-  no `make signoff` of this RTL yet.
+  stopped improving at 2,901 violations, and the extracted final database
+  reads -19.9 ps of setup at SS and +4.7 ps of hold at FF. That database is
+  not clean, so there is no `make signoff` of this RTL yet.
 
 The rows of `signoff/pending` hold each miss of run signoff-4cfdbb6 or of the
 bench with its figure and the change made since.
@@ -100,7 +101,7 @@ Known misses and weaknesses:
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 0.9375 ns | setup -5.7 ps at SS (TNS -78.6 ps) at global route; -44.4 ps routed, +0.007 ps and hold +10.0 ps after the repair stage, before its reroute; no final database | closure-3 |
+| clock | 0.9375 ns | setup -44.4 ps routed; -19.9 ps at SS (TNS -514 ps), hold +22.0 ps at SS and +4.7 ps at FF on the final database, whose reroute left 2,901 violations | closure-3 |
 | cycles per primitive | at most 2.0 | 1.22 (3,758 / 3,072) | bench workload, commits 0b86d17 and 7b9d5fd |
 | cycles per new vertex | at most 2.0 | 1.15 (3,758 / 3,271) | bench workload, commits 0b86d17 and 7b9d5fd |
 | instances | about 50,000 | 119,192 synthesised, 119,864 placed | closure-3 |
