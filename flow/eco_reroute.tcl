@@ -83,10 +83,7 @@ proc unroute_changed_nets {block cells_before pins_before} {
     }
     if {$touched} {
       dict incr counts rerouted
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+      destroy_wire $net
     }
   }
   return $counts
