@@ -511,13 +511,16 @@ own-verdict-fault:
 	@rm -rf $(BUILD)/fault/verdict && mkdir -p $(BUILD)/fault/verdict
 	@echo 0 > $(BUILD)/fault/verdict/scan_shift.status
 	@echo 1 > $(BUILD)/fault/verdict/reset_x.status
-	@echo 0 > $(BUILD)/fault/verdict/floorplan.status
-	@printf '' > $(BUILD)/fault/verdict/pending
+	@echo 1 > $(BUILD)/fault/verdict/floorplan.status
+	@printf 'FAIL  utilization/floorplan   56.2 %%\nFAIL  macros/count   13 macros\ncheck_floorplan: 2 items missed\n' \
+	  > $(BUILD)/fault/verdict/floorplan.log
+	@printf 'floorplan/utilization/floorplan  held open\n' > $(BUILD)/fault/verdict/pending
 	@if python3 scripts/own_verdict.py frozen $(BUILD)/fault/verdict $(BUILD)/fault/verdict/pending > $(BUILD)/fault/verdict/out.txt; then \
 	  echo "own_verdict passed a failing and a missing check"; exit 1; fi
 	@grep -q "^FAIL  reset_x" $(BUILD)/fault/verdict/out.txt && grep -q "^FAIL  port_skew .*did not run" $(BUILD)/fault/verdict/out.txt \
+	  && grep -q "^FAIL  floorplan .*without a row: macros/count" $(BUILD)/fault/verdict/out.txt \
 	  || { cat $(BUILD)/fault/verdict/out.txt; echo "own_verdict missed a fault"; exit 1; }
-	@echo "own_verdict rejected the failing and the missing check"
+	@echo "own_verdict rejected the failing and the missing check, and the floorplan miss that no row holds"
 
 # global routing of the placement, for its congestion
 congestion: $(BUILD)/3_3_detail.odb
@@ -581,12 +584,9 @@ test: test-function test-flow
 test-function:
 	signoff run signoff/tiler.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
 
-# The floorplan check may miss only the items that the floorplan row of signoff/pending holds
-# open (an extended regular expression), and must have run to its count line.
-FLOORPLAN_OPEN_ITEMS := utilization/floorplan
-floorplan_open = grep -q '^floorplan ' signoff/pending \
-  && grep -q "^check_floorplan: $$(grep -c '^FAIL' $(1)) items missed" $(1) \
-  && test "$$(grep -c '^FAIL' $(1))" = "$$(grep -cE '^FAIL  ($(FLOORPLAN_OPEN_ITEMS)) ' $(1))"
+# The floorplan check may miss only the items that rows floorplan/ITEM of signoff/pending hold
+# open, and must have run to its count line (scripts/own_verdict.py covered).
+floorplan_open = python3 scripts/own_verdict.py covered floorplan $(1) signoff/pending
 
 test-flow: ci-flow $(BUILD)/3_3_detail.odb
 	$(MAKE) ci-flow-fault
