@@ -194,10 +194,12 @@ place: $(BUILD)/3_3_detail.odb
 
 PLACE_INPUTS := flow/setup.tcl flow/timing.tcl $(wildcard constraints/*.sdc)
 
-$(STAMPS)/3_1_global: $(BUILD)/2_6_pins.odb flow/global_place.tcl $(PLACE_INPUTS) FORCE
+# QUICK_PLACE=1 (CI) places without the timing-driven and routability-driven passes
+GLOBAL_PLACE_SCRIPT := $(if $(QUICK_PLACE),flow/global_place_quick.tcl,flow/global_place.tcl)
+$(STAMPS)/3_1_global: $(BUILD)/2_6_pins.odb flow/global_place.tcl $(filter-out flow/global_place.tcl,$(GLOBAL_PLACE_SCRIPT)) $(PLACE_INPUTS) FORCE
 	$(call stamp,$(GLOBAL_SETTINGS))
 $(BUILD)/3_1_global.odb: $(STAMPS)/3_1_global | $(LIB_COPIES)
-	$(call openroad_stage,3_1_global,flow/global_place.tcl,$(BUILD)/2_6_pins.odb,$@)
+	$(call openroad_stage,3_1_global,$(GLOBAL_PLACE_SCRIPT),$(BUILD)/2_6_pins.odb,$@)
 
 $(STAMPS)/3_2_repair: $(BUILD)/3_1_global.odb flow/repair.tcl $(PLACE_INPUTS) FORCE
 	$(call stamp,$(REPAIR_SETTINGS))
