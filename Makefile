@@ -597,8 +597,9 @@ test-flow: ci-flow $(BUILD)/3_3_detail.odb
 	elif $(call floorplan_open,$(BUILD)/ci/floorplan.txt); then grep '^FAIL' $(BUILD)/ci/floorplan.txt; \
 	  echo "check_floorplan: open under its pending row"; \
 	else tail -20 $(BUILD)/ci/floorplan.txt; exit 1; fi
-	@if $(call floorplan_open,$(BUILD)/fault/check.txt); then \
-	  echo "the pending floorplan row took the faulty database's misses"; exit 1; fi
+	@if $(call floorplan_open,$(BUILD)/fault/check.txt) > /dev/null; then \
+	  echo "the pending floorplan rows took the faulty database's misses"; exit 1; fi
+	@echo "the pending floorplan rows leave the faulty database's misses failing"
 	signoff run signoff/tiler.toml --early $(BUILD)/3_3_detail.odb --out build/signoff/ci-early
 
 clean:
