@@ -162,11 +162,12 @@ the cells, with the workload's power and the macros at their full-rate figures (
 =====  ==========================  ===============================
 rail   drop in the block           left for the levels above
 =====  ==========================  ===============================
-VDD    1.08% (7.5 mV)              1.92% (13.5 mV)
+VDD    1.08% (7.6 mV)              1.92% (13.4 mV)
 VSS    0.86% (6.0 mV)              2.14% (15.0 mV)
 =====  ==========================  ===============================
 
-The drops are from run signoff-closure-4, the frozen database of closure-4, at a power of 151.2 mW.
+The drops are from run signoff-closure-5r, the frozen database of closure-5r, at a power of 152.8 mW
+(closure-4's gave the same percentages).
 Each hand-off set is taken with the drop of its own sign-off run.
 
 Hand-off views

@@ -798,23 +798,60 @@ databases had the same SHA-256 as the first run's, and its global route was stop
 minutes. Both runs wrote the logs of those four stages, and the stage times above are the first
 run's, from its own output.
 
-Parts of ``signoff run`` ran on closure-5r's final database in its build folder, each with its own
-``--out`` (runs c5r-timing, c5r-layout and c5r-decks), beside the own checks:
+Sign-off of closure-5r
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-level LEVEL=frozen SIGNOFF_FLAGS=--record`` ran on closure-5r's final database in
+its build folder, started at commit 4092d79 (run signoff-closure-5r, 6 jobs, 99 minutes), with ``make eco``
+and ``make handoff`` beside it. It is not a run from a clean checkout; every stage's stamp matched
+the commit's files, so no stage ran again. The own checks:
 
 .. code-block:: text
 
-   PASS  size, structure, equiv, crossings, rtl, parasitics, corners        c5r-timing
-   PASS  slack        every mode and corner; the row for -20.6 ps at SS is gone
-   OPEN  electrical   slew/func/FF and slew/shift/FF: 14 pins over, worst _33089_/A2 0.3232 ns
-   PASS  placement, grid, lvs, macros, power, ir                              c5r-layout
-   OPEN  gatesim      22 of 24, binning fails on both netlists as in the bench c5r-decks
-   PASS  scan shift, reset simulation, port-register skew (+17.0 ps SS, +14.0 ps FF)
-   FAIL  floorplan    utilization at floorplan 56.2%, band 51% to 56% (row added)
+   PASS  scan_shift, reset_x, port_skew (+17.0 ps at SS, +14.0 ps at FF, limit 30 ps)
+   OPEN  floorplan    utilization at floorplan 56.2%, band 51% to 56% (row)
 
-The RTL comparison, which could not match 2,580 registers on closure-4, now matches every one, and
-its row is gone, as is the port-register skew's. The 14 slew pins are loads of net21253, the block
-slice's enable net, at FF only. Clocks, sdc, constrained, exceptions, routing, goals and drc had not
-finished when this record was written, and no whole ``make signoff-level`` ran on closure-5r.
+``signoff run`` gave SIGNOFF FAIL:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, grid, equiv, placement, crossings, lvs, power (152.8 mW),
+         parasitics, corners, rtl, macros, exceptions, constrained, sdc, routing, goals
+   PASS  slack        36 of 36: setup +9.0 ps, hold +3.1 ps (closure-4: setup -20.6 ps)
+   PASS  drc          98 of the die's 486 windows; 89,134 markers in the 17 rules that stock
+                      blocks break too, not judged
+   PASS  ir           1.08% (VDD, 7.6 mV), 0.86% (VSS, 6.0 mV)
+   OPEN  bench, coverage, mutants, gatesim      window spread of run binning (rows)
+   OPEN  electrical   slew/func/FF, slew/shift/FF: 14 pins over 320 ps, worst 323.2 ps (row)
+   FAIL  clocks       port_skew/func/SS/clk_core: 76.8 ps (at most 46.9), 1 of 1,835 port registers
+                      port_skew/func/TT/clk_core: 55.3 ps
+                      slew/func/TT, slew/shift/TT: 83.4 ps (at most 60), 2 of 22,274 pins (row)
+   SIGNOFF FAIL tiler (not signed off): 22 passed; failed: clocks;
+   open: bench, coverage, mutants, gatesim, electrical
+
+Against closure-4, slack and the RTL comparison now pass, the slew misses fell from 86 pins at SS
+and 125 at FF to 14 at FF only, and the clock slew misses from 17 pins to 2. The rest were traced
+on the final database with the flow's timer and extraction:
+
+- Slew. All 14 pins are loads of net21253, the block slice's enable net: one BUFx24 at
+  (141.0, 76.1) um drives 83 loads in a column 17 um tall at x 153 to 158 um. The reroute drew it
+  as 86 um of wire, 27 um on M2, 46 um on M3, 11 um on M4 and 2 um on M5, so its far pins see
+  97.5 ps of wire delay and 294 ps of slew at SS, and 107.1 ps and 321.5 ps at FF, where the loads'
+  pin capacitance takes the net from 76.6 to 87.1 fF. The repair after routing had met it with a
+  20% margin on the global route.
+- Port-register skew. Signoff counts the head of each scan chain as a port register through its
+  ``scan_in`` port. The head of chain 14, ``combiner/sram[3].unit.tag_chunk[23]``, sits on a leaf of
+  39 registers of the east combiner SRAM's control that arrives 72 to 78 ps after the mean, so it is
+  76.8 ps late at SS. The flow's port-register leaves stage, and the own check, take only the
+  functional ports' registers.
+- Clock slew. The worst pin, ``assembler/cam.entry[97]``, hangs straight on a branch net of the
+  CAM's gated clock (``clknet_3_5_0``, a BUFx12 at (142.5, 95.3) um driving nine leaf buffers over
+  133 um), not on a leaf. The other pin was not traced.
+
+Each has a row in ``signoff/pending``. Their fixes (a second driver for the column of net21253, the
+chain heads and tails in the port-register leaves stage, and registers moved off branch nets onto a
+nearby leaf) change the frozen database, so the kit ECO and both levels' sign-off would run again
+(about five hours); they wait for the next build of the frozen database.
 
 Bench, coverage and mutants on the RTL of commit c6b551d
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
