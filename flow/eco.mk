@@ -27,7 +27,9 @@ $(KIT)/update.txt: $(ECO_STAMPS)/kit
 # The ECO reads the updated Liberty in place of the flow's, and keeps its logs and reports
 # apart from the frozen build's. Private, so that a rebuild of the frozen database that
 # it sets off keeps the flow's own settings.
-ECO_TARGETS := $(ECO_SPEF) $(ECO)/eco_repair.odb $(ECO)/eco_route.odb $(ECO_FINAL)/tiler.odb $(ECO_FINAL)/tiler.gds
+ECO_ROUTED_SPEF := $(ECO)/extract/eco_route.spef
+ECO_TARGETS := $(ECO_SPEF) $(ECO)/eco_repair.odb $(ECO)/eco_route.odb $(ECO_ROUTED_SPEF) $(ECO)/eco_vt.odb \
+  $(ECO_FINAL)/tiler.odb $(ECO_FINAL)/tiler.gds
 $(ECO_TARGETS): private LOGS := $(ECO)/logs
 $(ECO_TARGETS): private REPORTS := $(ECO)/reports
 $(ECO_TARGETS): private export REPORT_DIR := $(ECO)/reports
@@ -71,12 +73,29 @@ $(ECO_STAMPS)/eco_route: $(ECO)/eco_repair.odb $(FROZEN_DB) flow/setup.tcl flow/
 $(ECO)/eco_route.odb: $(ECO_STAMPS)/eco_route
 	$(call openroad_stage,eco_route,flow/eco_route.tcl,$(ECO)/eco_repair.odb,$@)
 
+# The reroute lost 55 ps of setup against the repair's estimate in eco-c5r (runs/eco.rst), so
+# cells on the paths under the margin take their SLVT twins, as in the frozen flow's Vt stage.
+# A twin has the outline and pins of the cell it replaces, so every wire stays.
+$(ECO_ROUTED_SPEF): private export SPEF := $(ECO_ROUTED_SPEF)
+$(ECO_STAMPS)/eco_route_extract: $(ECO)/eco_route.odb $(KIT)/update.txt flow/setup.tcl flow/eco_extract.tcl FORCE
+	$(call stamp)
+$(ECO_ROUTED_SPEF): $(ECO_STAMPS)/eco_route_extract
+	$(call openroad_stage,eco_route_extract,flow/eco_extract.tcl,$(ECO)/eco_route.odb,$@)
+
+$(ECO)/eco_vt.odb: private export SPEF := $(ECO_ROUTED_SPEF)
+$(ECO)/eco_vt.odb: private export VT_SETUP_MARGIN_PS := $(VT_SETUP_MARGIN_PS)
+$(ECO_STAMPS)/eco_vt: $(ECO)/eco_route.odb $(ECO_ROUTED_SPEF) $(KIT)/update.txt flow/eco_vt.tcl flow/vt_repair.tcl flow/banned_cells.tcl $(TREE_INPUTS) FORCE
+	$(call stamp,VT_SETUP_MARGIN_PS PLACE_DONT_USE)
+$(ECO)/eco_vt.odb: $(ECO_STAMPS)/eco_vt | $(FAST_MACRO_LIBS)
+	$(call openroad_stage,eco_vt,flow/eco_vt.tcl,$(ECO)/eco_route.odb,$@)
+	@cat $(ECO)/reports/eco_vt_changes.txt
+
 $(ECO_FINAL)/tiler.odb: export FROZEN_VIEW := $(ECO)/eco_repair_frozen_view.txt
 $(ECO_FINAL)/tiler.odb: export CHANGES := $(ECO)/reports/eco_repair_changes.txt
-$(ECO_STAMPS)/eco: $(ECO)/eco_route.odb $(ECO)/eco_repair_frozen_view.txt $(KIT)/update.txt flow/eco_finish.tcl flow/banned_cells.tcl flow/route_report.tcl $(wildcard constraints/*.sdc) FORCE
+$(ECO_STAMPS)/eco: $(ECO)/eco_vt.odb $(ECO)/eco_repair_frozen_view.txt $(KIT)/update.txt flow/eco_finish.tcl flow/banned_cells.tcl flow/route_report.tcl $(wildcard constraints/*.sdc) FORCE
 	$(call stamp,SDC_FILE)
 $(ECO_FINAL)/tiler.odb: $(ECO_STAMPS)/eco | $(FAST_MACRO_LIBS)
-	$(call openroad_stage,eco,flow/eco_finish.tcl,$(ECO)/eco_route.odb,$@)
+	$(call openroad_stage,eco,flow/eco_finish.tcl,$(ECO)/eco_vt.odb,$@)
 	@cat $(ECO)/reports/eco_changes.txt $(ECO)/reports/eco_summary.txt
 
 $(ECO)/eco_repair_frozen_view.txt: $(ECO)/eco_repair.odb

@@ -156,7 +156,7 @@ the worst of the slow and fast corners.
    * - closure-5r
      - c473033 (RTL of c6b551d)
      - 2
-     - final database and GDS; parts of signoff run
+     - final database and GDS; sign-off run signoff-closure-5r (setup +9.0, hold +3.1 at FF)
      - +8.1 global route, +9.0 final (flow's extraction)
      - 0 final
      - +3.1 (FF) final
