@@ -15,7 +15,16 @@ Build
 
 ``make kit`` writes the updated copies of the kit's Liberty, layer RC and extraction rules to
 ``build/kit``. ``make eco`` runs the ECO on ``build/flow/final/tiler.odb`` and writes the database, DEF,
-netlist, SPEF and GDS to ``build/eco/final``. ``make banned`` counts the banned instances there and
+netlist, SPEF and GDS to ``build/eco/final``. Its stages, each saving its output in ``build/eco``:
+
+- ``eco_extract``: the frozen wires extracted with the updated rules;
+- ``eco_repair`` (``flow/eco_kit.tcl``): the swaps, then repair of slew, capacitance, setup and hold at
+  SS and FF on those parasitics, only new and resized cells placed;
+- ``eco_route``: every signal net routed again, on the frozen route's guides where a net kept its wire;
+- ``eco_route_extract`` and ``eco_vt`` (``flow/eco_vt.tcl``): the frozen flow's Vt stage on the rerouted
+  wires, with the updated kit, and with the banned cells kept out of its SLVT twins;
+- ``eco`` (``flow/eco_finish.tcl``): filler, the check that outline, pins and macros are as frozen and that
+  no banned instance is left, the final views and the flow's own timing report. ``make banned`` counts the banned instances there and
 fails on any, and ``make banned-fault`` shows that the count rejects the frozen database.
 
 ============================================  ==========================================

@@ -115,3 +115,70 @@ of the router's first pass, so it decided nothing about slack. At that point it 
 violations after 16 minutes, where eco-trial-1 without the guides had 34,577 at the same point
 (58,638 at the end of that pass). The guides do not make the router's first pass any easier, and
 whether they keep the long nets short is not known until a run finishes.
+
+The ECO on closure-5r, eco-c5r
+------------------------------
+
+``make eco`` ran on closure-5r's final database (RTL of commit c6b551d, flow of commit c473033; ECO
+stages of commit 4092d79, 8 threads), with the frozen route's guides for the nets that kept their
+wires. The reroute left setup 14.8 ps short at SS, so a Vt stage of commit 8f6d3cf followed it: the
+frozen flow's own stage, timed with the updated kit and extraction rules, with the banned cells
+kept out of its SLVT twins (``flow/eco_vt.tcl``). Each figure below is from the stage's own report
+or log.
+
+.. code-block:: text
+
+   banned before   12757
+   cells swapped   12757
+   cells added       183      (59 for slew, 114 for hold, 5 for setup, 5 clones)
+   cells removed       0
+   cells resized   13033      (the swaps among them)
+   cells moved         0      (cells of unchanged size stay locked)
+   nets rerouted   23058      (nets whose pins changed or moved; every signal net was routed again)
+   banned after        0
+   Vt stage          35 cells to SLVT on the paths of the 8 endpoints under 5 ps
+
+   reroute      59,335 -> 10,833 -> 8,105 -> 200 -> 7 -> 3 -> 3 -> 0 violations, no antenna
+                violation; 7,799 s on 8 threads
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup at SS (ps)
+     - TNS at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - frozen wires, updated rules, after the swaps
+     - -21.4 (735 endpoints)
+     - -190.7
+     - 
+     - +3.4 (worst corner)
+   * - repair (estimate on the frozen wires)
+     - +40.1
+     - 0
+     - 
+     - +10.0 (worst corner)
+   * - rerouted, extracted with the updated rules
+     - -14.8
+     - -41.7
+     - +12.0
+     - +7.3
+   * - Vt stage, final database (``build/eco/final``)
+     - +8.9
+     - 0
+     - +12.0
+     - +7.3
+
+The reroute took 55 ps from the repair's estimate, against 120 ps in eco-trial-1, whose reroute
+drew every net from global guides alone. Its worst path then ran from
+``combiner/sram[3].unit.line_full`` to ``combiner/tile_line_data[400]`` through a BUFx10 that drives
+64 loads with 83 fF; most of the cells on it were RVT, and the Vt stage took them to SLVT.
+
+The flow's report on the final database has 44 pins over the 320 ps slew limit, worst 385.1 ps,
+and no capacitance miss. All 44 are loads of the block slice's enable net (``net22075`` here,
+``net21253`` in the frozen database), whose 83 loads stand in a column that the reroute draws as a
+long M2 and M3 chain; on the frozen database the same net has 14 pins over at FF (``closure.rst``,
+closure-5r). The ECO's repair buffered the net's driver but left the 83 loads on one net, and the
+extra 6% to 10% of wire capacitance, with the reroute, raised the far pins' slew. The cure, a second
+driver for half of the column, changes the frozen database as well, and waits for its next build.
