@@ -873,12 +873,27 @@ fails only the three pending rows, since nothing fails under them on that copy:
 The two data registers add 10 lines and 9 branches, all covered, and the survivors are the two that
 the plan explains.
 
+Hand-off of closure-5r
+----------------------
+
+``make handoff`` built every view of closure-5r's final database in ``build/handoff/frozen``, beside run
+signoff-closure-5r. Its checks pass: the abstract has all 1,106 ports, leaves the 22 reserve stripes free
+and covers the 42 M7 supply straps with 361 obstructions, and each timing view has every port and a
+shorter clock-to-output at FF than at SS for all 664 outputs in ``func`` (663 in ``shift``). The power
+table takes the workload's activity from a SAIF of the bench on the final netlist, which sets all 23,314
+register outputs:
+
+.. code-block:: text
+
+   corner  internal  switching  leakage   total    (mW, macros' own Liberty power included)
+   TT      89.2      15.3       1.93      106.4
+   SS      82.6      11.9       2.91       97.5
+   FF      101.2     19.6       1.87      122.7
+
+With the macros' full-rate allowance of 46.0 mW, TT gives 152.4 mW, beside signoff's 152.8 mW.
+
 Not run
 -------
 
-``make signoff`` from a clean checkout and the late kit update's sign-off level. The ECO's trial is in
-``eco.rst``. ``make handoff`` built every view of closure-4's final database, and its LEF and Liberty
-checks pass. Its power table was vectorless then (inputs toggling 0.1 a cycle, 313.7 mW at TT). From
-commit ab6d462 it takes the workload's activity from a SAIF of the bench on the final netlist, which
-sets all 22,825 register outputs of closure-4's netlist: 104.2 mW at TT (95.7 mW at SS, 119.7 mW at
-FF), and 150.2 mW with the macros' 46.0 mW allowance, beside signoff's 151.2 mW.
+``make signoff`` from a clean checkout: from an empty build folder it takes the frozen build (about
+5 h 10 min here), the kit ECO (about 2 h 30 min) and both sign-off levels (about 1 h 40 min each).
