@@ -182,3 +182,52 @@ long M2 and M3 chain; on the frozen database the same net has 14 pins over at FF
 closure-5r). The ECO's repair buffered the net's driver but left the 83 loads on one net, and the
 extra 6% to 10% of wire capacitance, with the reroute, raised the far pins' slew. The cure, a second
 driver for half of the column, changes the frozen database as well, and waits for its next build.
+
+``make handoff-eco`` built every view of eco-c5r's final database in ``build/handoff/eco``, with the
+updated kit's Liberty, and its checks pass as for the frozen set (1,106 ports, the 22 reserve stripes
+free, 444 M7 obstructions over the 42 supply straps, every output faster at FF). Power at the
+workload's activity, from a SAIF of the bench on the ECO's netlist (all 23,314 register outputs set):
+
+.. code-block:: text
+
+   corner  internal  switching  leakage   total    (mW)
+   TT      89.6      15.8       1.94      107.3    (frozen: 106.4)
+   SS      83.0      12.3       3.00       98.3    (frozen: 97.5)
+   FF      101.7     20.2       1.88      123.8    (frozen: 122.7)
+
+Sign-off of eco-c5r
+~~~~~~~~~~~~~~~~~~~
+
+``make signoff-level LEVEL=eco SIGNOFF_FLAGS=--record`` ran on eco-c5r's final database in its build
+folder, started at commit 8f6d3cf (run signoff-eco-c5r, 6 jobs, 91 minutes), beside
+``make handoff-eco``. It is not a run from a clean checkout. The own checks:
+
+.. code-block:: text
+
+   PASS  eco_scan_shift, eco_reset_x, eco_banned (0 banned instances; 34 banned masters)
+   PASS  eco_port_skew   +18.5 ps at SS, +14.6 ps at FF (limit 30 ps)
+   OPEN  eco_floorplan   utilization at floorplan 56.2% (row); placed 58.9%, SLVT 1.7%
+
+``signoff run`` with ``signoff/tiler_eco.toml`` (the updated Liberty and extraction rules at every
+corner):
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, placement, grid, equiv, lvs, crossings, power (153.7 mW),
+         parasitics, corners, rtl, macros, exceptions, constrained, sdc, routing, goals
+   PASS  frozen       4 of 4: outline, pins, pin order and logic as in the frozen database
+   PASS  slack        36 of 36: setup +8.9 ps at SS; hold +1.8 ps at SS (scan_in[11] into its
+                      chain's first register), +5.1 ps at FF
+   PASS  drc          98 of 486 windows; 89,630 markers in the 17 rules that stock blocks break too
+   PASS  ir           1.08% (VDD), 0.86% (VSS)
+   OPEN  bench, coverage, mutants      window spread of run binning (rows)
+   FAIL  gatesim      22 of 24, binning on both netlists
+   FAIL  electrical   slew: 32 pins over 320 ps at SS (351.1 ps), 34 at TT, 44 at FF (386.6 ps)
+   FAIL  clocks       port_skew: combiner/sram[3].unit.tag_chunk[23] +74.9 ps at SS (at most 46.9)
+                      slew at TT: 92.5 ps at assembler/cam.entry[97], 2 of 22,274 pins
+   SIGNOFF FAIL tiler_eco (not signed off): 23 passed; failed: gatesim, clocks, electrical;
+   open: bench, coverage, mutants
+
+The three failed checks miss for the same causes as on the frozen database (``closure.rst``,
+closure-5r); their rows for this level were written while the run went on, after it had read
+``signoff/pending``.

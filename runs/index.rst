@@ -164,3 +164,14 @@ the worst of the slow and fast corners.
      - 0 after the reroute
      - 17,759.5 placed
      - ``closure.rst``
+   * - eco-c5r
+     - 8f6d3cf (ECO stages on closure-5r's final database)
+     - 2
+     - kit ECO's final database and GDS; sign-off run signoff-eco-c5r
+     - -14.8 rerouted, +8.9 final (flow's extraction, updated rules)
+     - -41.7 rerouted, 0 final
+     - +7.3 (FF) final; signoff +1.8 (SS)
+     - 
+     - 0 after the reroute
+     - 18,893 (signoff)
+     - ``eco.rst``
