@@ -235,26 +235,36 @@ The timing views' port arcs pass through no macro, since every port is registere
 Open items
 ----------
 
-The items below are open for the frozen database. Each names the run that gave its figure.
+The items below are open for the frozen database (closure-5r) and for the kit ECO's database
+(eco-c5r). Each names the run that gave its figure; every one has its row in ``signoff/pending``.
 
 ==============================  ===================================================  ==============================
 item                            last figure                                          run
 ==============================  ===================================================  ==============================
-sign-off                        SIGNOFF FAIL on closure-4's final database; every    signoff-closure-4
-                                miss has its row in ``signoff/pending``. On
-                                closure-5r's database the RTL comparison and the
-                                port-register skew now pass, and slack, slew and
-                                clock slew are not yet judged by signoff
-setup                           -20.6 ps at SS on 45 endpoints, from ``axi_wready``  signoff-closure-4
-                                to the AXI data register's enables
-slew                            86 pins over 320 ps at SS, 125 at FF                 signoff-closure-4
-clock slew                      17 clock pins over 60 ps at TT                       signoff-closure-4
-utilization                     56.2% at floorplan against the own check's 56%,      closure-5r
+sign-off, frozen                SIGNOFF FAIL on clocks alone, which then gave OPEN   signoff-closure-5r,
+                                under its new rows; bench, coverage, mutants,        c5r-clocks
+                                gatesim and electrical OPEN
+sign-off, ECO                   SIGNOFF FAIL on gatesim, clocks and electrical,      signoff-eco-c5r,
+                                whose rows came during the run; all three then       eco-c5r-rows
+                                OPEN under them; bench, coverage and mutants OPEN
+slew                            frozen: 14 pins over 320 ps at FF (323.2 ps);        signoff-closure-5r,
+                                ECO: 32 at SS, 44 at FF (386.6 ps); all on the       signoff-eco-c5r
+                                block slice's enable net
+clock slew                      frozen: 2 clock pins over 60 ps at TT (83.4 ps)      signoff-closure-5r
+port-register skew              frozen: the first register of scan chain 14 at       signoff-closure-5r
+                                +76.8 ps from the mean at SS (limit 46.9 ps); the
+                                functional ports' registers are within +17.0 ps
+utilization                     56.2% at floorplan against the own check's 56%,      closure-5r, eco-c5r
                                 outline frozen
 bench window ``spread``         2,331 cycles against 1,972 allowed                   function-b079ae6
-timing and power views          built on closure-4's final database, LEF and         closure-4
-                                Liberty checks pass; power at the workload's
-                                activity 104.2 mW at TT, with the macros' 46.0 mW
-                                150.2 mW (signoff: 151.2 mW)
-late kit update                 one trial ECO, not signed off                        eco-trial-1
+release                         no clean ``make signoff`` of both levels has run
+                                (about 11 hours from an empty build folder)
 ==============================  ===================================================  ==============================
+
+Setup and hold meet their limits at both levels: the frozen database has +9.0 ps of setup at SS and
++3.1 ps of hold at FF (signoff-closure-5r), and the ECO's +8.9 ps of setup
+at SS and +1.8 ps of hold at SS (+5.1 ps at FF) (signoff-eco-c5r). The thinnest hold margins are on
+scan-shift paths: a chain link into ``assembler/cam.entry[112]`` in the frozen database, and
+``scan_in[11]`` into its chain's first register in the ECO's. Hold inside the block is measured alone;
+the top's flat timing may read it a few picoseconds worse, so the top should keep its scan input
+holds with that margin.

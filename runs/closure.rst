@@ -501,7 +501,7 @@ wire delay and a slew of 125 ps, and the OA211x2 there then takes 98 ps. Read ag
 its own on closure-3's first route and its parasitics, the same path gives -20.6 ps, with 35.8 ps and
 111 ps at the same pin and the same cells on its last four stages. So the repair after routing
 counted this path at +20 ps or more without a change that survived on it. Why its view of this path
-was about 40 ps optimistic was not found. One lead is the timing after in-place swaps, which read
+was about 40 ps optimistic was not found. One possible cause is the timing after in-place swaps, which read
 wrong in the Vt stage below.
 
 A cell of another Vt has the same outline and pins in the kit's LEF, and differs only in its implant
@@ -848,7 +848,8 @@ on the final database with the flow's timer and extraction:
   CAM's gated clock (``clknet_3_5_0``, a BUFx12 at (142.5, 95.3) um driving nine leaf buffers over
   133 um), not on a leaf. The other pin was not traced.
 
-Each has a row in ``signoff/pending``. Their fixes (a second driver for the column of net21253, the
+Each has a row in ``signoff/pending``. Run c5r-clocks, ``signoff run signoff/tiler.toml --only clocks`` on the
+same database with the rows of commit 6332f48, gave clocks OPEN under its rows. Their fixes (a second driver for the column of net21253, the
 chain heads and tails in the port-register leaves stage, and registers moved off branch nets onto a
 nearby leaf) change the frozen database, so the kit ECO and both levels' sign-off would run again
 (about five hours); they wait for the next build of the frozen database.

@@ -230,4 +230,6 @@ corner):
 
 The three failed checks miss for the same causes as on the frozen database (``closure.rst``,
 closure-5r); their rows for this level were written while the run went on, after it had read
-``signoff/pending``.
+``signoff/pending``. Run eco-c5r-rows, ``signoff run signoff/tiler_eco.toml --only electrical,clocks,gatesim``
+on the same database with the rows of commit 01a23ed, gave all three OPEN under their rows (SIGNOFF PARTIAL,
+its best verdict for a part). No whole run has shown this level's verdict with every row in place.

@@ -23,80 +23,94 @@ block is in `runs/images/final_closure-5r.png`.
 
 ## Status
 
-The block is not signed off. RTL freeze is declared at commit a194e93. Since
-then the RTL changed four times, each time for a reason from a report or a
-failing test: register slices on the block-line and header-line runs to the
-AXI master and a shorter assembler count (the timing report of run
-signoff-4cfdbb6), a first combiner read in the cycle its read-out starts
-(bench window `spread`), an AXI data register that `axi_awready` no longer
-enables (run closure-2, commit 7b9d5fd), and two copies of that register
-with a registered select, so that `axi_wready` no longer enables it either,
-with two changes that let sign-off match every register to the RTL (run
-signoff-closure-4, commit c6b551d). `runs/closure.rst` records all four.
+The block is not signed off, and release 1.0 has not been made. Both
+databases of the block exist and have been through `signoff run`, each in its
+build folder rather than from a clean checkout:
 
-The last signed-off database is closure-4's (RTL of commit 7b9d5fd, flow of
-commit b44a9b4). `make signoff-level LEVEL=frozen` on it (run
-signoff-closure-4, in the build folder of commit b44a9b4, not a clean
-checkout) gave SIGNOFF FAIL. Each of its misses was traced to a cause, and
-every fix is in RTL of commit c6b551d and flow of commits 0f084c7 to 2122d51
-(`runs/closure.rst`, closure-5):
+- The frozen database is closure-5r's (RTL of commit c6b551d, flow of commit
+  c473033). `make signoff-level LEVEL=frozen` on it (run signoff-closure-5r)
+  gave SIGNOFF FAIL with 22 checks passing, among them slack (setup +9.0 ps
+  at SS, hold +3.1 ps at FF), the RTL comparison, drc, routing, IR drop and
+  the goals. Its one failed check, clocks, failed on a scan chain's first
+  register over the port-register skew limit; that miss was then traced and
+  given a row, and run c5r-clocks, the clocks check alone on the same
+  database, gave it OPEN under its rows.
+- The kit ECO's database is eco-c5r's, made by `make eco` on that frozen
+  database (`runs/eco.rst`): no banned instance is left of 12,757, setup is
+  +8.9 ps at SS and hold +7.3 ps at FF on the flow's extraction with the
+  updated rules. `make signoff-level LEVEL=eco` on it (run signoff-eco-c5r)
+  gave SIGNOFF FAIL with 23 checks passing, among them slack (setup +8.9 ps
+  at SS, hold +1.8 ps at SS), frozen (outline, pins, pin order and logic as
+  frozen), drc, routing and IR drop, and no banned cell. Gatesim, clocks and
+  electrical failed because their rows for this level were written while it
+  ran; run eco-c5r-rows, those three checks alone on the same database,
+  gave all three OPEN under their rows.
 
-- setup at SS -20.6 ps on 45 endpoints, from the port `axi_wready` to the
-  enables of the AXI master's data register (RTL);
-- slew over 320 ps on 86 pins at SS and 125 at FF, mostly on the block
-  slice's enable net, which the repair met on global routes and the reroute
-  moved (a 20% slew margin in the repair after routing);
-- clock slew over 60 ps at TT on 17 register pins, 11 of them on one leaf
-  whose sinks stood 25 um from its buffer (cluster diameter 20 um);
-- 2,580 registers not matched to the RTL, from a state register that
-  synthesis recoded one-hot and mask bits that it tied (RTL);
-- port registers +37.2 ps from the mean arrival at SS (their leaves are
-  moved again on the routed parasitics);
-- a repair after routing whose estimate was 40 ps optimistic (measured
-  estimate errors, now repair margins);
-- bench window `spread`, which also fails the gate-level runs of `binning`,
-  after three attempts.
+What keeps each level from SIGNOFF PASS stands in `signoff/pending` with its
+figure and cause:
 
-Run closure-5r (RTL of commit c6b551d, flow of commit c473033) built the
-frozen database with those fixes from synthesis in an empty folder, and
-repeated closure-5's figures at every stage that closure-5 had reached. Its
-final database reads, on the flow's own extraction, setup +9.0 ps at SS,
-hold +17.3 ps at SS and +3.1 ps at FF, and 14 pins of one net up to 3.2 ps
-over the 320 ps slew limit. Its reroute ended with no violation. Parts of
-`signoff run` were run on it (runs c5r-timing, c5r-layout and c5r-decks,
-below); a whole `make signoff-level` has not run on it.
+- window `spread` of bench run `binning` (2,331 cycles against 1,972) after
+  three attempts, which also fails the gate-level runs of `binning` and
+  keeps coverage and mutants from running in the repository;
+- slew over 320 ps on loads of the block slice's enable net, whose 83 loads
+  the reroute draws as a long M2 and M3 chain: 14 pins at FF in the frozen
+  database (worst 323.2 ps), 32 at SS and 44 at FF in the ECO's (worst
+  386.6 ps), where the wires carry 6% to 10% more capacitance;
+- one scan chain's first register 76.8 ps from the mean clock arrival in the
+  frozen database and 74.9 ps in the ECO's (limit 46.9 ps), and 2 clock pins
+  over 60 ps of slew at TT (worst 83.4 ps and 92.5 ps);
+- utilization at floorplan 56.2% against the own check's band of 51% to 56%,
+  with the outline frozen.
 
-The late kit update's ECO has run once, as a trial on closure-4's database
-before its Vt swaps (`runs/eco.rst`), and lost 120 ps of setup against its
-repair's estimate. Its worst path was traced to one long net that its full
-reroute drew 57% longer, so the ECO's reroute now keeps the frozen route's
-guides for every net that it leaves alone (not yet run). It has not been
-signed off.
+The fixes for the slew and clock misses (a second driver for the enable net,
+the chain heads in the port-register leaves stage, registers moved off a
+branch net of the tree) change the frozen database, so the kit ECO and both
+sign-off levels would run again after them; they are the next build's.
 
-The table below holds the latest result of each check. Runs c5r-timing,
-c5r-layout and c5r-decks are `signoff run --only` on closure-5r's final
-database in its build folder, not a clean checkout; a check that they did
-not finish keeps closure-4's figure.
+Release 1.0 needs `make signoff` from a clean checkout of its commit. From an
+empty build folder that is the frozen build (about 5 h 10 min on this
+machine), the kit ECO (about 2 h 30 min) and two sign-off runs (about 1 h 40
+min each), about 11 hours in all, and it has not been run. The figures here
+come from the build folder, where every stage's stamp matched the committed
+files.
 
-| check | latest result | run |
+Since RTL freeze (commit a194e93) the RTL changed four times, each for a
+reason from a report or a failing test (`runs/closure.rst`): register slices
+on the block-line and header-line runs to the AXI master and a shorter
+assembler count (run signoff-4cfdbb6), a first combiner read in the cycle its
+read-out starts (bench window `spread`), an AXI data register that
+`axi_awready` no longer enables (run closure-2, commit 7b9d5fd), and two
+copies of that register with a registered select, so that `axi_wready` no
+longer enables it either, with two changes that let sign-off match every
+register to the RTL (run signoff-closure-4, commit c6b551d).
+
+The table holds the latest result of each check at each level.
+
+| check | frozen (closure-5r) | ECO (eco-c5r) |
 |---|---|---|
-| size, structure, equiv, crossings, rtl | pass; the RTL comparison, which missed 2,580 registers on closure-4, now matches every register | c5r-timing |
-| placement, grid, lvs, macros, power | pass | c5r-layout |
-| lock, design | pass | function-b079ae6 |
-| parasitics, corners, ir | pass | c5r-timing, c5r-layout |
-| exceptions, constrained, sdc, routing, goals | pass | signoff-closure-4 |
-| drc | pass on 98 of 486 windows; no M7.W.2; 89,801 markers in 17 rules that stock blocks share | signoff-closure-4 |
-| bench | every run but `binning` passes; `binning` misses window `spread` (2,331 cycles against 1,972) after three attempts | function-b079ae6 (RTL of commit c6b551d) |
-| coverage | 99.75% of lines, 99.18% of branches, on a copy without window `spread` (signoff cannot run it while `binning` fails) | function-c473033-nospread (RTL of commit c6b551d) |
-| mutants | 29 of 30, 19 of 20 in control, on the same copy; the two survivors cannot be seen at a port (plan) | function-c473033-nospread (RTL of commit c6b551d) |
-| gatesim | 22 of 24 pass; `binning` fails on both netlists as in the bench | c5r-decks |
-| slack | pass: no negative setup, hold, recovery or removal slack in either mode at either corner (closure-4: -20.6 ps setup at SS) | c5r-timing |
-| electrical | slew: 14 pins over 320 ps at FF (worst 323.2 ps), none at SS, all on the block slice's enable net (closure-4: 86 at SS, 125 at FF) | c5r-timing |
-| clocks | slew at TT: 17 clock pins over 60 ps (worst 123.8 ps) | signoff-closure-4 |
-| scan shift, reset simulation | pass on the final netlist | closure-5r |
-| port-register skew | pass: +17.0 ps at SS, +14.0 ps at FF (limit 30 ps) | closure-5r |
-| floorplan checks | every item passes but the utilization at floorplan, 56.2% against the check's band of 51% to 56%, with the outline frozen | closure-5r |
-| early (lock, sdc, constrained, exceptions, taps) | pass (PARTIAL, its best verdict) | closure-1, placed |
+| lock, size, design, structure, equiv, placement, grid, lvs, macros, power, parasitics, corners, rtl | pass | pass |
+| frozen (outline, pins, pin order, logic against the frozen database) | not applicable | pass |
+| crossings, exceptions, constrained, sdc, routing, goals | pass | pass |
+| slack | pass: setup +9.0 ps at SS, hold +3.1 ps at FF | pass: setup +8.9 ps at SS, hold +1.8 ps at SS and +5.1 ps at FF |
+| drc | pass on 98 of the die's 486 windows; 89,134 markers in 17 rules that stock blocks break too, not judged | pass on the same windows; 89,630 markers in those rules |
+| ir | pass: 1.08% (VDD), 0.86% (VSS) | pass: 1.08% (VDD), 0.86% (VSS) |
+| electrical | open: 14 slew pins at FF, worst 323.2 ps | open: 32 slew pins at SS, 34 at TT, 44 at FF, worst 386.6 ps |
+| clocks | open: one chain head at +76.8 ps from the mean (limit 46.9 ps); 2 clock pins over 60 ps at TT, worst 83.4 ps | open: the same chain head at +74.9 ps; the same 2 clock pins, worst 92.5 ps |
+| bench | open: every run but `binning`, which misses window `spread` | open, the same |
+| coverage, mutants | open: cannot run while `binning` fails; 99.75% of lines, 99.18% of branches, 29 of 30 mutants (19 of 20 in control) on a copy without window `spread` (run function-c473033-nospread) | open, the same |
+| gatesim | open: 22 of 24, `binning` fails on both netlists | open, the same |
+| scan shift, reset simulation | pass | pass |
+| port-register skew (own, functional ports) | pass: +17.0 ps at SS, +14.0 ps at FF | pass: +18.5 ps at SS, +14.6 ps at FF |
+| floorplan checks (own) | open: utilization at floorplan 56.2% | open: the same |
+| banned cells (own) | not applicable | pass: 0 of 12,757 left |
+| verdict | SIGNOFF FAIL in run signoff-closure-5r (failed: clocks); clocks then OPEN under its new rows in run c5r-clocks | SIGNOFF FAIL in run signoff-eco-c5r (failed: gatesim, clocks, electrical, whose rows came after its start); all three then OPEN under their rows in run eco-c5r-rows |
+
+Runs signoff-closure-5r and signoff-eco-c5r are `make signoff-level` at each
+level, started at commits 4092d79 and 8f6d3cf; runs c5r-clocks and
+eco-c5r-rows are `signoff run --only` on the same databases with the rows of
+commits 6332f48 and 01a23ed and their own `--out`. With every row in
+place, each level's failures are all open, so each level's verdict would be
+SIGNOFF OPEN; no whole run has shown it.
 
 Known misses and weaknesses:
 
@@ -110,14 +124,12 @@ Known misses and weaknesses:
 - Two mutants survive: the ring's configuration request held one ring cycle,
   and the binner's test of a row below the region. The plan explains why no
   port can see either.
-- The repair after routing times the nets that it changes on global routes,
-  and the reroute after it draws every net again, so it repairs to a 40 ps
-  margin that covers the error measured in closure-4. The kit ECO's reroute
-  keeps the frozen route's guides for unchanged nets; the frozen flow's
-  does not yet.
-- An incremental detailed route on a repaired database stopped on DRT-1231
-  at a scan-enable pin each time it was tried, so both
-  reroutes destroy every signal wire.
+- Both reroutes, the frozen flow's after its repair and the ECO's, destroy
+  every signal wire and route again, since an incremental detailed route on a
+  repaired database stopped on DRT-1231 at a scan-enable pin each time it was
+  tried. The ECO's reroute keeps the frozen route's guides for unchanged nets
+  and lost 55 ps of setup against its repair's estimate (120 ps without
+  them); a Vt stage after it takes the paths under 5 ps to SLVT.
 - The first detailed route stops after the router's 2nd optimization
   iteration, the third pass, with markers left for the reroute after the
   repair to clear.
@@ -125,6 +137,13 @@ Known misses and weaknesses:
   router could not join the guides around a removed one.
 - The clock stage's clean-up removes any buffer left without loads, not only
   clock buffers.
+- Hold margins are thin on scan-shift paths: +3.1 ps at FF in the frozen
+  database, on a chain link into `assembler/cam.entry[112]`, and +1.8 ps at
+  SS in the ECO's, from `scan_in[11]` into its chain's first register. Flat
+  timing at the top can read hold a few picoseconds worse than the block
+  alone. Functional paths have at least +16.6 ps at SS.
+- The own port-register skew check takes only the functional ports'
+  registers; signoff also counts each scan chain's first and last register.
 - The project's model of the register file keeps its read data over an idle
   read cycle, where the kit's model drives X.
 - The scan port budgets (40% of the chain's period) are the project's own
@@ -134,29 +153,25 @@ Known misses and weaknesses:
   stripes free, since the top keeps them for its own routes.
 - The block is over twice the specification's estimate of 50,000 instances
   (about 120,000 cells after placement).
-- `make handoff` built every view of closure-4's final database and its LEF
-  and Liberty checks pass. Its power table now takes the workload's activity
-  from a SAIF of the bench on the final netlist: 104.2 mW at TT, 150.2 mW
-  with the macros' allowance, beside signoff's 151.2 mW. The ECO's sign-off
-  and `make handoff-eco` have not run.
 
 ## Targets and results
 
-| target | specification | measured | run |
+| target | specification | frozen (closure-5r) | ECO (eco-c5r) |
 |---|---|---|---|
-| clock | 0.9375 ns | flow's extraction: setup +9.0 ps at SS, hold +17.3 ps at SS and +3.1 ps at FF (closure-5r, commit c473033); signoff's last: setup -20.6 ps at SS on 45 endpoints (signoff-closure-4, commit b44a9b4) | closure-5r, signoff-closure-4 |
-| cycles per primitive | at most 2.0 | 1.22 (3,758 / 3,072) | bench workload, run function-b079ae6 (RTL of commit c6b551d) |
-| cycles per new vertex | at most 2.0 | 1.15 (3,758 / 3,271) | bench workload, run function-b079ae6 (RTL of commit c6b551d) |
-| instances | about 50,000 | 119,192 synthesised, 119,864 placed | closure-3 |
-| outline | 260.874 um x 174.690 um die | met (45,572 um2) | closure-2 |
-| utilization | 52% at start | 56.0% at floorplan, 56.4% placed, 58.1% on the final database (outline frozen) | closure-5r |
-| SLVT share | at most 35% | 1.5% (1,962 of 128,853 cells) on the final database | closure-5r, own check |
-| signal layers | M1 to M7, a third of M7 reserved | met: signals up to M7, 1,600 M7 shapes and none in the 22 reserved stripes | signoff-closure-4 |
-| port registers | within 30 ps of the mean arrival | +17.0 ps at SS (`axi_wdata` registers), +14.0 ps at FF, routed | closure-5r, own check |
-| lines and branches covered | 90% | 99.75%, 99.18% (copy without window `spread`) | run function-c473033-nospread (RTL of commit c6b551d) |
-| mutants caught | 85%, 70% in control | 97%, 95% (same copy) | run function-c473033-nospread (RTL of commit c6b551d) |
-| static IR drop | at most 3% per rail | 1.08% (VDD), 0.86% (VSS) | signoff-closure-4 |
-| banned cells after the kit update | none | 0 of 13,066 left, on a trial before the frozen database's Vt stage; setup -100.7 ps there | eco-trial-1 |
+| clock | 0.9375 ns | met: setup +9.0 ps at SS, hold +3.1 ps at FF (signoff-closure-5r) | met: setup +8.9 ps at SS, hold +1.8 ps at SS and +5.1 ps at FF (signoff-eco-c5r) |
+| cycles per primitive | at most 2.0 | 1.22 (3,758 / 3,072), bench workload, run function-b079ae6 | unchanged: equiv passes against the frozen synthesis |
+| cycles per new vertex | at most 2.0 | 1.15 (3,758 / 3,271), same run | unchanged: equiv passes against the frozen synthesis |
+| instances | about 50,000 | 122,186 synthesised; 128,853 cells on the final database | 129,036 cells |
+| outline | 260.874 um x 174.690 um die | met (45,572.1 um2) | met, as frozen |
+| utilization | 52% at start | 56.2% at floorplan, 58.1% placed on the final database | 56.2%, 58.9% |
+| SLVT share | at most 35% | 1.5% (1,962 cells) | 1.7% (2,235 cells) |
+| signal layers | M1 to M7, a third of M7 reserved | met: 1,524 M7 shapes, none in the 22 reserved stripes | met: 2,696 M7 shapes, none in the stripes |
+| port registers | within 30 ps of the mean arrival | +17.0 ps at SS, +14.0 ps at FF (own check) | +18.5 ps, +14.6 ps |
+| lines and branches covered | 90% | 99.75%, 99.18% (copy without window `spread`, run function-c473033-nospread) | the same RTL |
+| mutants caught | 85%, 70% in control | 97%, 95% (same copy) | the same RTL |
+| static IR drop | at most 3% per rail | 1.08% (VDD), 0.86% (VSS) | 1.08% (VDD), 0.86% (VSS) |
+| power at the workload | no limit; reported | 152.8 mW (signoff); 106.4 mW at TT in the hand-off table, before the macros' 46.0 mW allowance | 153.7 mW (signoff); 107.3 mW at TT in the hand-off table |
+| banned cells after the kit update | none | not applicable | 0 of 12,757 |
 
 ## Running
 
@@ -171,20 +186,25 @@ the flow through detailed placement with its own checks and their planted
 faults, and `signoff run signoff/tiler.toml --early` on the placed database.
 The goals wait for `make signoff`, since the die area among them is measured
 on the final database. The floorplan check on the placed database may miss
-only the utilization at floorplan, which the `floorplan` row of
-`signoff/pending` holds open, and the test fails if that row would also take
+only items that rows `floorplan/ITEM` of `signoff/pending` hold open (now the
+utilization at floorplan), and the test fails if those rows would also take
 the misses of the check's planted fault. The flow runs on 8 threads, and the two detailed
-routes on 12, fixed in the Makefile and recorded in each stage's stamp. CI
-took 68 minutes on its last run, 41 to 48 of them in global placement, most
-of that in the resizer's passes inside the timing-driven placement. That
-step is what stands between CI and its aim of 20 minutes.
+routes on 12, fixed in the Makefile and recorded in each stage's stamp. CI sets
+`QUICK_PLACE=1`, which places without the placer's timing-driven and
+routability-driven passes (`flow/global_place_quick.tcl` wraps the stage's
+script): those passes took 41 to 48 of CI's 68 minutes, and CI checks that
+the scripts run and that the checks catch their faults, not the placement's
+quality. A run of `.ci/run` in a fresh clone of commit 1a2ebeb with an empty
+HOME took 29 minutes, with global placement at 280 s and the repair after it
+at 879 s, against the aim of 20 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout: the frozen
 database to GDS in `build/flow`, and the late kit update's ECO on it in
 `build/eco`. At each level it runs the project's own checks beside
 `signoff run` (`signoff/tiler.toml`, then `signoff/tiler_eco.toml`), and
 compares the own checks with the rows of `signoff/pending` that have no colon
-in their key. The ECO level adds the count of banned cells, and its own rows
+in their key: a row named after a check holds the whole check open, and a row
+`CHECK/ITEM` one item that the check's log lists as missed. The ECO level adds the count of banned cells, and its own rows
 carry the prefix `eco_`. A level fails on a check that failed without a row,
 a check without a result, or a row whose check passes, and the target fails
 if either level does. The stages save a database each and are redone only
