@@ -95,7 +95,7 @@ The table holds the latest result of each check at each level.
 | drc | pass on 98 of the die's 486 windows; 89,134 markers in 17 rules that stock blocks break too, not judged | pass on the same windows; 89,630 markers in those rules |
 | ir | pass: 1.08% (VDD), 0.86% (VSS) | pass: 1.08% (VDD), 0.86% (VSS) |
 | electrical | open: 14 slew pins at FF, worst 323.2 ps | open: 32 slew pins at SS, 34 at TT, 44 at FF, worst 386.6 ps |
-| clocks | open: one chain head at +76.8 ps from the mean (limit 46.9 ps); 2 clock pins over 60 ps at TT, worst 83.4 ps | open: the same chain head at +74.9 ps; the same 2 clock pins, worst 92.5 ps |
+| clocks | open: one chain head at +76.8 ps from the mean (limit 46.9 ps); 2 clock pins over 60 ps at TT, worst 83.4 ps | open: the same chain head at +74.9 ps; 2 clock pins over 60 ps at TT, worst 92.5 ps at the same register |
 | bench | open: every run but `binning`, which misses window `spread` | open, the same |
 | coverage, mutants | open: cannot run while `binning` fails; 99.75% of lines, 99.18% of branches, 29 of 30 mutants (19 of 20 in control) on a copy without window `spread` (run function-c473033-nospread) | open, the same |
 | gatesim | open: 22 of 24, `binning` fails on both netlists | open, the same |
