@@ -175,6 +175,12 @@ drew every net from global guides alone. Its worst path then ran from
 ``combiner/sram[3].unit.line_full`` to ``combiner/tile_line_data[400]`` through a BUFx10 that drives
 64 loads with 83 fF; most of the cells on it were RVT, and the Vt stage took them to SLVT.
 
+The Vt stage's own session read the worst hold as -1.0 ps before its swaps, where the final stage's
+report reads +7.3 ps at FF and signoff +1.8 ps at SS on the same wires; the two sessions set up
+timing differently (the Vt stage reads the constraints with placement estimates before the
+parasitics), and the difference was not traced further. The Vt stage changes no hold path on
+purpose, and signoff's slack check passes.
+
 The flow's report on the final database has 44 pins over the 320 ps slew limit, worst 385.1 ps,
 and no capacitance miss. All 44 are loads of the block slice's enable net (``net22075`` here,
 ``net21253`` in the frozen database), whose 83 loads stand in a column that the reroute draws as a
