@@ -46,15 +46,12 @@ $(ECO_SPEF): $(ECO_STAMPS)/eco_extract
 
 ECO_INPUTS := flow/setup.tcl flow/eco_kit.tcl flow/banned_cells.tcl flow/eco_reroute.tcl flow/repair_sequence.tcl $(wildcard constraints/*.sdc)
 
-# the global router's guides of the frozen database's last route, as the repair after routing wrote them
-FROZEN_GUIDES ?= $(BUILD)/5_3_eco.guide
+# the global router's guides of the frozen database's last route, as the last mends wrote them
+FROZEN_GUIDES ?= $(BUILD)/5_5_mend.guide
 $(ECO)/eco_repair.odb: export GUIDES := $(FROZEN_GUIDES)
 $(ECO)/eco_repair.odb: private export SETUP_MARGIN_PS := $(ROUTE_SETUP_MARGIN_PS)
 $(ECO)/eco_repair.odb: private export REPAIR_TNS_PERCENT := $(ROUTE_REPAIR_TNS_PERCENT)
 $(ECO)/eco_repair.odb: private export SLEW_MARGIN_PERCENT := $(ROUTE_SLEW_MARGIN_PERCENT)
-
-$(FROZEN_GUIDES): $(BUILD)/5_3_eco.odb
-	@test -f $@
 
 # swap and repair, then routing in fresh sessions, then filler and the final views
 $(ECO_STAMPS)/eco_repair: $(FROZEN_DB) $(FROZEN_GUIDES) $(ECO_SPEF) $(KIT)/update.txt $(ECO_INPUTS) FORCE
@@ -68,8 +65,12 @@ $(ECO)/eco_repair.odb: $(ECO_STAMPS)/eco_repair | $(FAST_MACRO_LIBS)
 # path 138 ps (runs/eco.rst).
 $(ECO)/eco_route.odb: private export GUIDE_DB := $(FROZEN_DB)
 
+# The reroute is most of the ECO's time (7,799 s on 8 threads in eco-c5r), so it takes the
+# detailed router's thread count.
+$(ECO)/eco_route.odb: private export NUM_CORES := $(ROUTE_CORES)
+
 $(ECO_STAMPS)/eco_route: $(ECO)/eco_repair.odb $(FROZEN_DB) flow/setup.tcl flow/eco_route.tcl flow/eco_reroute.tcl FORCE
-	$(call stamp,MAX_ROUTING_LAYER)
+	$(call stamp,MAX_ROUTING_LAYER ROUTE_CORES)
 $(ECO)/eco_route.odb: $(ECO_STAMPS)/eco_route
 	$(call openroad_stage,eco_route,flow/eco_route.tcl,$(ECO)/eco_repair.odb,$@)
 
