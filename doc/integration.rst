@@ -166,8 +166,8 @@ VDD    1.08% (7.6 mV)              1.92% (13.4 mV)
 VSS    0.86% (6.0 mV)              2.14% (15.0 mV)
 =====  ==========================  ===============================
 
-The drops are from run signoff-closure-5r, the frozen database of closure-5r, at a power of 152.8 mW
-(closure-4's gave the same percentages).
+The drops are from run signoff-closure-5m, the frozen database of closure-5m, at a power of 152.8 mW
+(closure-5r's and closure-4's gave the same percentages).
 Each hand-off set is taken with the drop of its own sign-off run.
 
 Hand-off views
@@ -235,36 +235,38 @@ The timing views' port arcs pass through no macro, since every port is registere
 Open items
 ----------
 
-The items below are open for the frozen database (closure-5r) and for the kit ECO's database
-(eco-c5r). Each names the run that gave its figure; every one has its row in ``signoff/pending``.
+The items below are open for the frozen database (closure-5m) and for the kit ECO's database of
+record (eco-c5r, made on closure-5r, the frozen database before the mend stages). Each names the run
+that gave its figure; every one has its row in ``signoff/pending``.
 
 ==============================  ===================================================  ==============================
 item                            last figure                                          run
 ==============================  ===================================================  ==============================
-sign-off, frozen                SIGNOFF FAIL on clocks alone, which then gave OPEN   signoff-closure-5r,
-                                under its new rows; bench, coverage, mutants,        c5r-clocks
-                                gatesim and electrical OPEN
+sign-off, frozen                SIGNOFF FAIL on clocks and electrical, each only     signoff-closure-5m
+                                on a row with nothing left under it (rows since
+                                removed); bench, coverage, mutants and gatesim OPEN
 sign-off, ECO                   SIGNOFF FAIL on gatesim, clocks and electrical,      signoff-eco-c5r,
                                 whose rows came during the run; all three then       eco-c5r-rows
-                                OPEN under them; bench, coverage and mutants OPEN
-slew                            frozen: 14 pins over 320 ps at FF (323.2 ps);        signoff-closure-5r,
-                                ECO: 32 at SS, 44 at FF (386.6 ps); all on the       signoff-eco-c5r
-                                block slice's enable net
-clock slew                      frozen: 2 clock pins over 60 ps at TT (83.4 ps)      signoff-closure-5r
-port-register skew              frozen: the first register of scan chain 14 at       signoff-closure-5r
-                                +76.8 ps from the mean at SS (limit 46.9 ps); the
-                                functional ports' registers are within +17.0 ps
-utilization                     56.2% at floorplan against the own check's 56%,      closure-5r, eco-c5r
+                                OPEN under them; bench, coverage and mutants OPEN;
+                                the ECO on closure-5m not yet signed off
+slew                            ECO: 32 pins over 320 ps at SS, 44 at FF (386.6      signoff-eco-c5r
+                                ps), all on the block slice's enable net; frozen:
+                                none (signoff-closure-5m)
+clock slew                      ECO: 2 clock pins over 60 ps at TT (92.5 ps);        signoff-eco-c5r
+                                frozen: worst 35.4 ps
+port-register skew              ECO: the first register of scan chain 14 at          signoff-eco-c5r
+                                +74.9 ps from the mean at SS (limit 46.9 ps);
+                                frozen: every port register within 26.3 ps
+utilization                     56.2% at floorplan against the own check's 56%,      closure-5m, eco-c5r
                                 outline frozen
 bench window ``spread``         2,331 cycles against 1,972 allowed                   function-b079ae6
 release                         no clean ``make signoff`` of both levels has run
-                                (about 11 hours from an empty build folder)
+                                (over 10 hours from an empty build folder)
 ==============================  ===================================================  ==============================
 
-Setup and hold meet their limits at both levels: the frozen database has +9.0 ps of setup at SS and
-+3.1 ps of hold at FF (signoff-closure-5r), and the ECO's +8.9 ps of setup
-at SS and +1.8 ps of hold at SS (+5.1 ps at FF) (signoff-eco-c5r). The thinnest hold margins are on
-scan-shift paths: a chain link into ``assembler/cam.entry[112]`` in the frozen database, and
-``scan_in[11]`` into its chain's first register in the ECO's. Hold inside the block is measured alone;
-the top's flat timing may read it a few picoseconds worse, so the top should keep its scan input
-holds with that margin.
+Setup and hold meet their limits at both levels: the frozen database has +10.1 ps of setup at SS and
++1.2 ps of hold at FF (signoff-closure-5m), and the ECO's +8.9 ps of setup at SS and +1.8 ps of hold
+at SS (+5.1 ps at FF) (signoff-eco-c5r). The thinnest hold margins are on scan-shift paths: the chain
+link into ``assembler/cam.entry[97]`` in the frozen database, and ``scan_in[11]`` into its chain's
+first register in the ECO's. Hold inside the block is measured alone; the top's flat timing may read
+it a few picoseconds worse, so the top should keep its scan input holds with that margin.

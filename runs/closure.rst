@@ -854,6 +854,108 @@ chain heads and tails in the port-register leaves stage, and registers moved off
 nearby leaf) change the frozen database, so the kit ECO and both levels' sign-off would run again
 (about five hours); they wait for the next build of the frozen database.
 
+Closure-5m: the three traced misses mended on the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The three layout misses of signoff-closure-5r are mended at their causes by two new stages on
+closure-5r's Vt-swapped database (``5_4_vt``), in the same build folder, with the flow of commit
+f9be53f. ``5_5_moves`` (``flow/mend_moves.tcl``) reads the routed parasitics and makes each edit
+on the database:
+
+- every net whose load pins' slew comes within 85% of the 320 ps limit at either corner gets a
+  copy of its driver, on the driver's input net, at the centre of the half of its loads farther
+  from the driver, which it then drives;
+- every register hung straight on a clock branch net goes to a leaf net below the same branch,
+  so that it keeps its clock gate, choosing the leaf nearest its own arrival within 40 um;
+- every port register, the scan chains' heads and tails included, more than 30 ps from the mean
+  arrival of the ungated flops goes to a leaf of the register tree within 80 um nearest that mean.
+
+A clock move is taken only where each setup path through the register keeps a 10 ps margin at
+both corners after the shift, and hold loses at most 60 ps. ``5_5_mend`` (``flow/mend.tcl``) then
+repairs hold with a 10 ps margin in a session of its own (the repair stops on EST-0104 in the
+session that rewired clock nets), places the new cells with every other cell locked, and routes the
+changed nets. The ECO's repair starts from the guides that this stage writes.
+
+.. code-block:: text
+
+   5_5_moves (419 s)
+   slew: combiner/net10135 (BUFx24, 45 loads, worst 280.4 ps): 23 far loads to mend_split_1
+   slew: net8083 (BUFx10, 96 loads, worst 310.1 ps): 48 far loads to mend_split_2
+   slew: net21253 (BUFx24, 83 loads, worst 323.2 ps): 42 far loads to mend_split_3
+   slew: net21254 (BUFx24, 90 loads, worst 315.8 ps): 45 far loads to mend_split_4
+   branch net clknet_1_1__leaf_lanes[0].append_lane.gate.gated_clk: line_write_mask[10]
+          278.3 ps -> clknet_leaf_4 (311.0 ps)
+   branch net clknet_3_1_0_assembler/cam.clk: cam.entry[76]  284.9 ps -> clknet_leaf_97 (318.1 ps)
+   branch net clknet_3_6_0_assembler/cam.clk: cam.entry[663] 264.1 ps -> clknet_leaf_62 (302.6 ps)
+   branch net clknet_3_5_0_assembler/cam.clk: cam.entry[97]  284.6 ps -> clknet_leaf_73 (324.1 ps)
+   port register +77.4 ps: combiner/sram[3].unit.tag_chunk[23]
+          clknet_leaf_740 (390.2 ps) -> clknet_leaf_719 (312.9 ps), target 312.9 ps
+   nets split: 4, registers on branch nets: 4, port registers (1836) beyond 30 ps: 1
+
+   5_5_mend (6,277 s on 12 threads)
+   hold before the repair -27.8 ps (156 endpoints under 10 ps); 137 hold buffers, +10.0 ps
+   cells added 159, resized 0, moved 0; nets to route 331
+
+The route of the changed nets alone stopped 20% into its first pass on DRT-1231, a scan-enable pin
+of ``combiner/sram[0].unit.line_words[225]`` without an access point, as incremental routes of this
+block have each time they were tried. The stage then routed every signal net again on its guides:
+58,678, 10,978, 8,653, 250, 18, 1, 1 and 0 markers after its eight passes, no antenna violation.
+Since that changes every wire, ``5_6_extract`` and ``5_6_vt`` run the Vt stage once more on the new
+parasitics (86 s and 228 s): no endpoint was under its 5 ps margin, and no cell was swapped. The
+final stage (354 s) and the flow's report on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - closure-5r
+     - closure-5m
+   * - setup at SS
+     - +9.0 ps
+     - +10.1 ps
+   * - hold at SS, at FF
+     - +17.3 ps, +3.1 ps
+     - +8.9 ps, +1.2 ps
+   * - pins over the 320 ps slew limit
+     - 14 at FF, worst 323.2 ps
+     - none
+
+The worst hold path at FF is the scan link from ``allocator/region.line_words[68]`` into
+``assembler/cam.entry[97]``, one of the registers moved to a leaf. The repair read at least
++10.0 ps on it from parasitics extracted before the move, which hold no wire from the new leaf
+buffer to this clock pin; routed, that wire takes 7.8 ps at FF.
+
+Sign-off of closure-5m
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-level LEVEL=frozen SIGNOFF_FLAGS=--record`` ran on closure-5m's final database in its
+build folder, started at commit f9be53f (run signoff-closure-5m, 6 jobs, 91 minutes), with ``make eco``
+beside it. Every stage's stamp matched the commit's files. The own checks gave scan_shift, reset_x
+and port_skew PASS, and floorplan OPEN on its row (utilization at floorplan 56.2%). ``signoff run``:
+
+.. code-block:: text
+
+   PASS  lock, size, design, structure, grid, equiv, placement, crossings, lvs, rtl, power (152.8 mW),
+         macros, parasitics, corners, exceptions, constrained, sdc, routing, goals
+   PASS  slack        36 of 36: setup +10.1 ps at SS, hold +1.2 ps at FF (+8.9 ps at SS)
+   PASS  drc          98 of the die's 486 windows; 89,551 markers in the 17 rules that stock
+                      blocks break too, not judged
+   PASS  ir           1.08% (VDD, 7.6 mV), the worse rail
+   OPEN  bench, coverage, mutants, gatesim      window spread of run binning (rows)
+   FAIL  electrical   13 of 14: every slew, capacitance and fanout item passes; fails only
+                      because nothing fails under the row tiler:electrical:slew/*
+   FAIL  clocks       16 of 18: clock slew (worst 35.4 ps at TT) and port-register skew
+                      (26.3 ps from the mean) pass; fails only because nothing fails under
+                      the rows tiler*:clocks:slew/* and tiler*:clocks:port_skew/*
+   SIGNOFF FAIL tiler (not signed off): 22 passed; failed: clocks, electrical;
+   open: bench, coverage, mutants, gatesim
+
+So every layout miss of closure-5r is gone at this level, and what failed were the rows written
+for them. The frozen row for slew was removed, and the clock rows now name the ECO's level alone
+(``tiler_eco:``), whose signed-off database (eco-c5r) was built on closure-5r. Against
+signoff-closure-5r, setup rose from +9.0 to +10.1 ps and hold at FF fell from +3.1 to +1.2 ps, on
+the scan link into the moved ``assembler/cam.entry[97]`` (above).
+
 Bench, coverage and mutants on the RTL of commit c6b551d
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -897,4 +999,7 @@ Not run
 -------
 
 ``make signoff`` from a clean checkout: from an empty build folder it takes the frozen build (about
-5 h 10 min here), the kit ECO (about 2 h 30 min) and both sign-off levels (about 1 h 40 min each).
+7 h 20 min here since the mend stages, whose route fell back to routing every net: 5 h 10 min to
+closure-5r's Vt stage, then 419 s, 6,277 s, 314 s and the final stage), the kit ECO (about 2 h 30
+min) and both sign-off levels (about 1 h 30 min each), longer than a working session of this
+machine allows a run.

@@ -164,6 +164,17 @@ the worst of the slow and fast corners.
      - 0 after the reroute
      - 17,759.5 placed
      - ``closure.rst``
+   * - closure-5m
+     - f9be53f (closure-5r through its Vt stage, then the mend stages)
+     - 2
+     - final database and GDS; sign-off run signoff-closure-5m (setup +10.1, hold +1.2 at FF; clocks and electrical pass, failed only on their stale rows)
+     - +10.1 final (flow's extraction and signoff)
+     - 0 final
+     - +1.2 (FF) final
+     - 
+     - 0 after the reroute
+     - 18,525.2 (signoff)
+     - ``closure.rst``
    * - eco-c5r
      - 8f6d3cf (ECO stages on closure-5r's final database)
      - 2

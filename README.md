@@ -24,55 +24,51 @@ block is in `runs/images/final_closure-5r.png`.
 ## Status
 
 The block is not signed off, and release 1.0 has not been made. Both
-databases of the block exist and have been through `signoff run`, each in its
-build folder rather than from a clean checkout:
+levels have been through `signoff run`, each in its build folder rather than
+from a clean checkout:
 
-- The frozen database is closure-5r's (RTL of commit c6b551d, flow of commit
-  c473033). `make signoff-level LEVEL=frozen` on it (run signoff-closure-5r)
-  gave SIGNOFF FAIL with 22 checks passing, among them slack (setup +9.0 ps
-  at SS, hold +3.1 ps at FF), the RTL comparison, drc, routing, IR drop and
-  the goals. Its one failed check, clocks, failed on a scan chain's first
-  register over the port-register skew limit; that miss was then traced and
-  given a row, and run c5r-clocks, the clocks check alone on the same
-  database, gave it OPEN under its rows.
-- The kit ECO's database is eco-c5r's, made by `make eco` on that frozen
-  database (`runs/eco.rst`): no banned instance is left of 12,757, setup is
-  +8.9 ps at SS and hold +7.3 ps at FF on the flow's extraction with the
-  updated rules. `make signoff-level LEVEL=eco` on it (run signoff-eco-c5r)
-  gave SIGNOFF FAIL with 23 checks passing, among them slack (setup +8.9 ps
-  at SS, hold +1.8 ps at SS), frozen (outline, pins, pin order and logic as
-  frozen), drc, routing and IR drop, and no banned cell. Gatesim, clocks and
-  electrical failed because their rows for this level were written while it
-  ran; run eco-c5r-rows, those three checks alone on the same database,
-  gave all three OPEN under their rows.
+- The frozen database is closure-5m's (RTL of commit c6b551d, flow of commit
+  f9be53f): closure-5r's routed database with the mend stages, which gave
+  four nets near the slew limit a second driver, moved four registers off
+  clock branch nets and the first register of scan chain 14 nearer the mean
+  clock arrival, repaired hold around the moves and routed again
+  (`runs/closure.rst`). `make signoff-level LEVEL=frozen` on it (run
+  signoff-closure-5m) gave SIGNOFF FAIL with 22 checks passing, among them
+  slack (setup +10.1 ps at SS, hold +1.2 ps at FF), the RTL comparison, drc,
+  routing, IR drop and the goals. Every slew, clock-slew and port-skew item
+  passed; electrical and clocks failed only because nothing failed under
+  their pending rows any more. Those rows were then removed for this level.
+- The kit ECO's database of record is eco-c5r's, made by `make eco` on
+  closure-5r, the frozen database before the mends (`runs/eco.rst`): no
+  banned instance is left of 12,757, and `make signoff-level LEVEL=eco` on it
+  (run signoff-eco-c5r) gave SIGNOFF FAIL with 23 checks passing, among them
+  slack (setup +8.9 ps at SS, hold +1.8 ps at SS), frozen (outline, pins, pin
+  order and logic as frozen), drc, routing and IR drop. Gatesim, clocks and
+  electrical failed because their rows were written while it ran; run
+  eco-c5r-rows, those three checks alone, gave all three OPEN under their
+  rows. The ECO on closure-5m has not been signed off.
 
 What keeps each level from SIGNOFF PASS stands in `signoff/pending` with its
 figure and cause:
 
 - window `spread` of bench run `binning` (2,331 cycles against 1,972) after
   three attempts, which also fails the gate-level runs of `binning` and
-  keeps coverage and mutants from running in the repository;
-- slew over 320 ps on loads of the block slice's enable net, whose 83 loads
-  the reroute draws as a long M2 and M3 chain: 14 pins at FF in the frozen
-  database (worst 323.2 ps), 32 at SS and 44 at FF in the ECO's (worst
-  386.6 ps), where the wires carry 6% to 10% more capacitance;
-- one scan chain's first register 76.8 ps from the mean clock arrival in the
-  frozen database and 74.9 ps in the ECO's (limit 46.9 ps), and 2 clock pins
-  over 60 ps of slew at TT (worst 83.4 ps and 92.5 ps);
+  keeps coverage and mutants from running in the repository (both levels);
 - utilization at floorplan 56.2% against the own check's band of 51% to 56%,
-  with the outline frozen.
-
-The fixes for the slew and clock misses (a second driver for the enable net,
-the chain heads in the port-register leaves stage, registers moved off a
-branch net of the tree) change the frozen database, so the kit ECO and both
-sign-off levels would run again after them; they are the next build's.
+  with the outline frozen (both levels);
+- at the ECO level only, as signed off on closure-5r: slew over 320 ps on
+  loads of the block slice's enable net (32 pins at SS, 44 at FF, worst
+  386.6 ps), one scan chain's first register 74.9 ps from the mean clock
+  arrival (limit 46.9 ps), and 2 clock pins over 60 ps of slew at TT (worst
+  92.5 ps). The mend stages cured all three at the frozen level, and the
+  ECO on closure-5m inherits their cures.
 
 Release 1.0 needs `make signoff` from a clean checkout of its commit. From an
-empty build folder that is the frozen build (about 5 h 10 min on this
-machine), the kit ECO (about 2 h 30 min) and two sign-off runs (about 1 h 40
-min each), about 11 hours in all, and it has not been run. The figures here
-come from the build folder, where every stage's stamp matched the committed
-files.
+empty build folder that is the frozen build (about 7 h 20 min on this
+machine since the mend stages), the kit ECO (about 2 h 30 min) and two
+sign-off runs (about 1 h 30 min each), over 10 hours in all, and it has not
+been run. The figures here come from the build folder, where every stage's
+stamp matched the committed files.
 
 Since RTL freeze (commit a194e93) the RTL changed four times, each for a
 reason from a report or a failing test (`runs/closure.rst`): register slices
@@ -86,31 +82,29 @@ register to the RTL (run signoff-closure-4, commit c6b551d).
 
 The table holds the latest result of each check at each level.
 
-| check | frozen (closure-5r) | ECO (eco-c5r) |
+| check | frozen (closure-5m) | ECO (eco-c5r, on closure-5r) |
 |---|---|---|
 | lock, size, design, structure, equiv, placement, grid, lvs, macros, power, parasitics, corners, rtl | pass | pass |
 | frozen (outline, pins, pin order, logic against the frozen database) | not applicable | pass |
 | crossings, exceptions, constrained, sdc, routing, goals | pass | pass |
-| slack | pass: setup +9.0 ps at SS, hold +3.1 ps at FF | pass: setup +8.9 ps at SS, hold +1.8 ps at SS and +5.1 ps at FF |
-| drc | pass on 98 of the die's 486 windows; 89,134 markers in 17 rules that stock blocks break too, not judged | pass on the same windows; 89,630 markers in those rules |
+| slack | pass: setup +10.1 ps at SS, hold +1.2 ps at FF | pass: setup +8.9 ps at SS, hold +1.8 ps at SS and +5.1 ps at FF |
+| drc | pass on 98 of the die's 486 windows; 89,551 markers in 17 rules that stock blocks break too, not judged | pass on the same windows; 89,630 markers in those rules |
 | ir | pass: 1.08% (VDD), 0.86% (VSS) | pass: 1.08% (VDD), 0.86% (VSS) |
-| electrical | open: 14 slew pins at FF, worst 323.2 ps | open: 32 slew pins at SS, 34 at TT, 44 at FF, worst 386.6 ps |
-| clocks | open: one chain head at +76.8 ps from the mean (limit 46.9 ps); 2 clock pins over 60 ps at TT, worst 83.4 ps | open: the same chain head at +74.9 ps; 2 clock pins over 60 ps at TT, worst 92.5 ps at the same register |
+| electrical | every item passes; failed on its stale row, since removed | open: 32 slew pins at SS, 34 at TT, 44 at FF, worst 386.6 ps |
+| clocks | every item passes (clock slew worst 35.4 ps, port-register skew 26.3 ps); failed on its stale rows, since narrowed to the ECO level | open: a chain head at +74.9 ps from the mean (limit 46.9 ps); 2 clock pins over 60 ps at TT, worst 92.5 ps |
 | bench | open: every run but `binning`, which misses window `spread` | open, the same |
 | coverage, mutants | open: cannot run while `binning` fails; 99.75% of lines, 99.18% of branches, 29 of 30 mutants (19 of 20 in control) on a copy without window `spread` (run function-c473033-nospread) | open, the same |
 | gatesim | open: 22 of 24, `binning` fails on both netlists | open, the same |
 | scan shift, reset simulation | pass | pass |
-| port-register skew (own, functional ports) | pass: +17.0 ps at SS, +14.0 ps at FF | pass: +18.5 ps at SS, +14.6 ps at FF |
+| port-register skew (own, functional ports) | pass: +17.2 ps at SS, +14.9 ps at FF | pass: +18.5 ps at SS, +14.6 ps at FF |
 | floorplan checks (own) | open: utilization at floorplan 56.2% | open: the same |
 | banned cells (own) | not applicable | pass: 0 of 12,757 left |
-| verdict | SIGNOFF FAIL in run signoff-closure-5r (failed: clocks); clocks then OPEN under its new rows in run c5r-clocks | SIGNOFF FAIL in run signoff-eco-c5r (failed: gatesim, clocks, electrical, whose rows came after its start); all three then OPEN under their rows in run eco-c5r-rows |
+| verdict | SIGNOFF FAIL in run signoff-closure-5m (failed: clocks, electrical, each only on a row with nothing under it) | SIGNOFF FAIL in run signoff-eco-c5r (failed: gatesim, clocks, electrical, whose rows came after its start); all three then OPEN under their rows in run eco-c5r-rows |
 
-Runs signoff-closure-5r and signoff-eco-c5r are `make signoff-level` at each
-level, started at commits 4092d79 and 8f6d3cf; runs c5r-clocks and
-eco-c5r-rows are `signoff run --only` on the same databases with the rows of
-commits 6332f48 and 01a23ed and their own `--out`. With every row in
-place, each level's failures are all open, so each level's verdict would be
-SIGNOFF OPEN; no whole run has shown it.
+Runs signoff-closure-5m and signoff-eco-c5r are `make signoff-level` at each
+level, started at commits f9be53f and 8f6d3cf; run eco-c5r-rows is `signoff
+run --only` on the ECO's database with the rows of commit 01a23ed and its
+own `--out`. No whole run has shown SIGNOFF OPEN at either level.
 
 Known misses and weaknesses:
 
@@ -124,10 +118,11 @@ Known misses and weaknesses:
 - Two mutants survive: the ring's configuration request held one ring cycle,
   and the binner's test of a row below the region. The plan explains why no
   port can see either.
-- Both reroutes, the frozen flow's after its repair and the ECO's, destroy
-  every signal wire and route again, since an incremental detailed route on a
-  repaired database stopped on DRT-1231 at a scan-enable pin each time it was
-  tried. The ECO's reroute keeps the frozen route's guides for unchanged nets
+- The reroutes, the frozen flow's after its repair and after the mends and
+  the ECO's, destroy every signal wire and route again, since an incremental
+  detailed route on a repaired database stopped on DRT-1231 at a scan-enable
+  pin each time it was tried (the mend stage tries it first, and lost 20
+  minutes to it in closure-5m). The ECO's reroute keeps the frozen route's guides for unchanged nets
   and lost 55 ps of setup against its repair's estimate (120 ps without
   them); a Vt stage after it takes the paths under 5 ps to SLVT.
 - The first detailed route stops after the router's 2nd optimization
@@ -137,13 +132,15 @@ Known misses and weaknesses:
   router could not join the guides around a removed one.
 - The clock stage's clean-up removes any buffer left without loads, not only
   clock buffers.
-- Hold margins are thin on scan-shift paths: +3.1 ps at FF in the frozen
-  database, on a chain link into `assembler/cam.entry[112]`, and +1.8 ps at
-  SS in the ECO's, from `scan_in[11]` into its chain's first register. Flat
-  timing at the top can read hold a few picoseconds worse than the block
-  alone. Functional paths have at least +16.6 ps at SS.
+- Hold margins are thin on scan-shift paths: +1.2 ps at FF in the frozen
+  database, on the chain link into `assembler/cam.entry[97]`, a register that
+  the mend stage moved onto a leaf after the parasitics that its hold repair
+  read were extracted, and +1.8 ps at SS in the ECO's, from `scan_in[11]`
+  into its chain's first register. Flat timing at the top can read hold a
+  few picoseconds worse than the block alone.
 - The own port-register skew check takes only the functional ports'
-  registers; signoff also counts each scan chain's first and last register.
+  registers; signoff also counts each scan chain's first and last register,
+  which the mend stage takes in.
 - The project's model of the register file keeps its read data over an idle
   read cycle, where the kit's model drives X.
 - The scan port budgets (40% of the chain's period) are the project's own
@@ -156,22 +153,26 @@ Known misses and weaknesses:
 
 ## Targets and results
 
-| target | specification | frozen (closure-5r) | ECO (eco-c5r) |
+| target | specification | frozen (closure-5m) | ECO (eco-c5r, on closure-5r) |
 |---|---|---|---|
-| clock | 0.9375 ns | met: setup +9.0 ps at SS, hold +3.1 ps at FF (signoff-closure-5r) | met: setup +8.9 ps at SS, hold +1.8 ps at SS and +5.1 ps at FF (signoff-eco-c5r) |
+| clock | 0.9375 ns | met: setup +10.1 ps at SS, hold +1.2 ps at FF (signoff-closure-5m) | met: setup +8.9 ps at SS, hold +1.8 ps at SS and +5.1 ps at FF (signoff-eco-c5r) |
 | cycles per primitive | at most 2.0 | 1.22 (3,758 / 3,072), bench workload, run function-b079ae6 | unchanged: equiv passes against the frozen synthesis |
 | cycles per new vertex | at most 2.0 | 1.15 (3,758 / 3,271), same run | unchanged: equiv passes against the frozen synthesis |
-| instances | about 50,000 | 122,186 synthesised; 128,853 cells on the final database | 129,036 cells |
+| instances | about 50,000 | 122,186 synthesised; 129,012 cells on the final database | 129,036 cells |
 | outline | 260.874 um x 174.690 um die | met (45,572.1 um2) | met, as frozen |
 | utilization | 52% at start | 56.2% at floorplan, 58.1% placed on the final database | 56.2%, 58.9% |
 | SLVT share | at most 35% | 1.5% (1,962 cells) | 1.7% (2,235 cells) |
-| signal layers | M1 to M7, a third of M7 reserved | met: 1,524 M7 shapes, none in the 22 reserved stripes | met: 2,696 M7 shapes, none in the stripes |
-| port registers | within 30 ps of the mean arrival | +17.0 ps at SS, +14.0 ps at FF (own check) | +18.5 ps, +14.6 ps |
+| signal layers | M1 to M7, a third of M7 reserved | met: 1,550 M7 shapes, none in the 22 reserved stripes | met: 2,696 M7 shapes, none in the stripes |
+| port registers | within 30 ps of the mean arrival | +17.2 ps at SS, +14.9 ps at FF (own check, functional ports); 26.3 ps with the chain heads and tails (signoff) | +18.5 ps, +14.6 ps (own check) |
 | lines and branches covered | 90% | 99.75%, 99.18% (copy without window `spread`, run function-c473033-nospread) | the same RTL |
 | mutants caught | 85%, 70% in control | 97%, 95% (same copy) | the same RTL |
 | static IR drop | at most 3% per rail | 1.08% (VDD), 0.86% (VSS) | 1.08% (VDD), 0.86% (VSS) |
-| power at the workload | no limit; reported | 152.8 mW (signoff); 106.4 mW at TT in the hand-off table, before the macros' 46.0 mW allowance | 153.7 mW (signoff); 107.3 mW at TT in the hand-off table |
+| power at the workload | no limit; reported | 152.8 mW (signoff) | 153.7 mW (signoff); 107.3 mW at TT in the hand-off table, before the macros' 46.0 mW allowance |
 | banned cells after the kit update | none | not applicable | 0 of 12,757 |
+
+The frozen figures are from run signoff-closure-5m and the own checks beside
+it; the hand-off views of closure-5m have not been built (closure-5r's gave
+106.4 mW at TT before the macros' allowance, `runs/closure.rst`).
 
 ## Running
 
