@@ -239,3 +239,27 @@ closure-5r); their rows for this level were written while the run went on, after
 ``signoff/pending``. Run eco-c5r-rows, ``signoff run signoff/tiler_eco.toml --only electrical,clocks,gatesim``
 on the same database with the rows of commit 01a23ed, gave all three OPEN under their rows (SIGNOFF PARTIAL,
 its best verdict for a part). No whole run has shown this level's verdict with every row in place.
+
+The ECO on closure-5m, eco-c5m (not finished)
+---------------------------------------------
+
+Once the frozen database became closure-5m (``runs/closure.rst``), ``make eco`` ran again on it with
+the flow of commit f9be53f, beside run signoff-closure-5m, with the reroute on 12 threads. The
+mends' 137 hold buffers raised the banned count; the repair ran as in eco-c5r:
+
+.. code-block:: text
+
+   eco_extract  108 s
+   eco_repair   740 s
+   banned before   12912      (eco-c5r: 12757)
+   cells swapped   12912
+   cells added       116      (48 for slew, 6 for setup, 56 hold buffers, 6 clones)
+   cells resized   13158      (the swaps among them; 313 by the setup repair, 236 of them to a faster Vt)
+   nets rerouted   23124
+
+   after the swaps   setup -19.0 ps at SS (TNS -237.1 ps, 740 endpoints), hold +0.4 ps
+   repair estimate   setup +40.0 ps, hold +10.0 ps
+
+The reroute was still in its third pass after one hour and 50 minutes, slowed by the sign-off and
+hand-off runs beside it, when the work stopped, so the ECO on closure-5m has no final database or
+sign-off yet. The ECO level of record stays eco-c5r.

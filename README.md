@@ -189,8 +189,10 @@ The goals wait for `make signoff`, since the die area among them is measured
 on the final database. The floorplan check on the placed database may miss
 only items that rows `floorplan/ITEM` of `signoff/pending` hold open (now the
 utilization at floorplan), and the test fails if those rows would also take
-the misses of the check's planted fault. The flow runs on 8 threads, and the two detailed
-routes on 12, fixed in the Makefile and recorded in each stage's stamp. CI sets
+the misses of the check's planted fault. The flow runs on 8 threads, and the stages that
+route in detail (the first route, the reroute after the repair, the mends and
+the ECO's reroute) on 12, fixed in the Makefile and recorded in each stage's
+stamp. CI sets
 `QUICK_PLACE=1`, which places without the placer's timing-driven and
 routability-driven passes (`flow/global_place_quick.tcl` wraps the stage's
 script): those passes took 41 to 48 of CI's 68 minutes, and CI checks that
