@@ -952,7 +952,15 @@ and port_skew PASS, and floorplan OPEN on its row (utilization at floorplan 56.2
 
 So every layout miss of closure-5r is gone at this level, and what failed were the rows written
 for them. The frozen row for slew was removed, and the clock rows now name the ECO's level alone
-(``tiler_eco:``), whose signed-off database (eco-c5r) was built on closure-5r. Against
+(``tiler_eco:``), whose signed-off database (eco-c5r) was built on closure-5r. Run c5m-rows,
+``signoff run signoff/tiler.toml --only electrical,clocks`` on the same database with those rows (its
+own ``--out``), gave electrical PASS (13 of 13) and clocks PASS (16 of 16).
+
+``make handoff`` then built every view of closure-5m in ``build/handoff/frozen``; the LEF checks (all
+1,106 ports, the 22 reserve stripes free, 376 M7 obstructions over the 42 supply straps) and the
+Liberty checks (every port at both corners, 663 outputs faster at FF) pass. Its power table gives
+106.4 mW at TT, 97.5 mW at SS and 122.7 mW at FF before the macros' 46.0 mW allowance, equal to
+closure-5r's to every printed digit although 159 cells were added; that was not traced. Against
 signoff-closure-5r, setup rose from +9.0 to +10.1 ps and hold at FF fell from +3.1 to +1.2 ps, on
 the scan link into the moved ``assembler/cam.entry[97]`` (above).
 

@@ -260,6 +260,6 @@ mends' 137 hold buffers raised the banned count; the repair ran as in eco-c5r:
    after the swaps   setup -19.0 ps at SS (TNS -237.1 ps, 740 endpoints), hold +0.4 ps
    repair estimate   setup +40.0 ps, hold +10.0 ps
 
-The reroute was still in its third pass after one hour and 50 minutes, slowed by the sign-off and
+The reroute was still in its third pass after two hours and 15 minutes, slowed by the sign-off and
 hand-off runs beside it, when the work stopped, so the ECO on closure-5m has no final database or
 sign-off yet. The ECO level of record stays eco-c5r.

@@ -167,7 +167,7 @@ the worst of the slow and fast corners.
    * - closure-5m
      - f9be53f (closure-5r through its Vt stage, then the mend stages)
      - 2
-     - final database and GDS; sign-off run signoff-closure-5m (setup +10.1, hold +1.2 at FF; clocks and electrical pass, failed only on their stale rows)
+     - final database and GDS; sign-off run signoff-closure-5m (setup +10.1, hold +1.2 at FF; clocks and electrical failed only on their stale rows, and pass without them in run c5m-rows)
      - +10.1 final (flow's extraction and signoff)
      - 0 final
      - +1.2 (FF) final

@@ -37,7 +37,9 @@ from a clean checkout:
   slack (setup +10.1 ps at SS, hold +1.2 ps at FF), the RTL comparison, drc,
   routing, IR drop and the goals. Every slew, clock-slew and port-skew item
   passed; electrical and clocks failed only because nothing failed under
-  their pending rows any more. Those rows were then removed for this level.
+  their pending rows any more. Those rows were then removed for this level,
+  and run c5m-rows (electrical and clocks alone, same database) gave both
+  PASS.
 - The kit ECO's database of record is eco-c5r's, made by `make eco` on
   closure-5r, the frozen database before the mends (`runs/eco.rst`): no
   banned instance is left of 12,757, and `make signoff-level LEVEL=eco` on it
@@ -90,8 +92,8 @@ The table holds the latest result of each check at each level.
 | slack | pass: setup +10.1 ps at SS, hold +1.2 ps at FF | pass: setup +8.9 ps at SS, hold +1.8 ps at SS and +5.1 ps at FF |
 | drc | pass on 98 of the die's 486 windows; 89,551 markers in 17 rules that stock blocks break too, not judged | pass on the same windows; 89,630 markers in those rules |
 | ir | pass: 1.08% (VDD), 0.86% (VSS) | pass: 1.08% (VDD), 0.86% (VSS) |
-| electrical | every item passes; failed on its stale row, since removed | open: 32 slew pins at SS, 34 at TT, 44 at FF, worst 386.6 ps |
-| clocks | every item passes (clock slew worst 35.4 ps, port-register skew 26.3 ps); failed on its stale rows, since narrowed to the ECO level | open: a chain head at +74.9 ps from the mean (limit 46.9 ps); 2 clock pins over 60 ps at TT, worst 92.5 ps |
+| electrical | pass without the stale row (run c5m-rows); in signoff-closure-5m every item passed and the check failed on that row | open: 32 slew pins at SS, 34 at TT, 44 at FF, worst 386.6 ps |
+| clocks | pass without the stale rows (run c5m-rows): clock slew worst 35.4 ps, port-register skew 26.3 ps | open: a chain head at +74.9 ps from the mean (limit 46.9 ps); 2 clock pins over 60 ps at TT, worst 92.5 ps |
 | bench | open: every run but `binning`, which misses window `spread` | open, the same |
 | coverage, mutants | open: cannot run while `binning` fails; 99.75% of lines, 99.18% of branches, 29 of 30 mutants (19 of 20 in control) on a copy without window `spread` (run function-c473033-nospread) | open, the same |
 | gatesim | open: 22 of 24, `binning` fails on both netlists | open, the same |
@@ -99,7 +101,7 @@ The table holds the latest result of each check at each level.
 | port-register skew (own, functional ports) | pass: +17.2 ps at SS, +14.9 ps at FF | pass: +18.5 ps at SS, +14.6 ps at FF |
 | floorplan checks (own) | open: utilization at floorplan 56.2% | open: the same |
 | banned cells (own) | not applicable | pass: 0 of 12,757 left |
-| verdict | SIGNOFF FAIL in run signoff-closure-5m (failed: clocks, electrical, each only on a row with nothing under it) | SIGNOFF FAIL in run signoff-eco-c5r (failed: gatesim, clocks, electrical, whose rows came after its start); all three then OPEN under their rows in run eco-c5r-rows |
+| verdict | SIGNOFF FAIL in run signoff-closure-5m (failed: clocks, electrical, each only on a row with nothing under it); both then PASS without those rows in run c5m-rows | SIGNOFF FAIL in run signoff-eco-c5r (failed: gatesim, clocks, electrical, whose rows came after its start); all three then OPEN under their rows in run eco-c5r-rows |
 
 Runs signoff-closure-5m and signoff-eco-c5r are `make signoff-level` at each
 level, started at commits f9be53f and 8f6d3cf; run eco-c5r-rows is `signoff
@@ -171,8 +173,10 @@ Known misses and weaknesses:
 | banned cells after the kit update | none | not applicable | 0 of 12,757 |
 
 The frozen figures are from run signoff-closure-5m and the own checks beside
-it; the hand-off views of closure-5m have not been built (closure-5r's gave
-106.4 mW at TT before the macros' allowance, `runs/closure.rst`).
+it. `make handoff` built every view of closure-5m with its checks passing;
+its power table gives 106.4 mW at TT before the macros' 46.0 mW allowance,
+the same as closure-5r's to the digit, which was not traced
+(`runs/closure.rst`).
 
 ## Running
 
