@@ -1009,5 +1009,4 @@ Not run
 ``make signoff`` from a clean checkout: from an empty build folder it takes the frozen build (about
 7 h 20 min here since the mend stages, whose route fell back to routing every net: 5 h 10 min to
 closure-5r's Vt stage, then 419 s, 6,277 s, 314 s and the final stage), the kit ECO (about 2 h 30
-min) and both sign-off levels (about 1 h 30 min each), longer than a working session of this
-machine allows a run.
+min) and both sign-off levels (about 1 h 30 min each), over 10 hours in all.
