@@ -429,11 +429,14 @@ $(FINAL)/tiler.odb: $(STAMPS)/5_4_final | $(LIB_COPIES)
 	$(call openroad_stage,final,flow/final.tcl,$(BUILD)/5_6_vt.odb,$@)
 	@cat $(REPORTS)/final_summary.txt
 
-# pictures of the final database: a floorplan view and a small routed one
+# pictures of the final database: a floorplan view and a small routed one, and copies in 256
+# colours (ImageMagick) of the size that runs/images keeps
 final-image: $(FINAL)/tiler.odb
 	@mkdir -p $(REPORTS)/final
 	env IN_DB=$< REPORT_DIR=$(REPORTS)/final $(OPENROAD) flow/final_image.tcl > $(LOGS)/final_image.log 2>&1 \
 	  || { tail -20 $(LOGS)/final_image.log; exit 1; }
+	convert $(REPORTS)/final/final_floorplan.png -resize 1000x -colors 256 PNG8:$(REPORTS)/final/final_floorplan_small.png
+	convert $(REPORTS)/final/final.png -colors 256 PNG8:$(REPORTS)/final/final_small.png
 
 # The layout LEFs are named by absolute paths in a run-time copy of the kit's layer setup,
 # since the copy's relative paths would count from the DEF's folder. The SRAM views have no

@@ -11,15 +11,15 @@ specification is in `doc/plan.rst` and `doc/interface.rst`, the review of the
 plan in `doc/design_review.rst`, and the guide for the top level in
 `doc/integration.rst`.
 
-![Final tiler, run closure-5r](runs/images/final_closure-5r_floorplan.png)
+![Final tiler, run closure-5m](runs/images/final_closure-5m_floorplan.png)
 
-The picture is the final database of run closure-5r (RTL of commit c6b551d,
-flow of commit c473033) without its wires, drawn by `make final-image`
-(`flow/final_image.tcl`) and reduced to 1,000 pixels and 64 colours with
-ImageMagick: vertex buffers at the west edge, tile-state banks in the middle
-third, combiner SRAMs in the east third, the reserved M7 stripes shaded, and
-the narrow box of the block-line slice in the middle of the die. The routed
-block is in `runs/images/final_closure-5r.png`.
+The picture is the final database of run closure-5m (RTL of commit c6b551d,
+flow of commit f9be53f) without its wires, drawn by `make final-image`
+(`flow/final_image.tcl`, which also reduces it to 1,000 pixels and 256 colours
+with ImageMagick): vertex buffers at the west edge, tile-state banks in the
+middle third, combiner SRAMs in the east third, the reserved M7 stripes shaded,
+and the narrow box of the block-line slice in the middle of the die. The routed
+block is in `runs/images/final_closure-5m.png`.
 
 ## Status
 
