@@ -13,7 +13,7 @@ LEVEL_CONFIG := signoff/tiler_eco.toml
 LEVEL_CHECKS := $(OWN_CHECKS) banned:banned
 SIGNOFF_OUT ?= build/signoff/tiler_eco
 # the ECO's own checks time it with the updated kit
-LEVEL_SETTINGS = SCAN_NETLIST=$(ECO_FINAL)/tiler.v CHECK_DB=$(ECO_FINAL)/tiler.odb PORT_SKEW_DB=$(ECO_FINAL)/tiler.odb \
+LEVEL_SETTINGS = GATESIM=$(ECO)/gatesim SCAN_NETLIST=$(ECO_FINAL)/tiler.v CHECK_DB=$(ECO_FINAL)/tiler.odb PORT_SKEW_DB=$(ECO_FINAL)/tiler.odb \
   'SLOW_LIBS=$(addprefix $(KIT)/,$(call kit_libs,$(PLACE_VT),SS)) $(MACRO_LIBS)' \
   'FAST_LIBS=$(addprefix $(KIT)/,$(call kit_libs,$(PLACE_VT),FF)) $(FAST_MACRO_LIBS)'
 else
@@ -25,7 +25,7 @@ SIGNOFF_OUT ?= build/signoff/tiler
 LEVEL_SETTINGS = CHECK_DB=$(FINAL)/tiler.odb
 endif
 
-.PHONY: signoff signoff-level
+.PHONY: signoff signoff-level signoff-level-frozen signoff-level-eco
 
 own-checks: $(LEVEL_FINAL)/tiler.gds
 	@mkdir -p $(OWN)
@@ -45,12 +45,18 @@ signoff-level: $(LEVEL_FINAL)/tiler.gds
 	$(MAKE) -j 2 own-checks signoff-run
 	python3 scripts/own_verdict.py $(LEVEL) $(OWN) signoff/pending; echo $$? > $(OWN)/verdict.status
 
-# Both levels run even when the first fails, and the target fails if either does.
+# Both levels run even when the first fails, and the target fails if either does. Once the
+# frozen database is built, its sign-off runs beside the ECO's build and then the ECO's sign-off,
+# which saves the length of one sign-off run (about 90 minutes). What both levels read is
+# built first, and each level's gate simulations have a folder of their own.
 signoff:
-	$(MAKE) signoff-level LEVEL=frozen
-	$(MAKE) signoff-level LEVEL=eco
+	$(MAKE) $(FINAL)/tiler.gds $(SIM_LIBS)
+	$(MAKE) -j 2 signoff-level-frozen signoff-level-eco
 	@failed=0; for own in $(BUILD)/own $(ECO)/own; do \
 	  for part in signoff verdict; do \
 	    test "$$(cat $$own/$$part.status 2>/dev/null)" = 0 || { echo "$$own: $$part failed"; failed=1; }; \
 	  done; \
 	done; exit $$failed
+
+signoff-level-frozen signoff-level-eco: signoff-level-%:
+	$(MAKE) signoff-level LEVEL=$*
