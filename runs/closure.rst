@@ -1009,4 +1009,8 @@ Not run
 ``make signoff`` from a clean checkout: from an empty build folder it takes the frozen build (about
 7 h 20 min here since the mend stages, whose route fell back to routing every net: 5 h 10 min to
 closure-5r's Vt stage, then 419 s, 6,277 s, 314 s and the final stage), the kit ECO (about 2 h 30
-min) and both sign-off levels (about 1 h 30 min each), over 10 hours in all.
+min) and both sign-off levels (about 1 h 30 min each), over 10 hours in all. Since commit 0bcafc3 the
+frozen level's sign-off runs beside the ECO's build, which leaves about 11 hours. The build folder
+that held closure-5m was lost with the machine after the records above were taken; a clean
+``make signoff`` of commit 0bcafc3 was started in an empty folder, and its figures will be recorded
+here as run release-0bcafc3 once stages finish.

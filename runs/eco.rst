@@ -262,4 +262,8 @@ mends' 137 hold buffers raised the banned count; the repair ran as in eco-c5r:
 
 The reroute was still in its third pass after two hours and 15 minutes, slowed by the sign-off and
 hand-off runs beside it, when the work stopped, so the ECO on closure-5m has no final database or
-sign-off yet. The ECO level of record stays eco-c5r.
+sign-off yet. A second start of ``make eco`` on the same build folder, alone on 12 threads, reached
+70% of the reroute's first pass (24,572 violations) in 15 minutes; it did not finish, and the build
+folder, closure-5m's databases among its contents, was then lost with the machine. The ECO on
+closure-5m waits for the frozen database to be built again from an empty folder (``README.md``,
+Status). The ECO level of record stays eco-c5r.

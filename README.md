@@ -67,10 +67,14 @@ figure and cause:
 
 Release 1.0 needs `make signoff` from a clean checkout of its commit. From an
 empty build folder that is the frozen build (about 7 h 20 min on this
-machine since the mend stages), the kit ECO (about 2 h 30 min) and two
-sign-off runs (about 1 h 30 min each), over 10 hours in all, and it has not
-been run. The figures here come from the build folder, where every stage's
-stamp matched the committed files.
+machine since the mend stages), the kit ECO (about 2 h 30 min) and the ECO's
+sign-off run (about 1 h 30 min); the frozen level's sign-off runs beside the
+ECO's build. That is about 11 hours in all, and no clean run has reached its
+end: the build folders of closure-5m and of the ECO on it were lost with the
+machine before the ECO's reroute finished, and a clean `make signoff` of
+commit 0bcafc3 was started again in an empty folder. The figures here come
+from the build folder of the earlier runs, where every stage's stamp matched
+the committed files.
 
 Since RTL freeze (commit a194e93) the RTL changed four times, each for a
 reason from a report or a failing test (`runs/closure.rst`): register slices
@@ -207,7 +211,9 @@ at 879 s, against the aim of 20 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout: the frozen
 database to GDS in `build/flow`, and the late kit update's ECO on it in
-`build/eco`. At each level it runs the project's own checks beside
+`build/eco`. Once the frozen GDS and the gate-level models are built, the
+frozen level's sign-off runs beside the ECO's build, and the ECO's sign-off
+follows; each level's gate simulations have a folder of their own. At each level it runs the project's own checks beside
 `signoff run` (`signoff/tiler.toml`, then `signoff/tiler_eco.toml`), and
 compares the own checks with the rows of `signoff/pending` that have no colon
 in their key: a row named after a check holds the whole check open, and a row
