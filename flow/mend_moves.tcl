@@ -1,5 +1,6 @@
-# Last mends on the routed block, each at the cause that sign-off traced on closure-5r
-# (runs/closure.rst), made on the database so that every other wire stays:
+# Mends on the first route's parasitics, each at the cause that sign-off traced on closure-5r
+# (runs/closure.rst), made on the database before the repair after routing, whose reroute
+# then draws the nets that they change:
 # - a net whose loads stand in a column got its wire drawn as a long M2 and M3 chain, and its
 #   far loads broke the slew limit: the far half of its loads gets a second driver;
 # - a register that the tree hung straight on a branch net sees that net's slow edge: it goes
@@ -7,9 +8,9 @@
 # - a port register, scan chain heads and tails included, far from the mean arrival is hung on
 #   a nearby leaf net nearer the mean, since the top budgets the ports from the mean.
 # A clock move is made only where every setup path through the register keeps its margin at
-# both corners after the shift, read on the routed parasitics before the move; the next
-# stage (flow/mend.tcl) repairs hold around the moves, in a session of its own, since the
-# repair stops on EST-0104 after clock nets are rewired in its session.
+# both corners after the shift, read on the routed parasitics before the move; the repair after
+# routing (flow/eco_repair.tcl) repairs hold around the moves, in a session of its own, since
+# the repair stops on EST-0104 after clock nets are rewired in its session.
 source flow/setup.tcl
 source flow/timing_tree.tcl
 set_dont_use $::env(PLACE_DONT_USE)
@@ -193,7 +194,6 @@ foreach net [$block getNets] {
   }
   set loads {}
   set worst 0.0
-  set limit 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue

@@ -124,13 +124,20 @@ Known misses and weaknesses:
 - Two mutants survive: the ring's configuration request held one ring cycle,
   and the binner's test of a row below the region. The plan explains why no
   port can see either.
-- The reroutes, the frozen flow's after its repair and after the mends and
-  the ECO's, destroy every signal wire and route again, since an incremental
-  detailed route on a repaired database stopped on DRT-1231 at a scan-enable
-  pin each time it was tried (the mend stage tries it first, and lost 20
-  minutes to it in closure-5m). The ECO's reroute keeps the frozen route's guides for unchanged nets
+- The reroutes, the frozen flow's after its repair and the ECO's, destroy
+  every signal wire and route again, since an incremental detailed route on
+  a repaired database stopped on DRT-1231 at a scan-enable pin each time it
+  was tried (the last time in closure-5m's mend stage, which lost 20 minutes
+  to it). The ECO's reroute keeps the frozen route's guides for unchanged nets
   and lost 55 ps of setup against its repair's estimate (120 ps without
   them); a Vt stage after it takes the paths under 5 ps to SLVT.
+- Closure-5m's mends ran after the repair after routing, on the reroute's
+  parasitics, with their own hold repair and a route of every net again
+  (6,277 s). Since the flow of this commit's successor to 5d26d0c they run
+  on the first route's parasitics ahead of that repair (stage `5_3_moves`),
+  whose hold repair and reroute then serve them, and the mend stage's route
+  is gone. No database has been built with that order yet, so the frozen
+  level's figures above are closure-5m's, made with the earlier order.
 - The first detailed route stops after the router's 2nd optimization
   iteration, the third pass, with markers left for the reroute after the
   repair to clear.
@@ -198,8 +205,8 @@ on the final database. The floorplan check on the placed database may miss
 only items that rows `floorplan/ITEM` of `signoff/pending` hold open (now the
 utilization at floorplan), and the test fails if those rows would also take
 the misses of the check's planted fault. The flow runs on 8 threads, and the stages that
-route in detail (the first route, the reroute after the repair, the mends and
-the ECO's reroute) on 12, fixed in the Makefile and recorded in each stage's
+route in detail (the first route, the reroute after the repair and the
+ECO's reroute) on 12, fixed in the Makefile and recorded in each stage's
 stamp. CI sets
 `QUICK_PLACE=1`, which places without the placer's timing-driven and
 routability-driven passes (`flow/global_place_quick.tcl` wraps the stage's
