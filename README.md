@@ -133,7 +133,7 @@ Known misses and weaknesses:
   them); a Vt stage after it takes the paths under 5 ps to SLVT.
 - Closure-5m's mends ran after the repair after routing, on the reroute's
   parasitics, with their own hold repair and a route of every net again
-  (6,277 s). Since the flow of this commit's successor to 5d26d0c they run
+  (6,277 s). Since commit 973d8e8 they run
   on the first route's parasitics ahead of that repair (stage `5_3_moves`),
   whose hold repair and reroute then serve them, and the mend stage's route
   is gone. No database has been built with that order yet, so the frozen
