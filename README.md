@@ -66,13 +66,17 @@ figure and cause:
   ECO on closure-5m inherits their cures.
 
 Release 1.0 needs `make signoff` from a clean checkout of its commit. From an
-empty build folder that is the frozen build (about 7 h 20 min on this
-machine since the mend stages), the kit ECO (about 2 h 30 min) and the ECO's
-sign-off run (about 1 h 30 min); the frozen level's sign-off runs beside the
-ECO's build. That is about 11 hours in all, and no clean run has reached its
-end: the build folders of closure-5m and of the ECO on it were lost with the
-machine before the ECO's reroute finished, and a clean `make signoff` of
-commit 0bcafc3 was started again in an empty folder. The figures here come
+empty build folder that was, with closure-5m's flow, the frozen build (about
+7 h 20 min on this machine), the kit ECO (about 2 h 30 min) and the ECO's
+sign-off run (about 1 h 30 min), the frozen level's sign-off running beside
+the ECO's build: about 11 hours. The flow of commit 973d8e8 drops the mend
+stage's route, which took 1 h 45 min of it; from closure-5r's stage times
+that leaves about 9 h, not yet measured. No clean run has reached its end:
+the build folders of closure-5m and of the ECO on it were lost with the
+machine before the ECO's reroute finished, and a clean `make signoff` was
+started again in an empty folder at commit 0bcafc3, then brought to commit
+4e47ab2 while its synthesis and placement ran, before any stage that the
+two commits between change. The figures here come
 from the build folder of the earlier runs, where every stage's stamp matched
 the committed files.
 
