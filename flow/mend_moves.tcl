@@ -59,9 +59,9 @@ proc register_slack {name corner delay side} {
   return $worst
 }
 
-# A leaf net's state: the net, its flops' mean arrival at each corner, its driver's place and
-# its flop count; empty for a net that drives a buffer or no flop.
-proc leaf_state {net} {
+# a clock net's loads: the count of buffers and the list of flops
+proc clock_loads {net} {
+  set buffers 0
   set flops {}
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
@@ -69,13 +69,20 @@ proc leaf_state {net} {
     }
     set master [[[$iterm getInst] getMaster] getName]
     if {[string match BUF* $master]} {
-      return {}
+      incr buffers
     } elseif {[string match SDF* $master]} {
       lappend flops [$iterm getInst]
     }
   }
+  return [list $buffers $flops]
+}
+
+# A leaf net's state: the net, its flops' mean arrival at each corner, its driver's place and
+# its flop count; empty for a net that drives a buffer or no flop.
+proc leaf_state {net} {
+  lassign [clock_loads $net] buffers flops
   set driver [net_driver $net]
-  if {[llength $flops] == 0 || $driver eq "NULL"} {
+  if {$buffers > 0 || [llength $flops] == 0 || $driver eq "NULL"} {
     return {}
   }
   set arrivals {}
@@ -239,19 +246,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set buffers 0
-  set flops {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[string match BUF* $master]} {
-      incr buffers
-    } elseif {[string match SDF* $master]} {
-      lappend flops [$iterm getInst]
-    }
-  }
+  lassign [clock_loads $net] buffers flops
   if {$buffers == 0} {
     continue
   }
