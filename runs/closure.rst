@@ -1012,7 +1012,7 @@ closure-5r's Vt stage, then 419 s, 6,277 s, 314 s and the final stage), the kit 
 min) and both sign-off levels (about 1 h 30 min each), over 10 hours in all. Since commit 0bcafc3 the
 frozen level's sign-off runs beside the ECO's build, which leaves about 11 hours. The build folder
 that held closure-5m was lost with the machine after the records above were taken; a clean
-``make signoff`` of commit 0bcafc3 was started in an empty folder and brought to commit 4e47ab2
+``make signoff`` of commit 0bcafc3 was started in an empty folder and brought to commit 8a481b4
 during placement. Commit 973d8e8 moves the mends ahead of the repair after routing, on the first
 route's parasitics, so that the repair's hold pass and its reroute serve them; that drops the mend
 stage's route of every net (6,277 s) and the second Vt stage. No database has been built with that

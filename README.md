@@ -75,7 +75,7 @@ that leaves about 9 h, not yet measured. No clean run has reached its end:
 the build folders of closure-5m and of the ECO on it were lost with the
 machine before the ECO's reroute finished, and a clean `make signoff` was
 started again in an empty folder at commit 0bcafc3, then brought to commit
-4e47ab2 while its synthesis and placement ran, before any stage that the
+8a481b4 while its synthesis and placement ran, before any stage that the
 two commits between change. The figures here come
 from the build folder of the earlier runs, where every stage's stamp matched
 the committed files.
@@ -218,7 +218,10 @@ script): those passes took 41 to 48 of CI's 68 minutes, and CI checks that
 the scripts run and that the checks catch their faults, not the placement's
 quality. A run of `.ci/run` in a fresh clone of commit 1a2ebeb with an empty
 HOME took 29 minutes, with global placement at 280 s and the repair after it
-at 879 s, against the aim of 20 minutes.
+at 879 s, against the aim of 20 minutes. A run of `.ci/run` in a fresh
+clone of commit 0bcafc3 with an empty HOME passed in 34 minutes beside a
+flow build on 8 threads; the later commits change the flow after detailed
+routing, the README and records, which CI does not reach.
 
 `make signoff` rebuilds both levels from a clean checkout: the frozen
 database to GDS in `build/flow`, and the late kit update's ECO on it in
