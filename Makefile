@@ -194,17 +194,19 @@ place: $(BUILD)/3_3_detail.odb
 
 PLACE_INPUTS := flow/setup.tcl flow/timing.tcl $(wildcard constraints/*.sdc)
 
-# QUICK_PLACE=1 (CI) places without the timing-driven and routability-driven passes
+# QUICK_PLACE=1 (CI) places without the timing-driven and routability-driven passes,
 GLOBAL_PLACE_SCRIPT := $(if $(QUICK_PLACE),flow/global_place_quick.tcl,flow/global_place.tcl)
 $(STAMPS)/3_1_global: $(BUILD)/2_6_pins.odb flow/global_place.tcl $(filter-out flow/global_place.tcl,$(GLOBAL_PLACE_SCRIPT)) $(PLACE_INPUTS) FORCE
 	$(call stamp,$(GLOBAL_SETTINGS))
 $(BUILD)/3_1_global.odb: $(STAMPS)/3_1_global | $(LIB_COPIES)
 	$(call openroad_stage,3_1_global,$(GLOBAL_PLACE_SCRIPT),$(BUILD)/2_6_pins.odb,$@)
 
-$(STAMPS)/3_2_repair: $(BUILD)/3_1_global.odb flow/repair.tcl $(PLACE_INPUTS) FORCE
+# and repairs without the setup repair
+REPAIR_SCRIPT := $(if $(QUICK_PLACE),flow/repair_quick.tcl,flow/repair.tcl)
+$(STAMPS)/3_2_repair: $(BUILD)/3_1_global.odb flow/repair.tcl $(filter-out flow/repair.tcl,$(REPAIR_SCRIPT)) $(PLACE_INPUTS) FORCE
 	$(call stamp,$(REPAIR_SETTINGS))
 $(BUILD)/3_2_repair.odb: $(STAMPS)/3_2_repair | $(LIB_COPIES)
-	$(call openroad_stage,3_2_repair,flow/repair.tcl,$(BUILD)/3_1_global.odb,$@)
+	$(call openroad_stage,3_2_repair,$(REPAIR_SCRIPT),$(BUILD)/3_1_global.odb,$@)
 
 $(STAMPS)/3_3_detail: $(BUILD)/3_2_repair.odb flow/detail_place.tcl flow/report.tcl flow/images.tcl $(PLACE_INPUTS) FORCE
 	$(call stamp,$(DETAIL_SETTINGS))
