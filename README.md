@@ -214,14 +214,13 @@ ECO's reroute) on 12, fixed in the Makefile and recorded in each stage's
 stamp. CI sets
 `QUICK_PLACE=1`, which places without the placer's timing-driven and
 routability-driven passes (`flow/global_place_quick.tcl` wraps the stage's
-script): those passes took 41 to 48 of CI's 68 minutes, and CI checks that
-the scripts run and that the checks catch their faults, not the placement's
-quality. A run of `.ci/run` in a fresh clone of commit 1a2ebeb with an empty
-HOME took 29 minutes, with global placement at 280 s and the repair after it
-at 879 s, against the aim of 20 minutes. A run of `.ci/run` in a fresh
-clone of commit 0bcafc3 with an empty HOME passed in 34 minutes beside a
-flow build on 8 threads; the later commits change the flow after detailed
-routing, the README and records, which CI does not reach.
+script) and repairs without the setup repair (`flow/repair_quick.tcl`):
+those passes took 41 to 48 of CI's 68 minutes, and the setup repair on the
+quickly placed block 764 to 879 s, while CI checks that the scripts run and
+that the checks catch their faults, not the placement's quality or its
+slack. A run of `.ci/run` in a fresh clone of commit 71ac209 with an empty
+HOME passed in 997 s (17 minutes, against the aim of 20) beside a flow
+build, with global placement at 158 s and the repair after it at 179 s.
 
 `make signoff` rebuilds both levels from a clean checkout: the frozen
 database to GDS in `build/flow`, and the late kit update's ECO on it in
