@@ -329,34 +329,10 @@ $(STAMPS)/5_3_leaves: $(BUILD)/5_2_route.odb $(ROUTED_SPEF) flow/port_leaves.tcl
 $(BUILD)/5_3_leaves.odb: $(STAMPS)/5_3_leaves | $(LIB_COPIES)
 	$(call openroad_stage,5_3_leaves,flow/port_leaves.tcl,$(BUILD)/5_2_route.odb,$@)
 
-# Mends on the first route's parasitics, at the causes that sign-off of closure-5r traced
-# (runs/closure.rst): a second driver for the far half of the loads of a net whose slew comes
-# within MEND_SLEW_PERCENT of the limit (the Liberty's max_transition on every input), registers
-# off clock branch nets, and port registers, scan chain heads and tails included, within
-# MEND_PORT_SKEW_PS of the mean arrival, inside the 5% of the period that sign-off allows.
-# A move may cost hold up to MEND_HOLD_BOUND_PS, which the repair after routing then repairs,
-# and its reroute draws the nets that the mends changed. In a session of its own, since the
-# repair stops on EST-0104 after clock nets are rewired in its session.
-export MEND_SLEW_PERCENT := 85
-export MEND_SLEW_LIMIT_PS := 320
-export MEND_PORT_SKEW_PS := 30
-export MEND_HOLD_BOUND_PS := 60
-MEND_SETTINGS := MEND_SLEW_PERCENT MEND_SLEW_LIMIT_PS MEND_PORT_SKEW_PS MEND_HOLD_BOUND_PS HOLD_MARGIN_PS CTS_CLUSTER_SIZE PLACE_DONT_USE
-$(BUILD)/5_3_moves.odb: private export SPEF := $(ROUTED_SPEF)
-
-$(STAMPS)/5_3_moves: $(BUILD)/5_3_leaves.odb $(ROUTED_SPEF) flow/mend_moves.tcl flow/clock_tree.tcl $(TREE_INPUTS) FORCE
-	$(call stamp,$(MEND_SETTINGS))
-$(BUILD)/5_3_moves.odb: $(STAMPS)/5_3_moves | $(LIB_COPIES)
-	$(call openroad_stage,5_3_moves,flow/mend_moves.tcl,$(BUILD)/5_3_leaves.odb,$@)
-	@cat $(REPORTS)/5_3_moves_moves.txt
-
-# The repair compares with the first route's database, so that the cells and nets that the
-# leaves and the mends changed are placed and routed again with its own.
-$(BUILD)/5_3_eco.odb: private export BEFORE_DB := $(BUILD)/5_2_route.odb
-$(STAMPS)/5_3_eco: $(BUILD)/5_3_moves.odb $(BUILD)/5_2_route.odb $(ROUTED_SPEF) $(ROUTED_GUIDES) flow/eco_repair.tcl flow/eco_reroute.tcl flow/repair_sequence.tcl $(TREE_INPUTS) FORCE
+$(STAMPS)/5_3_eco: $(BUILD)/5_3_leaves.odb $(ROUTED_SPEF) $(ROUTED_GUIDES) flow/eco_repair.tcl flow/eco_reroute.tcl flow/repair_sequence.tcl $(TREE_INPUTS) FORCE
 	$(call stamp,$(ECO_REPAIR_SETTINGS))
 $(BUILD)/5_3_eco.odb: $(STAMPS)/5_3_eco | $(LIB_COPIES)
-	$(call openroad_stage,5_3_eco,flow/eco_repair.tcl,$(BUILD)/5_3_moves.odb,$@)
+	$(call openroad_stage,5_3_eco,flow/eco_repair.tcl,$(BUILD)/5_3_leaves.odb,$@)
 	@cat $(REPORTS)/5_3_eco_changes.txt
 
 $(STAMPS)/5_3_eco_route: $(BUILD)/5_3_eco.odb flow/setup.tcl flow/eco_route.tcl flow/eco_reroute.tcl FORCE
@@ -387,9 +363,61 @@ $(BUILD)/5_4_vt.odb: $(STAMPS)/5_4_vt | $(LIB_COPIES)
 	$(call openroad_stage,5_4_vt,flow/vt_repair.tcl,$(BUILD)/5_3_eco_route.odb,$@)
 	@cat $(REPORTS)/5_4_vt_changes.txt
 
-# the global router's guides of the repair after routing, which the kit ECO starts from
+# Last mends on the routed block, at the causes that sign-off of closure-5r traced
+# (runs/closure.rst): a second driver for the far half of the loads of a net whose slew comes
+# within MEND_SLEW_PERCENT of the limit (the Liberty's max_transition on every input), registers
+# off clock branch nets, and port registers, scan chain heads and tails included, within
+# MEND_PORT_SKEW_PS of the mean arrival, inside the 5% of the period that sign-off allows.
+# A move may cost hold up to MEND_HOLD_BOUND_PS, which the next stage repairs in a session of
+# its own before routing the nets that changed.
+export MEND_SLEW_PERCENT := 85
+export MEND_SLEW_LIMIT_PS := 320
+export MEND_PORT_SKEW_PS := 30
+export MEND_HOLD_BOUND_PS := 60
+MEND_SETTINGS := MEND_SLEW_PERCENT MEND_SLEW_LIMIT_PS MEND_PORT_SKEW_PS MEND_HOLD_BOUND_PS HOLD_MARGIN_PS CTS_CLUSTER_SIZE PLACE_DONT_USE
+$(BUILD)/5_5_moves.odb $(BUILD)/5_5_mend.odb: private export SPEF := $(ROUTED_ECO_SPEF)
+
+$(STAMPS)/5_5_moves: $(BUILD)/5_4_vt.odb $(ROUTED_ECO_SPEF) flow/mend_moves.tcl flow/clock_tree.tcl $(TREE_INPUTS) FORCE
+	$(call stamp,$(MEND_SETTINGS))
+$(BUILD)/5_5_moves.odb: $(STAMPS)/5_5_moves | $(LIB_COPIES)
+	$(call openroad_stage,5_5_moves,flow/mend_moves.tcl,$(BUILD)/5_4_vt.odb,$@)
+	@cat $(REPORTS)/5_5_moves_moves.txt
+
+# the global router's guides of the last repair after routing, which the mends start from
 $(BUILD)/5_3_eco.guide: $(BUILD)/5_3_eco.odb
 	@test -f $@
+
+$(BUILD)/5_5_mend.odb: private export NUM_CORES := $(ROUTE_CORES)
+$(BUILD)/5_5_mend.odb: private export BEFORE_DB := $(BUILD)/5_4_vt.odb
+$(BUILD)/5_5_mend.odb: private export GUIDES := $(BUILD)/5_3_eco.guide
+$(STAMPS)/5_5_mend: $(BUILD)/5_5_moves.odb $(BUILD)/5_4_vt.odb $(ROUTED_ECO_SPEF) $(BUILD)/5_3_eco.guide flow/mend.tcl flow/eco_reroute.tcl $(TREE_INPUTS) FORCE
+	$(call stamp,HOLD_MARGIN_PS PLACE_DONT_USE MAX_ROUTING_LAYER ROUTE_CORES)
+$(BUILD)/5_5_mend.odb: $(STAMPS)/5_5_mend | $(LIB_COPIES)
+	$(call openroad_stage,5_5_mend,flow/mend.tcl,$(BUILD)/5_5_moves.odb,$@)
+	@cat $(REPORTS)/5_5_mend_changes.txt
+
+$(BUILD)/5_5_mend.guide: $(BUILD)/5_5_mend.odb
+	@test -f $@
+
+# The mends' route can fall back to routing every net again, so the Vt stage runs once more on
+# its extracted parasitics; with every path above the margin it swaps nothing.
+ROUTED_MEND_SPEF := $(BUILD)/extract/5_5_mend.spef
+
+$(STAMPS)/5_6_extract: $(BUILD)/5_5_mend.odb flow/setup.tcl flow/eco_extract.tcl FORCE
+	$(call stamp)
+$(ROUTED_MEND_SPEF): $(STAMPS)/5_6_extract
+	$(call openroad_stage,5_6_extract,flow/eco_extract.tcl,$(BUILD)/5_5_mend.odb,$@)
+
+$(ROUTED_MEND_SPEF): private export KIT_DIR := $(PLATFORM_DIR)
+$(ROUTED_MEND_SPEF): private export SPEF := $(ROUTED_MEND_SPEF)
+$(BUILD)/5_6_vt.odb: private export SPEF := $(ROUTED_MEND_SPEF)
+$(BUILD)/5_6_vt.odb: private export VT_SETUP_MARGIN_PS := $(VT_SETUP_MARGIN_PS)
+
+$(STAMPS)/5_6_vt: $(BUILD)/5_5_mend.odb $(ROUTED_MEND_SPEF) flow/vt_repair.tcl $(TREE_INPUTS) FORCE
+	$(call stamp,VT_SETUP_MARGIN_PS PLACE_DONT_USE)
+$(BUILD)/5_6_vt.odb: $(STAMPS)/5_6_vt | $(LIB_COPIES)
+	$(call openroad_stage,5_6_vt,flow/vt_repair.tcl,$(BUILD)/5_5_mend.odb,$@)
+	@cat $(REPORTS)/5_6_vt_changes.txt
 
 # filler, the final views and the GDS
 
@@ -397,10 +425,10 @@ FINAL := $(BUILD)/final
 
 final: $(FINAL)/tiler.gds
 
-$(STAMPS)/5_4_final: $(BUILD)/5_4_vt.odb flow/final.tcl $(TREE_INPUTS) FORCE
+$(STAMPS)/5_4_final: $(BUILD)/5_6_vt.odb flow/final.tcl $(TREE_INPUTS) FORCE
 	$(call stamp)
 $(FINAL)/tiler.odb: $(STAMPS)/5_4_final | $(LIB_COPIES)
-	$(call openroad_stage,final,flow/final.tcl,$(BUILD)/5_4_vt.odb,$@)
+	$(call openroad_stage,final,flow/final.tcl,$(BUILD)/5_6_vt.odb,$@)
 	@cat $(REPORTS)/final_summary.txt
 
 # pictures of the final database: a floorplan view and a small routed one, and copies in 256

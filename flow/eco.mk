@@ -46,8 +46,8 @@ $(ECO_SPEF): $(ECO_STAMPS)/eco_extract
 
 ECO_INPUTS := flow/setup.tcl flow/eco_kit.tcl flow/banned_cells.tcl flow/eco_reroute.tcl flow/repair_sequence.tcl $(wildcard constraints/*.sdc)
 
-# the global router's guides of the frozen database's last route, as its repair after routing wrote them
-FROZEN_GUIDES ?= $(BUILD)/5_3_eco.guide
+# the global router's guides of the frozen database's last route, as the last mends wrote them
+FROZEN_GUIDES ?= $(BUILD)/5_5_mend.guide
 $(ECO)/eco_repair.odb: export GUIDES := $(FROZEN_GUIDES)
 $(ECO)/eco_repair.odb: private export SETUP_MARGIN_PS := $(ROUTE_SETUP_MARGIN_PS)
 $(ECO)/eco_repair.odb: private export REPAIR_TNS_PERCENT := $(ROUTE_REPAIR_TNS_PERCENT)

@@ -17,16 +17,8 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_DIR)/$:
 source flow/eco_reroute.tcl
 puts "setup margin $::env(SETUP_MARGIN_PS) ps on $::env(REPAIR_TNS_PERCENT)% of endpoints, hold margin $::env(HOLD_MARGIN_PS) ps"
 
-# Cells and net pins are compared with the database before the edits that came since the
-# route (BEFORE_DB), so that the cells and nets which the stages between changed are placed and
-# routed again with the repair's own.
-set before [odb::dbDatabase_create]
-odb::read_db $before $::env(BEFORE_DB)
-set before_block [[$before getChip] getBlock]
-set cells_before [cell_state $before_block]
-set pins_before [net_pins $before_block]
-odb::dbDatabase_destroy $before
-puts "cells and nets compared with $::env(BEFORE_DB)"
+set cells_before [cell_state $block]
+set pins_before [net_pins $block]
 
 read_guides $::env(GUIDES)
 global_route -start_incremental

@@ -1,6 +1,5 @@
-# Mends on the first route's parasitics, each at the cause that sign-off traced on closure-5r
-# (runs/closure.rst), made on the database before the repair after routing, whose reroute
-# then draws the nets that they change:
+# Last mends on the routed block, each at the cause that sign-off traced on closure-5r
+# (runs/closure.rst), made on the database so that every other wire stays:
 # - a net whose loads stand in a column got its wire drawn as a long M2 and M3 chain, and its
 #   far loads broke the slew limit: the far half of its loads gets a second driver;
 # - a register that the tree hung straight on a branch net sees that net's slow edge: it goes
@@ -8,9 +7,9 @@
 # - a port register, scan chain heads and tails included, far from the mean arrival is hung on
 #   a nearby leaf net nearer the mean, since the top budgets the ports from the mean.
 # A clock move is made only where every setup path through the register keeps its margin at
-# both corners after the shift, read on the routed parasitics before the move; the repair after
-# routing (flow/eco_repair.tcl) repairs hold around the moves, in a session of its own, since
-# the repair stops on EST-0104 after clock nets are rewired in its session.
+# both corners after the shift, read on the routed parasitics before the move; the next
+# stage (flow/mend.tcl) repairs hold around the moves, in a session of its own, since the
+# repair stops on EST-0104 after clock nets are rewired in its session.
 source flow/setup.tcl
 source flow/timing_tree.tcl
 set_dont_use $::env(PLACE_DONT_USE)
@@ -59,9 +58,9 @@ proc register_slack {name corner delay side} {
   return $worst
 }
 
-# a clock net's loads: the count of buffers and the list of flops
-proc clock_loads {net} {
-  set buffers 0
+# A leaf net's state: the net, its flops' mean arrival at each corner, its driver's place and
+# its flop count; empty for a net that drives a buffer or no flop.
+proc leaf_state {net} {
   set flops {}
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
@@ -69,20 +68,13 @@ proc clock_loads {net} {
     }
     set master [[[$iterm getInst] getMaster] getName]
     if {[string match BUF* $master]} {
-      incr buffers
+      return {}
     } elseif {[string match SDF* $master]} {
       lappend flops [$iterm getInst]
     }
   }
-  return [list $buffers $flops]
-}
-
-# A leaf net's state: the net, its flops' mean arrival at each corner, its driver's place and
-# its flop count; empty for a net that drives a buffer or no flop.
-proc leaf_state {net} {
-  lassign [clock_loads $net] buffers flops
   set driver [net_driver $net]
-  if {$buffers > 0 || [llength $flops] == 0 || $driver eq "NULL"} {
+  if {[llength $flops] == 0 || $driver eq "NULL"} {
     return {}
   }
   set arrivals {}
@@ -201,6 +193,7 @@ foreach net [$block getNets] {
   }
   set loads {}
   set worst 0.0
+  set limit 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} {
       continue
@@ -246,7 +239,19 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  lassign [clock_loads $net] buffers flops
+  set buffers 0
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master]} {
+      incr buffers
+    } elseif {[string match SDF* $master]} {
+      lappend flops [$iterm getInst]
+    }
+  }
   if {$buffers == 0} {
     continue
   }
