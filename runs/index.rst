@@ -175,6 +175,17 @@ the worst of the slow and fast corners.
      - 0 after the reroute
      - 18,525.2 (signoff)
      - ``closure.rst``
+   * - closure-6
+     - b9aa86c (mends ahead of the repair after routing; withdrawn in 45966f8)
+     - 2
+     - final database and GDS in 4 h 41 min from an empty folder; sign-off run signoff-closure-6 stopped before its end, lvs failed on 24 open mend split nets
+     - +8.1 global route, +11.8 final (flow's extraction)
+     - 0 final
+     - +1.3 (FF) final
+     - 0, 34.8% used
+     - 0 after the reroute; 24 nets open (signoff lvs)
+     - 17,759.5 placed
+     - ``closure.rst``
    * - eco-c5r
      - 8f6d3cf (ECO stages on closure-5r's final database)
      - 2

@@ -66,19 +66,24 @@ figure and cause:
   ECO on closure-5m inherits their cures.
 
 Release 1.0 needs `make signoff` from a clean checkout of its commit. From an
-empty build folder that was, with closure-5m's flow, the frozen build (about
+empty build folder that is, with closure-5m's flow, the frozen build (about
 7 h 20 min on this machine), the kit ECO (about 2 h 30 min) and the ECO's
 sign-off run (about 1 h 30 min), the frozen level's sign-off running beside
-the ECO's build: about 11 hours. The flow of commit 973d8e8 drops the mend
-stage's route, which took 1 h 45 min of it; from closure-5r's stage times
-that leaves about 9 h, not yet measured. No clean run has reached its end:
-the build folders of closure-5m and of the ECO on it were lost with the
-machine before the ECO's reroute finished, and a clean `make signoff` was
-started again in an empty folder at commit 0bcafc3, then brought to commit
-8a481b4 while its synthesis and placement ran, before any stage that the
-two commits between change. The figures here come
-from the build folder of the earlier runs, where every stage's stamp matched
-the committed files.
+the ECO's build: about 11 hours, longer than a run here can last (about six
+hours), and the build folder was lost with the machine four times running.
+No clean run has reached its end, and release 1.0 has not been made. The
+figures here come from the build folders of the earlier runs, where every
+stage's stamp matched the committed files.
+
+Run closure-6 (commit b9aa86c, a clean `make signoff` in an empty folder)
+tried a shorter order, with the mends on the first route's parasitics ahead
+of the repair after routing. It built the frozen database in 4 h 41 min with
+setup +11.8 ps at SS, but hold +1.3 ps at FF, 24 slew pins over the limit and,
+in its sign-off (run signoff-closure-6, stopped before its end), lvs failed
+on 24 mend split nets left open: the repair timed and routed the nets changed
+since the first route on that route's parasitics and guides
+(`runs/closure.rst`). Commit 45966f8 withdrew that order, and the flow is
+again closure-5m's.
 
 Since RTL freeze (commit a194e93) the RTL changed four times, each for a
 reason from a report or a failing test (`runs/closure.rst`): register slices
@@ -135,13 +140,11 @@ Known misses and weaknesses:
   to it). The ECO's reroute keeps the frozen route's guides for unchanged nets
   and lost 55 ps of setup against its repair's estimate (120 ps without
   them); a Vt stage after it takes the paths under 5 ps to SLVT.
-- Closure-5m's mends ran after the repair after routing, on the reroute's
-  parasitics, with their own hold repair and a route of every net again
-  (6,277 s). Since commit 973d8e8 they run
-  on the first route's parasitics ahead of that repair (stage `5_3_moves`),
-  whose hold repair and reroute then serve them, and the mend stage's route
-  is gone. No database has been built with that order yet, so the frozen
-  level's figures above are closure-5m's, made with the earlier order.
+- The mends run after the Vt stage, on the reroute's parasitics, with their
+  own hold repair and a route of every net again (6,277 s in closure-5m),
+  since their route of the changed nets alone stopped on DRT-1231. Run
+  closure-6 moved them ahead of the repair after routing to save that route,
+  and left 24 nets open; that order is withdrawn (commit 45966f8).
 - The first detailed route stops after the router's 2nd optimization
   iteration, the third pass, with markers left for the reroute after the
   repair to clear.
