@@ -223,7 +223,8 @@ quickly placed block 764 to 879 s, while CI checks that the scripts run and
 that the checks catch their faults, not the placement's quality or its
 slack. A run of `.ci/run` in a fresh clone of commit 71ac209 with an empty
 HOME passed in 997 s (17 minutes, against the aim of 20) beside a flow
-build, with global placement at 158 s and the repair after it at 179 s.
+build, with global placement at 158 s and the repair after it at 179 s, and
+one of commit 4932233 in 922 s beside a sign-off run.
 
 `make signoff` rebuilds both levels from a clean checkout: the frozen
 database to GDS in `build/flow`, and the late kit update's ECO on it in
