@@ -71,7 +71,7 @@ once, without draining, so the fabric must be held in reset with the block. Afte
 1. ``rst_ring_n`` rises. A ring word is taken from the fourth rising edge of ``clk_ring`` after the pin is
    seen high, and earlier words are dropped.
 2. ``rst_core_n`` rises. A stream beat can transfer from the fifth rising edge of ``clk_core`` after the
-   pin rises.
+   pin rises. Either reset may rise first.
 3. Software writes ``RING_BASE``, ``RING_SIZE``, ``FENCE_THRESHOLD`` and ``REGION_SIZE`` through the
    ring, then sets ``enable`` in ``CONTROL``. Until then the core stays idle.
 

@@ -243,8 +243,9 @@ Grants
 
 Chunks are granted in order from the ring's tail. A grant of ``n`` chunks that
 does not fit between the tail and the ring's end starts at offset 0, and the
-skipped chunks belong to the region that is granted. A grant waits while it
-would take more than the free chunks. The grants are:
+skipped chunks belong to the region that is granted. A tail that reaches the
+ring's end is offset 0, in ``TAIL``, in ``HEAD`` and as the end offset in
+header line 0. A grant waits while it would take more than the free chunks. The grants are:
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +390,8 @@ offset. A fence with the queue empty is dropped and sets the sticky status
 bit ``stray_fence``. A region close waits while the queue is full.
 
 When a block grant leaves fewer free chunks than the fence threshold, the
-region is closed after that block and marked partial. The following primitives
+region is closed after that block and marked partial, unless the block holds
+``prim_last``. The following primitives
 go into a new region over the same screen, which starts when the closing
 region's fence entry has been pushed.
 
@@ -405,7 +407,8 @@ Register ring
 -------------
 
 The ring node passes every word from ``ring_in`` to ``ring_out`` one
-``clk_ring`` cycle later. Words come in pairs, a command and then its data.
+``clk_ring`` cycle later. Words come in pairs, a command and then its data,
+with any number of idle cycles between them.
 Counting from the first rising edge of ``clk_ring`` at which ``rst_ring_n``
 is seen high, a word present at the fourth edge or later is taken, and words
 before that are dropped.
@@ -468,7 +471,8 @@ forwarded.
    * - ``0x14``
      - ``STATUS``
      - RO
-     - ``[0]`` region open (from its start until its fence entry is pushed),
+     - ``[0]`` region open (from its start, before its region grant, until its
+       fence entry is pushed),
        ``[1]`` ``index_mismatch``, ``[2]``
        ``stray_fence``, ``[3]`` ``axi_error``, ``[4]``
        ``last_region_failed``, ``[5]`` last region partial, ``[12:8]``
@@ -490,9 +494,12 @@ forwarded.
      - RO
      - ``[21:0]`` head offset
 
+Bits outside the fields are ignored when written and read as 0.
+
 All registers reset to 0. The read-only registers are copies of core
 state that are refreshed continuously across the clock crossing, so they lag
-the core by a few ``clk_ring`` cycles. Sticky bits are set in the core and
+the core by at most 16 ``clk_ring`` cycles, counted from the end of a ring
+reset. Sticky bits are set in the core and
 cleared only by a write of ``CONTROL[1]``, or by a core reset.
 ``last_region_failed`` and the partial bit describe the last region pushed and
 are replaced at each push.
@@ -509,6 +516,8 @@ within 16 ``clk_ring`` cycles of its command. The core uses them as follows:
   arrives in the same cycle as a region start applies from the next one.
 - Ring base and size are taken at a region start with no fence entry
   outstanding. The tail, head and used count then restart at offset 0.
+  Software writes ``RING_BASE`` and ``RING_SIZE`` only while ``enable`` is 0,
+  no region is open and no fence entry is outstanding.
 - Setting ``enable`` to 0 lets the open region run to its ``prim_last`` and
   stops the next one from starting.
 
@@ -532,7 +541,8 @@ Core reset alone
 ``vtx_ready`` and ``prim_ready`` are low after the third rising edge of
 ``clk_core`` once ``rst_core_n`` is low. A beat that transfers before they fall is discarded
 with the rest of the core state: the open block, the tile states, the combiner
-lines, the queues and the fence queue. ``fence_valid`` is ignored.
+lines, the queues and the fence queue. ``fence_valid`` is ignored. A fence is
+taken from the fourth rising edge of ``clk_core`` after ``rst_core_n`` rises.
 
 The AXI master is not reset with the rest, because the fabric is not. It
 issues no new address from the third rising edge of ``clk_core`` once
@@ -542,6 +552,8 @@ valid stays valid until it is accepted, and a data beat whose address has
 been accepted and which is not yet valid is sent with ``axi_wstrb`` 0.
 ``axi_bready`` stays high, and the master leaves reset only once every
 response has been taken.
+
+Responses to writes drained by a core reset set no status bit.
 
 After the core reset ends, the core keeps its configuration at 0, so it stays
 idle until a configuration register is written again through the ring. Each
@@ -603,5 +615,8 @@ Requests that meet
        and the closing region's entry stays in the queue.
    * - a configuration write and a region start in one cycle
      - The region starts with the configuration held before that cycle.
+   * - a region start and the fence that empties the fence queue
+     - The region continues the ring or restarts it at offset 0. Either is
+       allowed, and its header gives its place.
    * - a fence and a core reset
      - The fence is ignored.
