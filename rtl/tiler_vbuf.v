@@ -39,6 +39,7 @@ module tiler_vbuf (
   // record reads, two per vertex line
   reg [6:0]   read_address;
   reg         even_read;
+  reg         odd_read;
   reg         staged;
   reg         staged_odd;
   reg [255:0] even_record;
@@ -52,13 +53,14 @@ module tiler_vbuf (
   wire out_free = ~block_line_valid | block_line_ready;
 
   wire load_table = pending & granted & ~tables_done & out_free;
-  wire load_vertex = pending & granted & tables_done & staged & out_free;
+  wire load_vertex = pending & granted & tables_done & staged & (odd_read | ~staged_odd) & out_free;
   wire finish = load_vertex & read_done & ~even_read;
 
-  // the next pair is read only when the staged pair is sure to leave this cycle, so the
-  // read port never waits on block_line_ready
-  wire read_even = pending & ~read_done & ~even_read & (~staged | (granted & tables_done & ~block_line_valid));
-  wire read_odd = even_read & ~read_done;
+  // The SRAM output is not kept after a cycle without a read, so the odd record is read
+  // only when its line is sure to load at the next edge. The even record is held in a
+  // register, and the next pair starts as the staged one leaves.
+  wire read_even = pending & ~read_done & ~even_read & (~staged | odd_read);
+  wire read_odd = (even_read | staged) & ~read_done & ~odd_read & granted & tables_done & out_free;
   wire read = read_even | read_odd;
 
   // vertex buffers
@@ -149,9 +151,11 @@ module tiler_vbuf (
   always @(posedge clk) begin
     if (rst | close_valid) begin
       even_read <= 1'b0;
+      odd_read <= 1'b0;
       staged <= 1'b0;
     end else begin
       even_read <= read_even;
+      odd_read <= read_odd;
       staged <= even_read | (staged & ~load_vertex);
     end
   end
@@ -159,7 +163,7 @@ module tiler_vbuf (
   always @(posedge clk) begin
     if (even_read) begin
       even_record <= read_data;
-      staged_odd <= read_odd;
+      staged_odd <= ~read_done;
     end
   end
 
