@@ -391,7 +391,9 @@ bit ``stray_fence``. A region close waits while the queue is full.
 When a block grant leaves fewer free chunks than the fence threshold, the
 region is closed after that block and marked partial. The following primitives
 go into a new region over the same screen, which starts when the closing
-region's fence entry has been pushed.
+region's fence entry has been pushed. The continuation starts whatever
+``enable`` holds and keeps the closing region's width, height, threshold, ring
+base and size.
 
 Write responses
 ---------------
@@ -505,8 +507,10 @@ or ``REGION_SIZE`` is carried to the core, with all five registers together,
 within 16 ``clk_ring`` cycles of its command. The core uses them as follows:
 
 - While ``enable`` is 1 and no region is open, a new region starts. Width,
-  height and the threshold are taken at region start. A configuration that
-  arrives in the same cycle as a region start applies from the next one.
+  height and the threshold are taken at the start of every region other than
+  the continuation of a partial close, which takes nothing from the
+  configuration. A configuration that arrives in the same cycle as a region
+  start applies from the next one.
 - Ring base and size are taken at a region start with no fence entry
   outstanding. The tail, head and used count then restart at offset 0.
 - Setting ``enable`` to 0 lets the open region run to its ``prim_last`` and

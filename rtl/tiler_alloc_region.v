@@ -96,8 +96,8 @@ module tiler_alloc_region (
 
   assign region_open = (state != IDLE);
 
-  // ring base and size are taken only with every earlier region fenced
-  assign restart = (state == IDLE) & config_enable & (fence_count == 5'd0);
+  // ring base and size are taken only with every earlier region fenced, and never by a continuation
+  assign restart = (state == IDLE) & ~partial & config_enable & (fence_count == 5'd0);
 
   // tile state at region start: slot 0 of the tile's first chunk, outside the region 0
   wire [271:0] init_words;
@@ -175,12 +175,15 @@ module tiler_alloc_region (
         failed <= 1'b1;
 
       case (state)
-        // start: take the configuration held before this cycle
+        // A region closed partial continues at once with its own values, whatever enable
+        // holds. Any other region takes the configuration held before this cycle.
         IDLE: begin
-          if (config_enable) begin
-            width <= config_width;
-            height <= config_height;
-            threshold <= config_threshold;
+          if (partial | config_enable) begin
+            if (~partial) begin
+              width <= config_width;
+              height <= config_height;
+              threshold <= config_threshold;
+            end
             blocks <= 32'd0;
             partial <= 1'b0;
             failed <= 1'b0;
