@@ -40,18 +40,27 @@ module tiler_ring_core (
   wire       request_seen;
   wire       acknowledge_seen;
   reg  [1:0] settle;
+  reg        request_last;
+  reg        owed;
+
+  // Both handshakes are reset only with both domains, so a core reset never changes held
+  // words under a capture and the core still sees the requests made while it is in reset.
+  wire handshake_reset = rst & full_reset;
 
   tiler_sync request_sync (
     .clk(clk),
-    .rst(rst),
+    .rst(handshake_reset),
     .d(config_request),
     .q(request_seen)
   );
 
   // The acknowledge is high through reset and until the synchroniser has settled,
   // so a request already pending when the core leaves reset is answered without a capture.
+  // A request that rises against this acknowledge was started in the reset, before the node
+  // saw the acknowledge, and is loaded once the core has settled. Its words stay held until
+  // then, because the node starts no other transfer before the acknowledge falls.
   wire settled = settle[1];
-  wire capture = settled & request_seen & ~config_acknowledge;
+  wire capture = settled & ((request_seen & ~config_acknowledge) | owed);
 
   always @(posedge clk) begin
     if (rst) begin
@@ -60,6 +69,16 @@ module tiler_ring_core (
     end else begin
       settle <= {settle[0], 1'b1};
       config_acknowledge <= ~settled | request_seen;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (handshake_reset) begin
+      request_last <= 1'b0;
+      owed <= 1'b0;
+    end else begin
+      request_last <= request_seen;
+      owed <= (owed & ~settled) | (request_seen & ~request_last & config_acknowledge);
     end
   end
 
@@ -85,13 +104,10 @@ module tiler_ring_core (
     end
   end
 
-  // Status is sent again as soon as the last copy is acknowledged. Its handshake is reset
-  // only with both domains, so a core reset never changes held words under a capture.
-  wire status_reset = rst & full_reset;
-
+  // status is sent again as soon as the last copy is acknowledged
   tiler_sync acknowledge_sync (
     .clk(clk),
-    .rst(status_reset),
+    .rst(handshake_reset),
     .d(status_acknowledge),
     .q(acknowledge_seen)
   );
@@ -99,7 +115,7 @@ module tiler_ring_core (
   wire send = ~status_request & ~acknowledge_seen;
 
   always @(posedge clk) begin
-    if (status_reset)
+    if (handshake_reset)
       status_request <= 1'b0;
     else if (send)
       status_request <= 1'b1;
