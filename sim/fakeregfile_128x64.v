@@ -11,6 +11,8 @@ module fakeregfile_128x64 (
 );
 
   reg [63:0] mem [0:127];
+  reg [63:0] noise;
+  integer seed = 12864;
 
   always @(posedge wclk) begin
     if (wen_in)
@@ -19,8 +21,15 @@ module fakeregfile_128x64 (
 
   // a read in the cycle of a write to the same word returns the old word
   always @(posedge rclk) begin
-    if (ren_in)
+    if (ren_in) begin
       rdata_out <= mem[raddr_in];
+    end else begin
+      // The output is undefined after an edge without a read. Four-state simulators keep the X, and
+      // two-state ones, which give X a fixed value, see fresh noise at every such edge.
+      noise[31:0] = $random(seed);
+      noise[63:32] = $random(seed);
+      rdata_out <= noise ^ {64{1'bx}};
+    end
   end
 
 endmodule
