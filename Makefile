@@ -483,6 +483,34 @@ reset-x-fault: $(RESET_NETLIST) | $(SIM_LIBS)
 	@grep -q "^FAIL  settled  vtx_ready = x" $(GATESIM)/unreset/check.txt || { echo "reset_x did not name vtx_ready"; exit 1; }
 	@echo "reset_x rejected the unreset output"
 
+# The bench at another lane count, e.g. make bench-lanes LANES=6 TESTS="bigring smallring", for the
+# rates and lane-dependent cases that the sign-off runs check only at the default. Verilator sets a
+# parameter only on the top module, which is the bench, so the build takes a copy of the top with
+# LANES as its default. Each test runs with its plusargs from design.json, and the target fails
+# unless every run ends with BENCH PASS.
+TESTS ?= bigring
+BENCH_LANES := build/bench-lanes$(LANES)
+BENCH_MODELS := sim/fakeram7_64x256.v sim/fakeram7_256x34.v sim/fakeregfile_128x64.v sim/cells/ICGx2_ASAP7_75t_R.v
+
+bench-lanes:
+	@mkdir -p $(BENCH_LANES)
+	sed 's/^  parameter LANES = [0-9]*$$/  parameter LANES = $(LANES)/' rtl/tiler.v > $(BENCH_LANES)/tiler.v
+	@grep -q '^  parameter LANES = $(LANES)$$' $(BENCH_LANES)/tiler.v || { echo "no LANES default set in rtl/tiler.v"; exit 1; }
+	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD --x-initial unique --x-assign unique --top-module tiler_tb --Mdir $(BENCH_LANES)/obj \
+	  -o bench $(BENCH_MODELS) $(filter-out rtl/tiler.v,$(VERILOG_FILES)) $(BENCH_LANES)/tiler.v tb/tiler_tb.sv \
+	  > $(BENCH_LANES)/build.log 2>&1 || { tail -20 $(BENCH_LANES)/build.log; exit 1; }
+	@failed=0; for test in $(TESTS); do \
+	  args=$$(python3 -c "import json, sys; runs = json.load(open('design.json'))['bench']['plusargs']; \
+	    print(next((r for r in runs if r.split()[0] == '+test=' + sys.argv[1]), '+test=' + sys.argv[1]))" $$test); \
+	  $(BENCH_LANES)/obj/bench +verilator+seed+1 $$args > $(BENCH_LANES)/$$test.log 2>&1; status=$$?; \
+	  grep -E "^(rate|drain) " $(BENCH_LANES)/$$test.log; grep -m 10 "^ERROR" $(BENCH_LANES)/$$test.log; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(BENCH_LANES)/$$test.log | tail -1); \
+	  echo "LANES=$(LANES) $$args: $${verdict:-no verdict, exit $$status}"; \
+	  if [ $$status -ne 0 ] || [ "$$verdict" != "BENCH PASS" ] || grep -q "^BENCH FAIL" $(BENCH_LANES)/$$test.log; then \
+	    failed=1; fi; \
+	done; exit $$failed
+
 CHECK_DB ?= $(BUILD)/3_3_detail.odb
 
 # The check must also reject a signal wire in a reserved M7 stripe and an SLVT share above

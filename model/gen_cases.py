@@ -16,8 +16,10 @@ OP = {"prim": 0x01, "delay": 0x02, "write": 0x03, "fence": 0x04, "stray": 0x05,
 
 RATE_OPEN = 1
 RATE_CLOSE = 2
+RATE_EACH = 1
 
 WORKLOAD = 1
+FIXED_RESPONSE = 2
 SCREEN_WIDTH = 2048
 SCREEN_HEIGHT = 1024
 
@@ -191,8 +193,8 @@ class Case:
                 flags, period, low, high = (tuple(event[1:]) + (0, 0, 0))[:4]
                 word |= high << 24 | low << 16 | period << 8 | flags
             elif kind == "rate" or (kind == "drain" and event[1] == RATE_OPEN):
-                action, number, label = event[1:]
-                word |= int.from_bytes(label.encode("ascii"), "big") << 32 | number << 8 | action
+                action, number, label, flags = (tuple(event[1:]) + (0,))[:4]
+                word |= int.from_bytes(label.encode("ascii"), "big") << 32 | flags << 16 | number << 8 | action
             elif kind == "drain":
                 action, allowed, entries = event[1:]
                 word |= entries << 64 | allowed << 32 | action
@@ -439,7 +441,38 @@ def bigring():
     c.wait(7)
     c.check(tm.STATUS, 0x1F3E)
     c.fence_all()
+
+    # the region that enable started at the last push ends with one primitive, and the mesh follows
+    c.add("write", tm.CONTROL, 0)
+    c.prim((400, 401, 402), box(0, 0, 127, 127), last=True)
+    c.wait(8)
+    c.fence_all()
+    mesh(c, 0x20000, 20000)
     return c
+
+
+# A mesh of 3,072 triangles with one new vertex each, in blocks of 32 primitives and 34 vertices, on the
+# smallest threshold of a full-screen region. Each box is 48 pixels square at a random place in an 8 x 8-tile
+# window, so a block covers about 64 tiles with one entry each, in 64 combiner lines, and every tile fills a
+# chunk in the same block once in seven. The fabric is always ready and the streams never pause, and both the
+# primitives and the vertex beats must keep to two cycles each.
+def mesh(c, base_page, first_index):
+    c.mode(0, 0, 0, 2, FIXED_RESPONSE)
+    c.configure(base_page, smallest_ring(64, 32) + 200, threshold(64, 32), 64, 32)
+    count = 3072
+    for i in range(count):
+        if i == 0:
+            c.add("rate", RATE_OPEN, 9, "mesh", RATE_EACH)
+        if i == count - 1:
+            c.add("rate", RATE_CLOSE, 9, "mesh")
+        a = first_index + i
+        indices = (a + 1, a, a + 2) if i % 2 else (a, a + 1, a + 2)
+        x = c.random.randrange(0, 256)
+        y = c.random.randrange(0, 256)
+        c.prim(indices, box(x, y, x + 48, y + 48), last=(i == count - 1))
+    c.wait(c.machine.pushed)
+    c.check(tm.STATUS, 0x1F3E)
+    c.fence_all()
 
 
 # sixteen fences outstanding, and a region close that waits for the seventeenth

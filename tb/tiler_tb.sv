@@ -304,6 +304,7 @@ module tiler_tb;
   int mode_aw_low = 0;
   int mode_w_low = 0;
   int mode_b_delay = 0;
+  bit mode_b_fixed = 1'b0;
   bit measuring = 1'b0;
   bit hold_w = 1'b0;
   bit hold_b = 1'b0;
@@ -362,9 +363,11 @@ module tiler_tb;
   // Drain windows open and close in the same way. Their allowance, in cycles, and the tile-list entries of
   // their blocks come from the stimulus, and the lines that the write channel carries inside are counted.
   bit rate_drain = 1'b0;
+  bit rate_each = 1'b0;
   longint drain_allowed = 0;
   longint drain_entries = 0;
   bit window_drain [$];
+  bit window_each [$];
   longint window_allowed [$];
   longint window_entries [$];
 
@@ -511,8 +514,12 @@ module tiler_tb;
         $display("note: write %0d to chunk %0d gets a slave error response", writes_done, chunk);
       end
     end
-    // responses stay in order with a latency of up to mode_b_delay cycles
-    due = cycle + 1 + (mode_b_delay > 0 ? longint'($urandom_range(mode_b_delay)) : 0);
+    // Responses stay in order with a latency of up to mode_b_delay cycles. A fixed latency puts each response
+    // exactly mode_b_delay edges after the write completes.
+    if (mode_b_fixed)
+      due = cycle + (mode_b_delay > 1 ? longint'(mode_b_delay) - 1 : 0);
+    else
+      due = cycle + 1 + (mode_b_delay > 0 ? longint'($urandom_range(mode_b_delay)) : 0);
     last_b_due = due > last_b_due ? due : last_b_due;
     b_due.push_back(last_b_due);
     b_error.push_back(error_response);
@@ -1215,6 +1222,7 @@ module tiler_tb;
       window_end.push_back(cycle);
       window_prims.push_back(rate_prims);
       window_drain.push_back(rate_drain);
+      window_each.push_back(rate_each);
       window_allowed.push_back(drain_allowed);
       window_entries.push_back(drain_entries);
       rate_start = -1;
@@ -1592,8 +1600,12 @@ module tiler_tb;
       foreach (vertex_cycle[k])
         if (vertex_cycle[k] > window_start[i] && vertex_cycle[k] <= window_end[i])
           vertices++;
-      // each stream is limited to one item every two cycles on its own, so the busier stream sets the allowance
-      allowed = 2 * (window_prims[i] > vertices ? window_prims[i] : vertices);
+      // Each stream is limited to one item every two cycles on its own, so the busier stream sets the
+      // allowance. A window that holds each stream to the rate is allowed two cycles for every item of either.
+      if (window_each[i])
+        allowed = 2 * (window_prims[i] < vertices ? window_prims[i] : vertices);
+      else
+        allowed = 2 * (window_prims[i] > vertices ? window_prims[i] : vertices);
       $display("rate %s: %0d cycles from cycle %0d to %0d, %0d primitives, %0d vertex beats, %0.3f cycles a primitive, %0.3f a vertex, %0d allowed",
                window_label[i], cycles, window_start[i], window_end[i], window_prims[i], vertices,
                real'(cycles) / real'(window_prims[i]), real'(cycles) / real'(vertices), allowed);
@@ -1775,6 +1787,7 @@ module tiler_tb;
           if (op[7:0] == 8'd1) begin
             rate_label = $sformatf("%0s", op[95:32]);
             rate_drain = op[127:120] == OP_DRAIN;
+            rate_each = op[16];
             rate_opening = 1'b1;
           end else begin
             drain_allowed = longint'(op[63:32]);
@@ -1788,6 +1801,7 @@ module tiler_tb;
           mode_w_low = int'(op[23:16]);
           mode_b_delay = int'(op[31:24]);
           measuring = op[32];
+          mode_b_fixed = op[33];
         end
         OP_END: finish_run();
         default: begin
