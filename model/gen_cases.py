@@ -315,6 +315,7 @@ def regions():
     c.check(tm.CONTROL, 0xFFFFFFFF)
     c.fence()
     c.check(tm.STATUS, 0x1F3F)
+    continuation_config(c, 0x0B000, 1000)
     return c
 
 
@@ -377,6 +378,85 @@ def smallring(lanes):
     c.check(tm.STATUS, 0x1F3E)
     c.fence_all()
     return c
+
+
+# One region of many blocks on the smallest ring for its size, so that the threshold closes it partial
+# again and again. Each block holds 31 primitives of a strip with two new vertices each, 63 vertices and 34
+# chunks, and every fourth primitive covers the whole region. Each push is fenced 200 to 600 cycles after
+# the bench sees it. Actions run before the primitives whose numbers key them.
+def threshold_region(c, count, first_index, width, height, actions=None):
+    actions = actions or {}
+    for k in range(count):
+        if k in actions:
+            actions[k]()
+        a = first_index + 2 * k
+        if k % 4 == 3:
+            rect = box(0, 0, 4095, 4095)
+        else:
+            x = c.random.randrange(0, 32 * width)
+            y = c.random.randrange(0, 32 * height)
+            rect = box(x, y, x + c.random.randrange(0, 40), y + c.random.randrange(0, 40))
+        pushed = c.machine.pushed
+        c.prim((a, a + 1, a + 2), rect, last=(k == count - 1))
+        if c.machine.pushed > pushed and k < count - 1:
+            c.wait(c.machine.pushed)
+            c.delay(c.random.randrange(200, 601))
+            c.fence_all()
+    c.wait(c.machine.pushed)
+    if not c.agree():
+        raise tm.StimulusError("%s: the allocator orders close the region differently" % c.name)
+
+
+# Enable is cleared, and a region that it started at the last push ends with one primitive, so that the
+# next configuration starts nothing before its CONTROL write.
+def settle(c, index):
+    c.add("write", tm.CONTROL, 0)
+    if c.machine.region is not None:
+        c.prim((index, index + 1, index + 2), box(0, 0, 31, 31), last=True)
+        c.wait(c.machine.pushed)
+    c.fence_all()
+
+
+# A region closed partial continues while enable is 0, after CONTROL = 0 is written at its 41st primitive
+# (how = "control"), or after a ring reset there (how = "ring"). Each continuation keeps the region's 4 x 4
+# size and threshold, and the core stays idle after its last primitive.
+def continuation_case(c, how, base_page, first_index):
+    settle(c, first_index - 3)
+    c.configure(base_page, smallest_ring(4, 4), threshold(4, 4), 4, 4)
+    if how == "control":
+        action = lambda: c.add("write", tm.CONTROL, 0)
+    else:
+        action = lambda: c.add("ring_reset")
+    before = c.machine.pushed
+    threshold_region(c, 400, first_index, 4, 4, {40: action})
+    if c.machine.pushed - before < 3 or not any(r.partial for r in c.machine.regions[before:]):
+        raise tm.StimulusError("%s: the region is not closed partial" % c.name)
+    c.delay(300)
+    c.check(tm.STATUS, 0x1F3F)
+    c.check(tm.REGIONS, 0xFFFFFFFF)
+    c.check(tm.CONTROL, 0xFFFFFFFF)
+    c.fence_all()
+
+
+# REGION_SIZE and FENCE_THRESHOLD written while a 4 x 4 region is open, on a ring and threshold that a 6 x 5
+# region needs. Its continuation stays 4 x 4 and keeps the threshold taken at its start, under which its
+# three blocks close it whole (the new threshold of 390 would close it after two). The next region after
+# its last primitive takes the new values.
+def continuation_config(c, base_page, first_index):
+    settle(c, first_index - 3)
+    c.configure(base_page, smallest_ring(6, 5), threshold(6, 5), 4, 4)
+    before = c.machine.pushed
+    threshold_region(c, 250, first_index, 4, 4, {
+        40: lambda: c.add("write", tm.REGION_SIZE, 6 | 5 << 8),
+        41: lambda: c.add("write", tm.FENCE_THRESHOLD, 390)})
+    regions = c.machine.regions[before:]
+    if not regions[0].partial or any((r.width, r.height, r.threshold) != (4, 4, threshold(6, 5)) for r in regions):
+        raise tm.StimulusError("%s: the region does not continue in its own size" % c.name)
+    c.fence_all()
+    c.random_prims(20, 6, 5, 40)
+    c.wait(c.machine.pushed)
+    c.check(tm.STATUS, 0x1F3E)
+    c.fence_all()
 
 
 # Chunk offsets past bit 12 of the ring, a tile list that passes 511 entries, and a ring and threshold of
@@ -495,6 +575,7 @@ def fences16():
     c.wait(18)
     c.fence_all()
     c.check(tm.STATUS, 0x1F3E)
+    continuation_case(c, "ring", 0x00400, 1000)
     return c
 
 
@@ -907,6 +988,7 @@ def mixed():
     c.wait(4)
     c.fence_all()
     c.check(tm.STATUS, 0x1F3E)
+    continuation_case(c, "control", 0x06800, 10000)
     return c
 
 

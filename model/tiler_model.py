@@ -10,6 +10,8 @@ COUNT_MAX = 511
 TILE_SHIFT = 5
 CHUNKS_PER_PAGE = 64
 ENABLE_IN_RESET = 0x10
+# core reset kinds that come with a ring reset: at once, and over exactly two and three clk_core edges
+BOTH_RESETS = (3, 5, 6)
 
 CONTROL = 0x00
 RING_BASE = 0x04
@@ -157,6 +159,7 @@ class Machine:
         self.alloc = Allocator(self.variant)
         self.queue = []
         self.closing = None
+        self.continuing = None
         self.pushed = 0
         self.region = None
         self.next_number = 0
@@ -186,6 +189,13 @@ class Machine:
     def try_start(self):
         if self.region is not None or self.closing is not None:
             return
+        # the continuation of a partial close keeps its region's shape, threshold and ring, whatever enable holds
+        follow = self.continuing
+        self.continuing = None
+        if follow is not None:
+            self.region = Region(self.epoch, self.next_number, follow.width, follow.height, follow.threshold)
+            self.start_region()
+            return
         if not self.enabled():
             return
         config = self.core_config
@@ -204,6 +214,9 @@ class Machine:
             raise StimulusError("ring changed with fences outstanding")
         self.region = Region(self.epoch, self.next_number, width, height,
                              config[FENCE_THRESHOLD] & 0x3FFFFF)
+        self.start_region()
+
+    def start_region(self):
         self.region.ring_chunks = self.alloc.size
         if self.error_armed:
             self.region.failed = True
@@ -243,6 +256,7 @@ class Machine:
         self.regions.append(region)
         self.region = None
         self.closing = region
+        self.continuing = region if partial else None
         self.try_push()
 
     def try_push(self):
@@ -406,7 +420,7 @@ class Machine:
             self.aborting = False
             self.epoch += 1
             self.core_reset_state()
-            if self.abort_kind & 3 == 3:
+            if self.abort_kind & 0xF in BOTH_RESETS:
                 for offset in CONFIG_REGISTERS:
                     self.registers[offset] = 0
             if event[1] is not None:
