@@ -894,6 +894,10 @@ def reset_case(name, seed, kind):
     c.random_prims(20, 16, 8, 40)
     c.wait(2)
     c.fence()
+    if kind == 3:
+        overlap_resets(c)
+    if kind == 2:
+        early_writes(c)
     if kind == 1:
         c.add("core_reset", 4)
         c.strip(120, 6000, 8, 40, step=8)
@@ -905,6 +909,37 @@ def reset_case(name, seed, kind):
         c.check(tm.STATUS, 0x1F3E)
         c.fence()
     return c
+
+
+# Both resets over exactly three and then exactly two rising edges of clk_core (kinds 6 and 5), each with
+# data beats owed for two accepted addresses, and a region in the configuration written after each.
+def overlap_resets(c):
+    for kind in (6, 5):
+        c.add("core_reset", kind)
+        c.random_prims(200, 16, 8, 64, last=False)
+        c.add("resume", None)
+        for offset, value in ((tm.RING_BASE, 0x04800), (tm.RING_SIZE, 64), (tm.FENCE_THRESHOLD, threshold(16, 8)),
+                              (tm.REGION_SIZE, 16 | 8 << 8)):
+            c.add("write", offset, value, 0)
+        c.add("write", tm.CONTROL, 1, 40)
+        c.random_prims(60, 16, 8, 40)
+        c.wait(1)
+        c.check(tm.REGIONS, 0xFFFFFFFF)
+        c.check(tm.STATUS, 0x1F3E)
+        c.fence()
+
+
+# With the block configured and idle, a core reset falls 12.2, 12.5 and 12.8 ns before the clk_ring edge that
+# takes the data word of a CONTROL = 1 write (kind 7), and the region after it must start.
+def early_writes(c):
+    for lead in (122, 125, 128):
+        c.delay(300)
+        c.add("core_reset", 7 | tm.ENABLE_IN_RESET, lead)
+        c.add("resume", None)
+        c.random_prims(30, 16, 8, 40)
+        c.wait(1)
+        c.check(tm.STATUS, 0x1F3E)
+        c.fence()
 
 
 # ring reset in mid-region: the core finishes the region and then stays idle

@@ -627,7 +627,7 @@ module tiler_tb;
       @(core_tick);
       // the master tells a reset of both domains through a synchroniser, so it gets one edge more than the streams
       if (fabric_reset) begin
-        if (reset_phase == 1 && cycle >= reset_fall_cycle + 4 && (s_awvalid || s_wvalid)) begin
+        if (reset_phase == 1 && !overlap_fabric_reset && cycle >= reset_fall_cycle + 4 && (s_awvalid || s_wvalid)) begin
           if (reset_valid_cycles == 0)
             fail($sformatf("axi_awvalid %0d (address %010h) axi_wvalid %0d at edge %0d of a reset of both domains",
                            s_awvalid, s_awaddr, s_wvalid, cycle - reset_fall_cycle + 1));
@@ -1289,8 +1289,197 @@ module tiler_tb;
   task automatic core_reset_start(input int kind, input bit enable_in_reset, input int resume_vertex, input int period,
                                   input int low, input int high, input int next_limit);
     fork
-      core_reset_scenario(kind, enable_in_reset, resume_vertex, period, low, high, next_limit);
+      if (kind == 5 || kind == 6)
+        overlap_reset_scenario(kind - 3, resume_vertex, next_limit);
+      else if (kind == 7)
+        early_write_scenario(period, resume_vertex, next_limit);
+      else
+        core_reset_scenario(kind, enable_in_reset, resume_vertex, period, low, high, next_limit);
     join_none
+  endtask
+
+  // bookkeeping at the first edge of a core reset and at its end
+  task automatic core_reset_entered(input int resume_vertex, input int next_limit);
+    reset_fall_cycle = cycle;
+    reset_phase = 1;
+    abort_stream = 1'b1;
+    source_reset = 1'b1;
+    stream_hold = 1'b1;
+    poll_enable = 1'b0;
+    vertex_resume = resume_vertex;
+    vertex_limit = next_limit;
+  endtask
+
+  task automatic core_reset_left();
+    epoch++;
+    regions_decoded = 0;
+    regions_fenced = 0;
+    next_start = 0;
+    live_start.delete();
+    live_length.delete();
+    live_end.delete();
+    live_number.delete();
+    region_header_chunk.delete();
+  endtask
+
+  // Both resets that overlap at exactly two or three rising edges of clk_core, with data beats owed for two
+  // accepted addresses. rst_ring_n falls before the seventh edge of the core reset and stays low for four
+  // clk_ring cycles. With two edges the fabric stays up and the master must drain, with three the fabric is
+  // reset from the third edge until the fourth edge after rst_core_n rises, and from that edge on the
+  // master must show nothing from before the reset.
+  bit overlap_fabric_reset = 1'b0;
+
+  task automatic overlap_reset_scenario(input int edges, input int resume_vertex, input int next_limit);
+    int waited;
+    longint rise_edge;
+    $display("both resets over %0d edges armed at cycle %0d", edges, cycle);
+    hold_w = 1'b1;
+    waited = 0;
+    while (!(aw_count >= w_count + 2 && s_wvalid) && waited < 50000) begin
+      @(core_tick);
+      waited++;
+    end
+    if (waited >= 50000)
+      fail("both resets: two addresses with their data beats owed never came");
+    ring_acquire();
+    @(core_tick);
+    #(period_ns - DRIVE_DELAY - 0.2);
+    rst_core_n = 1'b0;
+    $display("rst_core_n falls at cycle %0d: aw %0d w %0d b %0d, %0d data beats owed", cycle, aw_count, w_count,
+             b_count, aw_count - w_count);
+    @(core_tick);
+    core_reset_entered(resume_vertex, next_limit);
+    repeat (2) @(core_tick);
+    w_valid_at_grace = axi_wvalid;
+    w_grace_beat_seen = 1'b0;
+    idle_window = 1'b1;
+    repeat (3) @(core_tick);
+    #(period_ns - DRIVE_DELAY - 0.2);
+    rst_ring_n = 1'b0;
+    ring_reset_window = 1'b1;
+    pending_base_page = 0;
+    pending_pages = 0;
+    fork
+      begin
+        @(ring_tick);
+        repeat (3) @(ring_tick);
+        #(2.7);
+        rst_ring_n = 1'b1;
+        $display("rst_ring_n rises at cycle %0d", cycle);
+      end
+    join_none
+    repeat (edges) begin
+      @(core_tick);
+      // the fabric is reset from the third edge that sees both resets low
+      if (edges == 3 && cycle == reset_fall_cycle + 7) begin
+        overlap_fabric_reset = 1'b1;
+        both_reset = 1'b1;
+        fabric_reset = 1'b1;
+        axi_awready = 1'b0;
+        axi_wready = 1'b0;
+        axi_bvalid = 1'b0;
+      end
+    end
+    present_prim = 1'b1;
+    present_vertex = 1'b1;
+    first_cycle_offer = 1'b0;
+    source_reset = 1'b0;
+    reset_rise_cycle = cycle;
+    reset_phase = 2;
+    #(0.25);
+    rst_core_n = 1'b1;
+    $display("rst_core_n rises after edge %0d of the core reset, %0d of them with rst_ring_n low", cycle - reset_fall_cycle + 1,
+             edges);
+    core_reset_left();
+
+    // edges after the rise, counted from the first one that sees rst_core_n high
+    for (int edge_number = 1; edge_number <= 64; edge_number++) begin
+      @(core_tick);
+      if (edges == 3 && edge_number == 3) begin
+        #(0.01);
+        fabric_reset = 1'b0;
+        overlap_fabric_reset = 1'b0;
+        axi_awready = !hold_aw;
+        axi_wready = 1'b1;
+        hold_w = 1'b0;
+        $display("the fabric leaves reset at edge 4 after rst_core_n rose");
+      end else if (edges == 3 && edge_number >= 4 && (s_awvalid || s_wvalid)) begin
+        fail($sformatf("edge %0d after rst_core_n rose from both resets over three edges: axi_awvalid %0d (address %010h) axi_wvalid %0d (axi_wstrb %016h) with no address accepted since",
+                       edge_number, s_awvalid, s_awaddr, s_wvalid, s_wstrb));
+      end
+      if (edges == 2 && edge_number == 8)
+        hold_w = 1'b0;
+      if (edge_number == 9) begin
+        reset_phase = 0;
+        both_reset = 1'b0;
+      end
+    end
+    while (!rst_ring_n)
+      @(ring_tick);
+    wait_ring(6);
+    ring_reset_window = 1'b0;
+    ring_release();
+    wait_ring(12);
+    poll_enable = 1'b1;
+    $display("both resets over %0d edges done at cycle %0d: aw %0d w %0d b %0d", edges, cycle, aw_count, w_count, b_count);
+  endtask
+
+  // A core reset that falls a set time before the clk_ring edge that takes the data word of a CONTROL = 1
+  // write, with the block idle and configured, held for 400 clk_core cycles. The write must be carried to
+  // the core when the reset ends, so a region is open 40 clk_ring cycles later. The lead is given in tenths
+  // of a nanosecond.
+  task automatic early_write_scenario(input int lead, input int resume_vertex, input int next_limit);
+    reg [31:0] command;
+    reg [31:0] command_back;
+    reg [31:0] data_back;
+    reg [31:0] status;
+    bit ok;
+    command = {1'b1, 1'b0, 6'd0, NODE, REG_CONTROL};
+    ring_acquire();
+    @(ring_tick);
+    fork
+      begin
+        // ring_pair drives the command after the next ring edge, so its data word is taken two edges later
+        #(3.0 * ring_period - 1.0 - real'(lead) / 10.0);
+        rst_core_n = 1'b0;
+        $display("rst_core_n falls at cycle %0d, %0.1f ns before the ring edge that takes CONTROL = 1", cycle,
+                 real'(lead) / 10.0);
+        @(core_tick);
+        core_reset_entered(resume_vertex, next_limit);
+        repeat (2) @(core_tick);
+        w_valid_at_grace = axi_wvalid;
+        w_grace_beat_seen = 1'b0;
+        idle_window = 1'b1;
+      end
+    join_none
+    ring_pair(command, 32'd1, command_back, data_back, ok);
+    if (ok && (command_back != (command | 32'h4000_0000) || data_back != 32'd1))
+      fail($sformatf("ring write of CONTROL came back as %08h %08h", command_back, data_back));
+    ring_release();
+    if (reset_phase != 1)
+      fail("bench: the core reset did not start before the CONTROL write came back");
+    stream_hold = 1'b0;
+    while (cycle < reset_fall_cycle + 399)
+      @(core_tick);
+    present_prim = 1'b1;
+    present_vertex = 1'b1;
+    first_cycle_offer = 1'b1;
+    source_reset = 1'b0;
+    @(core_tick);
+    reset_rise_cycle = cycle;
+    reset_phase = 2;
+    #(0.25);
+    rst_core_n = 1'b1;
+    idle_window = 1'b0;
+    core_reset_left();
+    repeat (9) @(core_tick);
+    reset_phase = 0;
+    wait_ring(40);
+    ring_access(1'b0, REG_STATUS, 32'd0, status);
+    if (!status[0])
+      fail($sformatf("STATUS reads %08h 40 clk_ring cycles after a core reset that fell %0.1f ns before CONTROL = 1 was taken: no region started",
+                     status, real'(lead) / 10.0));
+    poll_enable = 1'b1;
   endtask
 
   // Kinds: 1 a data beat waiting for its accepted address, 2 responses owed, 3 both resets, 4 an address held
