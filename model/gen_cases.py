@@ -16,8 +16,10 @@ OP = {"prim": 0x01, "delay": 0x02, "write": 0x03, "fence": 0x04, "stray": 0x05,
 
 RATE_OPEN = 1
 RATE_CLOSE = 2
+RATE_EACH = 1
 
 WORKLOAD = 1
+FIXED_RESPONSE = 2
 SCREEN_WIDTH = 2048
 SCREEN_HEIGHT = 1024
 
@@ -191,8 +193,8 @@ class Case:
                 flags, period, low, high = (tuple(event[1:]) + (0, 0, 0))[:4]
                 word |= high << 24 | low << 16 | period << 8 | flags
             elif kind == "rate" or (kind == "drain" and event[1] == RATE_OPEN):
-                action, number, label = event[1:]
-                word |= int.from_bytes(label.encode("ascii"), "big") << 32 | number << 8 | action
+                action, number, label, flags = (tuple(event[1:]) + (0,))[:4]
+                word |= int.from_bytes(label.encode("ascii"), "big") << 32 | flags << 16 | number << 8 | action
             elif kind == "drain":
                 action, allowed, entries = event[1:]
                 word |= entries << 64 | allowed << 32 | action
@@ -313,6 +315,7 @@ def regions():
     c.check(tm.CONTROL, 0xFFFFFFFF)
     c.fence()
     c.check(tm.STATUS, 0x1F3F)
+    continuation_config(c, 0x0B000, 1000)
     return c
 
 
@@ -377,6 +380,85 @@ def smallring(lanes):
     return c
 
 
+# One region of many blocks on the smallest ring for its size, so that the threshold closes it partial
+# again and again. Each block holds 31 primitives of a strip with two new vertices each, 63 vertices and 34
+# chunks, and every fourth primitive covers the whole region. Each push is fenced 200 to 600 cycles after
+# the bench sees it. Actions run before the primitives whose numbers key them.
+def threshold_region(c, count, first_index, width, height, actions=None):
+    actions = actions or {}
+    for k in range(count):
+        if k in actions:
+            actions[k]()
+        a = first_index + 2 * k
+        if k % 4 == 3:
+            rect = box(0, 0, 4095, 4095)
+        else:
+            x = c.random.randrange(0, 32 * width)
+            y = c.random.randrange(0, 32 * height)
+            rect = box(x, y, x + c.random.randrange(0, 40), y + c.random.randrange(0, 40))
+        pushed = c.machine.pushed
+        c.prim((a, a + 1, a + 2), rect, last=(k == count - 1))
+        if c.machine.pushed > pushed and k < count - 1:
+            c.wait(c.machine.pushed)
+            c.delay(c.random.randrange(200, 601))
+            c.fence_all()
+    c.wait(c.machine.pushed)
+    if not c.agree():
+        raise tm.StimulusError("%s: the allocator orders close the region differently" % c.name)
+
+
+# Enable is cleared, and a region that it started at the last push ends with one primitive, so that the
+# next configuration starts nothing before its CONTROL write.
+def settle(c, index):
+    c.add("write", tm.CONTROL, 0)
+    if c.machine.region is not None:
+        c.prim((index, index + 1, index + 2), box(0, 0, 31, 31), last=True)
+        c.wait(c.machine.pushed)
+    c.fence_all()
+
+
+# A region closed partial continues while enable is 0, after CONTROL = 0 is written at its 41st primitive
+# (how = "control"), or after a ring reset there (how = "ring"). Each continuation keeps the region's 4 x 4
+# size and threshold, and the core stays idle after its last primitive.
+def continuation_case(c, how, base_page, first_index):
+    settle(c, first_index - 3)
+    c.configure(base_page, smallest_ring(4, 4), threshold(4, 4), 4, 4)
+    if how == "control":
+        action = lambda: c.add("write", tm.CONTROL, 0)
+    else:
+        action = lambda: c.add("ring_reset")
+    before = c.machine.pushed
+    threshold_region(c, 400, first_index, 4, 4, {40: action})
+    if c.machine.pushed - before < 3 or not any(r.partial for r in c.machine.regions[before:]):
+        raise tm.StimulusError("%s: the region is not closed partial" % c.name)
+    c.delay(300)
+    c.check(tm.STATUS, 0x1F3F)
+    c.check(tm.REGIONS, 0xFFFFFFFF)
+    c.check(tm.CONTROL, 0xFFFFFFFF)
+    c.fence_all()
+
+
+# REGION_SIZE and FENCE_THRESHOLD written while a 4 x 4 region is open, on a ring and threshold that a 6 x 5
+# region needs. Its continuation stays 4 x 4 and keeps the threshold taken at its start, under which its
+# three blocks close it whole (the new threshold of 390 would close it after two). The next region after
+# its last primitive takes the new values.
+def continuation_config(c, base_page, first_index):
+    settle(c, first_index - 3)
+    c.configure(base_page, smallest_ring(6, 5), threshold(6, 5), 4, 4)
+    before = c.machine.pushed
+    threshold_region(c, 250, first_index, 4, 4, {
+        40: lambda: c.add("write", tm.REGION_SIZE, 6 | 5 << 8),
+        41: lambda: c.add("write", tm.FENCE_THRESHOLD, 390)})
+    regions = c.machine.regions[before:]
+    if not regions[0].partial or any((r.width, r.height, r.threshold) != (4, 4, threshold(6, 5)) for r in regions):
+        raise tm.StimulusError("%s: the region does not continue in its own size" % c.name)
+    c.fence_all()
+    c.random_prims(20, 6, 5, 40)
+    c.wait(c.machine.pushed)
+    c.check(tm.STATUS, 0x1F3E)
+    c.fence_all()
+
+
 # Chunk offsets past bit 12 of the ring, a tile list that passes 511 entries, and a ring and threshold of
 # more than 2^19 chunks.
 def bigring():
@@ -439,7 +521,38 @@ def bigring():
     c.wait(7)
     c.check(tm.STATUS, 0x1F3E)
     c.fence_all()
+
+    # the region that enable started at the last push ends with one primitive, and the mesh follows
+    c.add("write", tm.CONTROL, 0)
+    c.prim((400, 401, 402), box(0, 0, 127, 127), last=True)
+    c.wait(8)
+    c.fence_all()
+    mesh(c, 0x20000, 20000)
     return c
+
+
+# A mesh of 3,072 triangles with one new vertex each, in blocks of 32 primitives and 34 vertices, on the
+# smallest threshold of a full-screen region. Each box is 48 pixels square at a random place in an 8 x 8-tile
+# window, so a block covers about 64 tiles with one entry each, in 64 combiner lines, and every tile fills a
+# chunk in the same block once in seven. The fabric is always ready and the streams never pause, and both the
+# primitives and the vertex beats must keep to two cycles each.
+def mesh(c, base_page, first_index):
+    c.mode(0, 0, 0, 2, FIXED_RESPONSE)
+    c.configure(base_page, smallest_ring(64, 32) + 200, threshold(64, 32), 64, 32)
+    count = 3072
+    for i in range(count):
+        if i == 0:
+            c.add("rate", RATE_OPEN, 9, "mesh", RATE_EACH)
+        if i == count - 1:
+            c.add("rate", RATE_CLOSE, 9, "mesh")
+        a = first_index + i
+        indices = (a + 1, a, a + 2) if i % 2 else (a, a + 1, a + 2)
+        x = c.random.randrange(0, 256)
+        y = c.random.randrange(0, 256)
+        c.prim(indices, box(x, y, x + 48, y + 48), last=(i == count - 1))
+    c.wait(c.machine.pushed)
+    c.check(tm.STATUS, 0x1F3E)
+    c.fence_all()
 
 
 # sixteen fences outstanding, and a region close that waits for the seventeenth
@@ -462,6 +575,7 @@ def fences16():
     c.wait(18)
     c.fence_all()
     c.check(tm.STATUS, 0x1F3E)
+    continuation_case(c, "ring", 0x00400, 1000)
     return c
 
 
@@ -780,6 +894,10 @@ def reset_case(name, seed, kind):
     c.random_prims(20, 16, 8, 40)
     c.wait(2)
     c.fence()
+    if kind == 3:
+        overlap_resets(c)
+    if kind == 2:
+        early_writes(c)
     if kind == 1:
         c.add("core_reset", 4)
         c.strip(120, 6000, 8, 40, step=8)
@@ -791,6 +909,37 @@ def reset_case(name, seed, kind):
         c.check(tm.STATUS, 0x1F3E)
         c.fence()
     return c
+
+
+# Both resets over exactly three and then exactly two rising edges of clk_core (kinds 6 and 5), each with
+# data beats owed for two accepted addresses, and a region in the configuration written after each.
+def overlap_resets(c):
+    for kind in (6, 5):
+        c.add("core_reset", kind)
+        c.random_prims(200, 16, 8, 64, last=False)
+        c.add("resume", None)
+        for offset, value in ((tm.RING_BASE, 0x04800), (tm.RING_SIZE, 64), (tm.FENCE_THRESHOLD, threshold(16, 8)),
+                              (tm.REGION_SIZE, 16 | 8 << 8)):
+            c.add("write", offset, value, 0)
+        c.add("write", tm.CONTROL, 1, 40)
+        c.random_prims(60, 16, 8, 40)
+        c.wait(1)
+        c.check(tm.REGIONS, 0xFFFFFFFF)
+        c.check(tm.STATUS, 0x1F3E)
+        c.fence()
+
+
+# With the block configured and idle, a core reset falls 12.2, 12.5 and 12.8 ns before the clk_ring edge that
+# takes the data word of a CONTROL = 1 write (kind 7), and the region after it must start.
+def early_writes(c):
+    for lead in (122, 125, 128):
+        c.delay(300)
+        c.add("core_reset", 7 | tm.ENABLE_IN_RESET, lead)
+        c.add("resume", None)
+        c.random_prims(30, 16, 8, 40)
+        c.wait(1)
+        c.check(tm.STATUS, 0x1F3E)
+        c.fence()
 
 
 # ring reset in mid-region: the core finishes the region and then stays idle
@@ -874,6 +1023,7 @@ def mixed():
     c.wait(4)
     c.fence_all()
     c.check(tm.STATUS, 0x1F3E)
+    continuation_case(c, "control", 0x06800, 10000)
     return c
 
 
