@@ -66,8 +66,8 @@ module tiler #(
     .rst(ring_rst)
   );
 
-  // The ring reset port is also synchronised into clk_core, so that a reset of both domains
-  // reaches the AXI master as soon as the core reset does and clears it without the drain.
+  // The ring reset port is also synchronised into clk_core, at the same edges as the core reset
+  // port, so that a reset of both domains can be told from a core reset alone.
   tiler_rst_sync ring_reset_core (
     .clk(clk_core),
     .rst_n(rst_ring_n),
@@ -75,6 +75,15 @@ module tiler #(
     .rst_port(),
     .rst(ring_reset_seen)
   );
+
+  // A reset of both domains is taken only once both ports have been seen low at three edges in a
+  // row. With a shorter overlap the fabric is not reset, so the AXI master drains as for a core
+  // reset alone.
+  reg both_reset_earlier;
+  always @(posedge clk_core)
+    both_reset_earlier <= core_rst & ring_reset_seen;
+
+  wire both_reset = core_rst & ring_reset_seen & both_reset_earlier;
 
   // intake to assembler
   wire         vertex_valid;
@@ -475,7 +484,7 @@ module tiler #(
     .clk(clk_core),
     .rst_port(core_rst_port),
     .rst(core_rst),
-    .full_reset(ring_reset_seen),
+    .full_reset(both_reset),
     .ring_base(ring_base),
     .block_line_valid(sliced_line_valid),
     .block_line_ready(sliced_line_ready),
@@ -568,7 +577,7 @@ module tiler #(
   tiler_ring_core ring_core (
     .clk(clk_core),
     .rst(core_rst),
-    .full_reset(ring_reset_seen),
+    .full_reset(both_reset),
     .config_request(config_request),
     .config_acknowledge(config_acknowledge),
     .held_enable(held_enable),
