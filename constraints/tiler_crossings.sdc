@@ -12,7 +12,12 @@ set_false_path -hold -from [get_ports rst_core_n]
 # rst_ring_n is asynchronous and is taken only by its two-flop synchronisers in clk_ring and
 # clk_core, or by the test bypass, so it is bounded by one clk_ring period instead of a port delay.
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports rst_ring_n]
-# the synchroniser accepts rst_ring_n at any alignment to clk_ring, so it has no hold check
+# The clk_core synchroniser tells a reset of both domains by counting the edges at which it and
+# the core reset's synchroniser both see their port low, so it takes rst_ring_n within one
+# clk_core period, as the other takes rst_core_n. A clk_ring period would let it see up to ten
+# edges fewer than the pins hold.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_ring_n] -to [get_cells ring_reset_core?first*]
+# the synchronisers accept rst_ring_n at any alignment to their clocks, so it has no hold check
 set_false_path -hold -from [get_ports rst_ring_n]
 
 # configuration, ring to core

@@ -97,7 +97,7 @@ reason = "the interface fixes these AXI fields: every write is one 64-byte-align
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
-reason = "each reset port is synchronised by two flops in its own domain"
+reason = "each reset port is synchronised by two flops in each domain that takes it, rst_ring_n in clk_ring and in clk_core"
 
 # While shifting, scan_en holds every flop on its scan input, so rst_ring_n reaches no
 # register in that mode and needs no entry there.
