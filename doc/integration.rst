@@ -66,7 +66,10 @@ least three rising edges of its clock (2.8 ns for ``clk_core``, 30 ns for ``clk_
 running. The timing of each edge after a change is given in the Tiler plan, section Resets.
 
 At power-up both resets are held low together with both clocks running. The AXI master is then reset at
-once, without draining, so the fabric must be held in reset with the block. After release:
+once, without draining, so the fabric must be held in reset with the block. The same applies whenever both
+resets are low together over at least three rising edges of ``clk_core``. The fabric must then be in reset
+from the third such edge at the latest until the fourth rising edge of ``clk_core`` after ``rst_core_n``
+rises, and it can leave reset at that edge. After release:
 
 1. ``rst_ring_n`` rises. A ring word is taken from the fourth rising edge of ``clk_ring`` after the pin is
    seen high, and earlier words are dropped.
@@ -111,10 +114,10 @@ ports                                              clock         outside      lo
 
 Every input, the clocks, resets and test pins included, is assumed to be driven by a
 ``BUFx4_ASAP7_75t_L``. In ``shift`` the stream, AXI, fence and ring ports keep their functional budgets,
-and the scan ports take 4 ns of the 10 ns period. The reset ports are bounded to their first flop by one
-period of their own clock (0.9375 ns and 10 ns) and have no hold check. The sign-off configuration holds
-the same budgets and drivers as limits, so a top that needs a longer outside delay or a weaker driver
-changes those limits, and the block is then signed off again.
+and the scan ports take 4 ns of the 10 ns period. The reset ports are bounded to each first flop by one
+period of that flop's clock (0.9375 ns on ``clk_core``, 10 ns on ``clk_ring``) and have no hold check. The
+sign-off configuration holds the same budgets and drivers as limits, so a top that needs a longer outside
+delay or a weaker driver changes those limits, and the block is then signed off again.
 
 Test
 ----

@@ -566,8 +566,11 @@ Both resets together
 When ``rst_core_n`` and ``rst_ring_n`` are low together over at least three
 rising edges of ``clk_core``, as at power-up, the AXI master is reset at once,
 without the drain, because its response count is not yet known. The fabric
-must then be reset with the block, and any response that it still owes is
-dropped. Otherwise each domain acts as its reset alone.
+must then be held in reset from the third such edge at the latest until the
+fourth rising edge of ``clk_core`` after ``rst_core_n`` rises, and any response
+that it still owes is dropped. From that edge the master shows no address or
+data beat from before the reset, so the fabric can leave reset there.
+Otherwise each domain acts as its reset alone.
 
 Ring reset alone
 ~~~~~~~~~~~~~~~~

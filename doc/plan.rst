@@ -285,8 +285,8 @@ register or a synchroniser's first flop is bounded by ``set_max_delay`` of one `
 0.9375 ns, with ``-ignore_clock_latency`` and a ``set_false_path -hold``. For the configuration this
 leaves a whole period for setup, skew and a first flop that settles late. The status words are received
 on ``clk_ring``, where the same argument allows 20 ns, and they take the same bound because both ends
-sit together at the south end of the middle band. Each reset port is bounded to its first flop by one
-period of its own clock.
+sit together at the south end of the middle band. Each reset port is bounded to each of its first flops
+by one period of that flop's clock.
 
 A configuration transfer takes six ``clk_ring`` cycles from request to idle. The core answers each phase
 within four ``clk_core`` cycles, well inside one ring cycle, and each answer takes two ring cycles
