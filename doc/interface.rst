@@ -580,8 +580,10 @@ Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
 When ``rst_core_n`` and ``rst_ring_n`` are low together over at least three
-rising edges of ``clk_core``, as at power-up, the AXI master is reset at once,
-without the drain, because its response count is not yet known. The fabric
+rising edges of ``clk_core``, as at power-up, the AXI master is reset without
+the drain, because its response count is not yet known. It is reset at the
+fifth of those edges, counted from the first, and its valids are low from the
+sixth. The fabric
 must then be held in reset from the third such edge at the latest until the
 fourth rising edge of ``clk_core`` after ``rst_core_n`` rises, and any response
 that it still owes is dropped. From that edge the master shows no address or

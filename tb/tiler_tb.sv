@@ -625,9 +625,9 @@ module tiler_tb;
     wait (s_core_defined);
     forever begin
       @(core_tick);
-      // the master tells a reset of both domains through a synchroniser, so it gets one edge more than the streams
+      // the master is reset at the fifth edge of a reset of both domains, once its count of three has passed the synchronisers
       if (fabric_reset) begin
-        if (reset_phase == 1 && !overlap_fabric_reset && cycle >= reset_fall_cycle + 4 && (s_awvalid || s_wvalid)) begin
+        if (reset_phase == 1 && !overlap_fabric_reset && cycle >= reset_fall_cycle + 5 && (s_awvalid || s_wvalid)) begin
           if (reset_valid_cycles == 0)
             fail($sformatf("axi_awvalid %0d (address %010h) axi_wvalid %0d at edge %0d of a reset of both domains",
                            s_awvalid, s_awaddr, s_wvalid, cycle - reset_fall_cycle + 1));
