@@ -120,6 +120,7 @@ module tiler #(
   wire [511:0] block_line_data;
   wire [7:0]   block_line_mask;
   wire         vbuf_ready_for_close;
+  wire         block_due;
   wire         vbuf_idle;
   wire         sliced_line_valid;
   wire         sliced_line_ready;
@@ -135,7 +136,7 @@ module tiler #(
   wire         block_grant_valid;
   wire [21:0]  block_grant_offset;
   wire         region_ready_for_close;
-  wire [LANES-1:0] spare_request;
+  wire [LANES-1:0] spare_used;
   wire [LANES-1:0] spare_grant_valid;
   wire [21:0]  spare_grant_offset;
   wire         spare_drop;
@@ -176,6 +177,7 @@ module tiler #(
   wire [7:0]       bank_ready;
   wire [3:0]       line_ready;
   wire [LANES-1:0] lane_ready;
+  wire [LANES-1:0] issuing;
   wire [LANES-1:0] lane_idle;
 
   wire [LANES-1:0]    read_valid;
@@ -234,6 +236,7 @@ module tiler #(
   wire [21:0]  held_head;
 
   assign close_ready = region_ready_for_close & vbuf_ready_for_close & binner_ready_for_close;
+  assign block_due = region_ready_for_close & ~vbuf_ready_for_close & binner_ready_for_close;
 
   tiler_intake intake (
     .clk(clk_core),
@@ -351,6 +354,7 @@ module tiler #(
     .bank_ready(bank_ready),
     .line_ready(line_ready),
     .lane_ready(lane_ready),
+    .issuing(issuing),
     .walk_ready(walk_ready),
     .binner_idle(binner_idle)
   );
@@ -366,6 +370,7 @@ module tiler #(
         .issue_x(issue_x[6 * lane +: 6]),
         .issue_y(issue_y[5 * lane +: 5]),
         .issue_mask(issue_mask[32 * lane +: 32]),
+        .issuing(issuing[lane]),
         .read_valid(read_valid[lane]),
         .read_bank(read_bank[3 * lane +: 3]),
         .read_address(read_address[8 * lane +: 8]),
@@ -381,7 +386,7 @@ module tiler #(
         .line_write_word(line_write_word[3 * lane +: 3]),
         .line_write_mask(line_write_mask[32 * lane +: 32]),
         .line_write_next(line_write_next[22 * lane +: 22]),
-        .spare_request(spare_request[lane]),
+        .spare_used(spare_used[lane]),
         .spare_grant_valid(spare_grant_valid[lane]),
         .spare_grant_offset(spare_grant_offset),
         .spare_drop(spare_drop),
@@ -477,6 +482,7 @@ module tiler #(
     .rst(core_rst),
     .full_reset(ring_reset_seen),
     .ring_base(ring_base),
+    .block_due(block_due),
     .block_line_valid(sliced_line_valid),
     .block_line_ready(sliced_line_ready),
     .block_line_offset(sliced_line_offset),
@@ -533,7 +539,7 @@ module tiler #(
     .block_grant_valid(block_grant_valid),
     .block_grant_offset(block_grant_offset),
     .region_ready_for_close(region_ready_for_close),
-    .spare_request(spare_request),
+    .spare_used(spare_used),
     .spare_grant_valid(spare_grant_valid),
     .spare_grant_offset(spare_grant_offset),
     .spare_drop(spare_drop),

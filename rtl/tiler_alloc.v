@@ -26,7 +26,7 @@ module tiler_alloc #(
   output     [21:0]      block_grant_offset,
   output                 region_ready_for_close,
 
-  input      [LANES-1:0] spare_request,
+  input      [LANES-1:0] spare_used,
   output reg [LANES-1:0] spare_grant_valid,
   output     [21:0]      spare_grant_offset,
   output                 spare_drop,
@@ -74,9 +74,8 @@ module tiler_alloc #(
   reg        big_block;
   reg [11:0] big_chunks;
 
-  reg [LANES-1:0] spare_seen;
-  reg [LANES-1:0] spare_hold1;
-  reg [LANES-1:0] spare_hold2;
+  reg [LANES-1:0]   spare_seen;
+  reg [2*LANES-1:0] spare_owed;
 
   reg [21:0] grant_offset;
   reg        region_granted;
@@ -107,8 +106,17 @@ module tiler_alloc #(
 
   wire [21:0] end_offset = (room == 23'd0) ? 22'd0 : tail[21:0];
 
-  // spare candidates, lowest lane first, masked while a grant is on its way
-  wire [LANES-1:0] spare_candidates = spare_seen & ~(spare_hold1 | spare_hold2) & {LANES{spare_enable}};
+  // Each lane is owed a refill for every spare it uses, and three after a drop.
+  wire [LANES-1:0] spare_wanted;
+  genvar lane;
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : wanted
+      assign spare_wanted[lane] = spare_seen[lane] | (spare_owed[2*lane +: 2] != 2'd0);
+    end
+  endgenerate
+
+  // spare candidates, lowest lane first
+  wire [LANES-1:0] spare_candidates = spare_wanted & {LANES{spare_enable}};
   wire [LANES-1:0] spare_select = spare_candidates & ~(spare_candidates - {{(LANES-1){1'b0}}, 1'b1});
   wire             spare_any = |spare_candidates;
 
@@ -189,18 +197,27 @@ module tiler_alloc #(
     if (rst) begin
       big_valid <= 1'b0;
       spare_seen <= {LANES{1'b0}};
-      spare_hold1 <= {LANES{1'b0}};
-      spare_hold2 <= {LANES{1'b0}};
     end else begin
-      spare_seen <= spare_request;
-      spare_hold1 <= spare_select & {LANES{grant_spare}};
-      spare_hold2 <= spare_hold1;
+      spare_seen <= spare_used;
       if (region_request | close_valid)
         big_valid <= 1'b1;
       else if (grant_big)
         big_valid <= 1'b0;
     end
   end
+
+  // A grant comes off the count at once, so one lane can be refilled in consecutive cycles.
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : owed
+      wire [1:0] count = spare_owed[2*lane +: 2];
+      always @(posedge clk) begin
+        if (rst | spare_drop)
+          spare_owed[2*lane +: 2] <= 2'd3;
+        else
+          spare_owed[2*lane +: 2] <= count + {1'b0, spare_seen[lane]} - {1'b0, spare_select[lane] & grant_spare};
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (region_request) begin

@@ -4,6 +4,7 @@ module tiler_axi (
   input              rst,
   input              full_reset,
   input      [27:0]  ring_base,
+  input              block_due,
 
   input              block_line_valid,
   output             block_line_ready,
@@ -68,15 +69,23 @@ module tiler_axi (
   wire clear = rst & full_reset;
   wire hold = rst_port | draining;
 
-  // round robin over block, tile-list and header lines
+  // Tile-list lines go first, because a line left waiting holds its SRAM's read-out and, behind
+  // it, the walk. Block lines go first only while they alone hold back the next close.
+  reg block_first;
+  always @(posedge clk)
+    block_first <= block_due;
+
   wire [2:0] requests = {header_line_valid, tile_line_valid, block_line_valid};
   reg  [1:0] source;
   always @(*) begin
-    case (last_source)
-      2'd0: source = requests[1] ? 2'd1 : (requests[2] ? 2'd2 : 2'd0);
-      2'd1: source = requests[2] ? 2'd2 : (requests[0] ? 2'd0 : 2'd1);
-      default: source = requests[0] ? 2'd0 : (requests[1] ? 2'd1 : 2'd2);
-    endcase
+    if (block_first & requests[0])
+      source = 2'd0;
+    else if (requests[1])
+      source = 2'd1;
+    else if (requests[0] & requests[2])
+      source = (last_source == 2'd0) ? 2'd2 : 2'd0;
+    else
+      source = requests[2] ? 2'd2 : 2'd0;
   end
 
   wire accept = ~hold & ~count[1] & (|requests);

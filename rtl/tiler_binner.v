@@ -26,6 +26,7 @@ module tiler_binner #(
   output reg [5*LANES-1:0]  issue_y,
   output reg [32*LANES-1:0] issue_mask,
   output reg [21:0]         walk_block,
+  output     [LANES-1:0]    issuing,
 
   input      [7:0]          bank_ready,
   input      [3:0]          line_ready,
@@ -388,6 +389,7 @@ module tiler_binner #(
   wire lane_ok = &(~candidate_lanes | lane_ready);
   wire issue_go = candidate_valid & bank_ok & line_ok & lane_ok;
   assign advance = ~candidate_valid | issue_go;
+  assign issuing = {LANES{issue_go}} & candidate_lanes;
 
   always @(posedge clk) begin
     if (rst)

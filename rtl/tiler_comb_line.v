@@ -40,9 +40,10 @@ module tiler_comb_line #(
 
   // Two lanes reach one SRAM in a cycle only above four lanes. Four cycles of
   // pushes can follow the registered ready, and the head register holds one
-  // more entry.
+  // more entry. Ready admits pushes while six entries or fewer wait, so that a
+  // walk whose appends wait for full lines' read-outs can still finish.
   localparam PUSHES = (LANES > 4) ? 2 : 1;
-  localparam DEPTH = 4 + 4 * PUSHES;
+  localparam DEPTH = 6 + 4 * PUSHES;
   localparam WIDTH = 84;
 
   // input FIFO

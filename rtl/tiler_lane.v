@@ -7,6 +7,7 @@ module tiler_lane (
   input      [5:0]  issue_x,
   input      [4:0]  issue_y,
   input      [31:0] issue_mask,
+  input             issuing,
 
   output            read_valid,
   output     [2:0]  read_bank,
@@ -26,7 +27,7 @@ module tiler_lane (
   output reg [31:0] line_write_mask,
   output     [21:0] line_write_next,
 
-  output reg        spare_request,
+  output reg        spare_used,
   input             spare_grant_valid,
   input      [21:0] spare_grant_offset,
   input             spare_drop,
@@ -51,7 +52,7 @@ module tiler_lane (
   reg [21:0] spare_chunk [0:SPARES-1];
 
   // own clock gate
-  wire gate_enable = rst | issue_valid | stage_valid | write_valid | spare_grant_valid | spare_drop;
+  wire gate_enable = rst | issuing | issue_valid | stage_valid | write_valid | spare_grant_valid | spare_drop;
 
   tiler_clock_gate gate (
     .clk(clk),
@@ -134,17 +135,17 @@ module tiler_lane (
     end
   endgenerate
 
-  // Ready assumes that the binner issues in the current cycle as well, so it
-  // leaves one spare for each append that is still ahead of its state read.
+  // Ready leaves a spare for each append still ahead of its state read: the one in L0, the one
+  // that the binner issues in this cycle, and the next.
   always @(posedge lane_clk) begin
     if (rst) begin
       spare_count <= 2'd0;
-      spare_request <= 1'b1;
+      spare_used <= 1'b0;
       lane_ready <= 1'b0;
     end else begin
       spare_count <= spare_count_next;
-      spare_request <= (spare_count_next != SPARES);
-      lane_ready <= ({1'b0, spare_count_next} >= 3'd2 + {2'b0, issue_valid});
+      spare_used <= consume;
+      lane_ready <= ({1'b0, spare_count_next} >= 3'd1 + {2'b0, issue_valid} + {2'b0, issuing});
     end
   end
 
