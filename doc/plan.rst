@@ -103,20 +103,27 @@ most two posted writes a bank. The binner never reads a bank in two consecutive 
 write-back finds a free port cycle. The loop from the bank's output through the crossbar, the bypass and
 the state update to L2 is one cycle. The macro gives data 218 ps after the clock at the typical corner,
 or about 240 ps with the 10% derate of a typical-only view (estimate), which leaves about 650 ps or ten
-gate levels for the rest. Each lane holds up to three spare chunks and asks for another whenever it holds
-fewer. Up to three appends of a lane are issued before the first of them reads its tile's state, and
-with uniform coverage every tile of a span fills its chunk in the same block, so a single spare would
-leave the second append without one. A full chunk therefore never waits for the allocator.
+gate levels for the rest. Each lane holds up to three spare chunks. Up to three of its appends can be
+issued before the first of them reads its tile's state: the one in L0, the one that the binner issues in
+the current cycle and the next. The lane's registered ready therefore asks for a spare for each of them,
+and counts the current cycle's issue only when the binner makes it. A lane reports every spare that it
+uses, and the allocator keeps the number of refills owed to each lane, so one lane can be refilled in
+consecutive cycles. A refill reaches its lane three cycles after the fill that used the spare, so a fill
+among back-to-back issues holds the walk for one cycle. With uniform coverage every tile of a window
+fills its chunk in the same block, once in seven blocks, and that block needs a refill for almost every
+append. The allocator's one grant a cycle then sets the walk's pace, at about one append a cycle.
 
 Combiner, AXI master and allocator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Tile ``(tx, ty)`` is gathered in SRAM ``tx mod 4``, line slot ``(tx / 4) mod 2 + 2 * (ty mod 8)``, so any
 8 x 8 window of tiles uses 64 different lines. Each slot has a tag with a valid bit, its chunk and the
-mask of written words. Each SRAM has an input queue of eight entries and writes one word a cycle, and a
-link takes a second write cycle. A full line, a line that another chunk needs, and every open line at
-region close are read out into the SRAM's 512-bit line buffer, one read-port cycle for each written word,
-so a one-entry line takes one read cycle. The next read-out can start in the cycle of the last read, and a
+mask of written words. Each SRAM has an input queue of ten entries (14 above four lanes) and writes one
+word a cycle, and a link takes a second write cycle. The queue's registered ready admits pushes while at
+most six entries wait, which leaves room for the four cycles of pushes that can follow it. A full line,
+a line that another chunk needs, and every open line at region close are read out into the SRAM's
+512-bit line buffer, one read-port cycle for each written word, so a one-entry line takes one read
+cycle. The next read-out can start in the cycle of the last read, and a
 word is read only when the buffer can take it. A complete line passes to the combiner's output register,
 which offers it to the AXI master with strobes for the written words and holds it until it is taken. A
 write to a slot under read-out waits until the read-out ends.
@@ -143,9 +150,11 @@ block lines and 48 one-entry lines, 32 of them in one SRAM, needs 67 port cycles
 SRAM, and so takes longer than its 68 cycles at the required rate. Spread over four SRAMs the same lines
 are limited by the port alone.
 
-The AXI master takes block, tile-list and header lines in turn. Every line is one address and one data
-beat (``axi_awlen`` 0) with a single ID, and a beat is offered only after its address has been
-accepted, so the master sends one line a cycle when the fabric accepts it. Header lines come from the
+The AXI master takes tile-list lines first, because a line left waiting keeps its SRAM from reading
+out the next and so holds the queue and the walk behind it. Block lines go first only while the vertex
+buffers alone hold back the next close, and block and header lines otherwise take turns. Every line is
+one address and one data beat (``axi_awlen`` 0) with a single ID, and a beat is offered only after its
+address has been accepted, so the master sends one line a cycle when the fabric accepts it. Header lines come from the
 allocator in the middle of the die and reach the master through a second slice of the same kind,
 because their handshake would otherwise run from the die's centre to the east edge and back in one
 cycle. Tile-list lines leave the combiner's output register in the east third, within about 60 um of
@@ -172,13 +181,16 @@ tile-state banks                  4 appends (eight single-port accesses)    4 ap
 combiner writes                   4 words, and a cycle more for a link
 combiner read-out                 0.5 line, 3.5 entries in full lines
 AXI write data                    1 line                                    0.29 block, 0.5 tile-list lines
-allocator                         1 grant
+allocator                         1 grant                                   0.52, and 1 in a fill burst
 ================================  ========================================  ================================
 
 A block of ``V`` vertices takes ``2 + ceil(V / 2)`` lines and lasts ``2 * max(32, V)`` cycles at the
-required rate. The largest share is 19 lines in 66 cycles (``V`` = 33), or 0.29 lines a cycle. With the
-combiner's 0.5 the write channel stays below 0.8 lines a cycle, and headers (``1 + 8 * height`` lines a
-region) take part of the rest.
+required rate. The largest share is 19 lines in 66 cycles (``V`` = 33), or 0.29 lines a cycle. With
+full lines the combiner's 0.5 keeps the write channel below 0.8 lines a cycle, and headers
+(``1 + 8 * height`` lines a region) take part of the rest. Lines evicted with one entry raise the
+tile-list share, to 0.6 for the mesh of section Append rate and the combiner drain, whose channel then
+carries 0.89 lines a cycle. The allocator makes a refill for every seventh entry and one grant a block,
+so 224 entries a block use 33 of its 64 cycles.
 
 Clocks, resets and modes
 ------------------------
@@ -536,6 +548,20 @@ allows about 224 entries a block, or seven covered tiles a primitive on average.
 
 Lanes above four therefore raise only the peak. They fill the posted-write queues and the combiner's
 input queues faster in a burst, and the banks and the read ports then set the pace.
+
+These are averages over a block. Under uniform coverage the tiles of a window fill their chunks in the
+same block, once in seven blocks. That block's walk needs a refill for almost every append and runs at
+the allocator's one grant a cycle. Its full lines, up to 16 in each combiner SRAM, then take 128 cycles
+of each read port, and the next block's appends to the same tiles wait for them in the input queues.
+The queues admit six waiting entries, so the walk goes on past a few of them, and the blocks between
+two bursts, whose walks take less than a block, take up the delay.
+
+The write port is the limit for a mesh in which each primitive has one new vertex and a box of 48 pixels
+placed at random over 256 x 256 pixels. A block covers about 77 tiles of the 10 x 10-tile window. The
+window's 100 tiles share the combiner's 64 lines, so about 38 tile-list lines leave a block, most of them
+with one entry, beside its 19 block lines. That is 57 of the block's 64 cycles at the required rate, 0.89
+of the port, and the master's order of lines keeps the port busy in 93% to 95% of the cycles
+(simulation).
 
 Block-close latency
 -------------------
