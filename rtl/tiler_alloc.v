@@ -74,7 +74,7 @@ module tiler_alloc #(
   reg        big_block;
   reg [11:0] big_chunks;
 
-  reg [LANES-1:0]   spare_seen;
+  reg [LANES-1:0]   spare_wanted;
   reg [2*LANES-1:0] spare_owed;
 
   reg [21:0] grant_offset;
@@ -105,15 +105,6 @@ module tiler_alloc #(
   wire        last_partial;
 
   wire [21:0] end_offset = (room == 23'd0) ? 22'd0 : tail[21:0];
-
-  // Each lane is owed a refill for every spare it uses, and three after a drop.
-  wire [LANES-1:0] spare_wanted;
-  genvar lane;
-  generate
-    for (lane = 0; lane < LANES; lane = lane + 1) begin : wanted
-      assign spare_wanted[lane] = spare_seen[lane] | (spare_owed[2*lane +: 2] != 2'd0);
-    end
-  endgenerate
 
   // spare candidates, lowest lane first
   wire [LANES-1:0] spare_candidates = spare_wanted & {LANES{spare_enable}};
@@ -196,9 +187,7 @@ module tiler_alloc #(
   always @(posedge clk) begin
     if (rst) begin
       big_valid <= 1'b0;
-      spare_seen <= {LANES{1'b0}};
     end else begin
-      spare_seen <= spare_used;
       if (region_request | close_valid)
         big_valid <= 1'b1;
       else if (grant_big)
@@ -206,15 +195,23 @@ module tiler_alloc #(
     end
   end
 
-  // A grant comes off the count at once, so one lane can be refilled in consecutive cycles.
+  // Each lane is owed a refill for every spare it uses, and three after a drop. A grant comes
+  // off the count at once, so one lane can be refilled in consecutive cycles. Both outcomes of
+  // the grant are formed ahead of it, which keeps the grant loop's select out of the adder.
+  genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : owed
-      wire [1:0] count = spare_owed[2*lane +: 2];
+      wire [1:0] kept = spare_owed[2*lane +: 2] + {1'b0, spare_used[lane]};
+      wire [1:0] left = kept - 2'd1;
+      wire       granted = spare_select[lane] & grant_spare;
       always @(posedge clk) begin
-        if (rst | spare_drop)
+        if (rst | spare_drop) begin
           spare_owed[2*lane +: 2] <= 2'd3;
-        else
-          spare_owed[2*lane +: 2] <= count + {1'b0, spare_seen[lane]} - {1'b0, spare_select[lane] & grant_spare};
+          spare_wanted[lane] <= 1'b1;
+        end else begin
+          spare_owed[2*lane +: 2] <= granted ? left : kept;
+          spare_wanted[lane] <= granted ? (left != 2'd0) : (kept != 2'd0);
+        end
       end
     end
   endgenerate
