@@ -26,7 +26,7 @@ module tiler_alloc #(
   output     [21:0]      block_grant_offset,
   output                 region_ready_for_close,
 
-  input      [LANES-1:0] spare_request,
+  input      [LANES-1:0] spare_used,
   output reg [LANES-1:0] spare_grant_valid,
   output     [21:0]      spare_grant_offset,
   output                 spare_drop,
@@ -74,9 +74,8 @@ module tiler_alloc #(
   reg        big_block;
   reg [11:0] big_chunks;
 
-  reg [LANES-1:0] spare_seen;
-  reg [LANES-1:0] spare_hold1;
-  reg [LANES-1:0] spare_hold2;
+  reg [LANES-1:0]   spare_wanted;
+  reg [2*LANES-1:0] spare_owed;
 
   reg [21:0] grant_offset;
   reg        region_granted;
@@ -107,8 +106,8 @@ module tiler_alloc #(
 
   wire [21:0] end_offset = (room == 23'd0) ? 22'd0 : tail[21:0];
 
-  // spare candidates, lowest lane first, masked while a grant is on its way
-  wire [LANES-1:0] spare_candidates = spare_seen & ~(spare_hold1 | spare_hold2) & {LANES{spare_enable}};
+  // spare candidates, lowest lane first
+  wire [LANES-1:0] spare_candidates = spare_wanted & {LANES{spare_enable}};
   wire [LANES-1:0] spare_select = spare_candidates & ~(spare_candidates - {{(LANES-1){1'b0}}, 1'b1});
   wire             spare_any = |spare_candidates;
 
@@ -188,19 +187,34 @@ module tiler_alloc #(
   always @(posedge clk) begin
     if (rst) begin
       big_valid <= 1'b0;
-      spare_seen <= {LANES{1'b0}};
-      spare_hold1 <= {LANES{1'b0}};
-      spare_hold2 <= {LANES{1'b0}};
     end else begin
-      spare_seen <= spare_request;
-      spare_hold1 <= spare_select & {LANES{grant_spare}};
-      spare_hold2 <= spare_hold1;
       if (region_request | close_valid)
         big_valid <= 1'b1;
       else if (grant_big)
         big_valid <= 1'b0;
     end
   end
+
+  // Each lane is owed a refill for every spare it uses, and three after a drop. A grant comes
+  // off the count at once, so one lane can be refilled in consecutive cycles. Both outcomes of
+  // the grant are formed ahead of it, which keeps the grant loop's select out of the adder.
+  genvar lane;
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : owed
+      wire [1:0] kept = spare_owed[2*lane +: 2] + {1'b0, spare_used[lane]};
+      wire [1:0] left = kept - 2'd1;
+      wire       granted = spare_select[lane] & grant_spare;
+      always @(posedge clk) begin
+        if (rst | spare_drop) begin
+          spare_owed[2*lane +: 2] <= 2'd3;
+          spare_wanted[lane] <= 1'b1;
+        end else begin
+          spare_owed[2*lane +: 2] <= granted ? left : kept;
+          spare_wanted[lane] <= granted ? (left != 2'd0) : (kept != 2'd0);
+        end
+      end
+    end
+  endgenerate
 
   always @(posedge clk) begin
     if (region_request) begin
