@@ -53,7 +53,7 @@ required rate of one primitive and one new vertex every two cycles.
 A block is closed before a primitive that would take it past 32 primitives or 64 vertices, and after a
 primitive with ``prim_last``. The close waits until the allocator holds no ungranted block, the binner
 has finished the previous walk and the block writer has read out the buffer that the next block fills.
-After the grant the writer sends the two primitive-table lines, then reads one record a cycle and sends
+From the cycle of the grant the writer sends the two primitive-table lines, then reads one record a cycle and sends
 a line for every pair, so a block of ``V`` vertices leaves in ``V`` cycles. Its lines cross the middle
 third to the AXI master through a register slice (``tiler_line_slice``) placed mid-die. The slice holds
 two lines, so one line a cycle still flows, and its valid, data and ready all come from flops, so no
@@ -147,8 +147,9 @@ one entry a line, two SRAMs        2                1                       1   
 With one-entry lines in two SRAMs the combiner has no capacity beyond the port's, so every cycle in which
 the port takes a block line instead, or the other SRAM's line, is lost to the busier SRAM. A block of 19
 block lines and 48 one-entry lines, 32 of them in one SRAM, needs 67 port cycles and 64 cycles of that
-SRAM, and so takes longer than its 68 cycles at the required rate. Spread over four SRAMs the same lines
-are limited by the port alone.
+SRAM, which leaves one cycle of its 68 at the required rate. In simulation the port is idle in 31 of
+1,960 cycles over 29 such blocks (``LANES`` = 2), in stretches where that SRAM alone has lines. Spread
+over four SRAMs the same lines are limited by the port alone.
 
 The AXI master takes tile-list lines first, because a line left waiting keeps its SRAM from reading
 out the next and so holds the queue and the walk behind it. Block lines go first only while the vertex

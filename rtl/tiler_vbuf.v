@@ -52,7 +52,10 @@ module tiler_vbuf (
   wire tables_done = table_lines[1];
   wire out_free = ~block_line_valid | block_line_ready;
 
-  wire load_table = pending & granted & ~tables_done & out_free;
+  // The first table line loads in the cycle of the grant, which saves the port a cycle at
+  // every block change.
+  wire grant_here = granted | block_grant_valid;
+  wire load_table = pending & grant_here & ~tables_done & out_free;
   wire load_vertex = pending & granted & tables_done & staged & (odd_read | ~staged_odd) & out_free;
   wire finish = load_vertex & read_done & ~even_read;
 
@@ -105,9 +108,11 @@ module tiler_vbuf (
       granted <= 1'b1;
   end
 
+  wire [21:0] grant_next = block_grant_offset + 22'd1;
+
   always @(posedge clk) begin
     if (block_grant_valid)
-      line_offset <= block_grant_offset;
+      line_offset <= load_table ? grant_next : block_grant_offset;
     else if (load_table | load_vertex)
       line_offset <= line_offset + 22'd1;
   end
@@ -191,7 +196,7 @@ module tiler_vbuf (
 
   always @(posedge clk) begin
     if (load_table | load_vertex) begin
-      block_line_offset <= line_offset;
+      block_line_offset <= block_grant_valid ? block_grant_offset : line_offset;
       block_line_data <= load_table ? table_line : {read_data, even_record};
       block_line_upper <= load_table | staged_odd;
     end
