@@ -1444,6 +1444,8 @@ module tiler_tb;
         rst_core_n = 1'b0;
         $display("rst_core_n falls at cycle %0d, %0.1f ns before the ring edge that takes CONTROL = 1", cycle,
                  real'(lead) / 10.0);
+        // the fall can come between an edge and its tick, so count from the next edge
+        @(posedge clk_core);
         @(core_tick);
         core_reset_entered(resume_vertex, next_limit);
         repeat (2) @(core_tick);
