@@ -828,14 +828,15 @@ def binning():
 
     # Close latency past a full queue of combiner SRAM 0. The measured block covers tiles (3, 4) to (4, 7)
     # and (8, 4) to (8, 7), so its walk issues eight groups with an entry for SRAM 0, then two groups in
-    # SRAMs 1 and 2 at the east end of row 7, and then tile (2, 8), whose entry fills its line in SRAM 2. In
+    # SRAMs 1 and 2 at the east end of row 7, and then tiles (2, 8) and (3, 8), whose entries fill their
+    # lines in SRAMs 2 and 3. The last group thus holds an entry in each lane and none for SRAM 0. In
     # the reference region SRAM 0 writes each entry at once. In the next one the block before has just
     # filled the 16 lines of tiles (4, 0) to (4, 7) and (8, 0) to (8, 7), so the eight entries wait for
     # their lines to be read out and fill SRAM 0's queue. The groups after them use none of SRAM 0's
     # resources, so they must still issue at once. The bound at the ports adds a cycle for each group ahead
-    # of tile (2, 8). The closing primitive is held back until the walk that fills the lines is done, which
+    # of the last. The closing primitive is held back until the walk that fills the lines is done, which
     # the close would otherwise wait for.
-    probe = tiles(2, 8, 2, 8)
+    probe = tiles(2, 8, 3, 8)
     lines = [tiles(4, 0, 4, 7), tiles(8, 0, 8, 7)]
     ahead = [tiles(3, 4, 4, 7), tiles(8, 4, 8, 7), tiles(9, 7, 10, 7), tiles(13, 7, 14, 7)]
     for busy in (False, True):
