@@ -723,6 +723,11 @@ def binning():
     # A region two tiles high under triangles that span tile rows 0 to 31, 34 vertices a block. Each
     # triangle covers one or two columns of a two-tile group, 12 groups spread over the width, so rows 0 and
     # 1 hold 24 groups a block. The 30 rows below the region get no entry and must cost no walk cycle.
+    # The first block of the region was taken while the 64 x 32 region was open, and its rows all lie below
+    # the new region, so it must get no entry.
+    for p in range(32):
+        a = 29000 + p
+        c.prim((a, a + 1, a + 2), box(64 * p + 3, 32 * 5 + 2, 64 * p + 25, 32 * 9 + 29))
     for b in range(blocks):
         rate_window(b, 3, "cutrows")
         groups = [(3 * k + b) % 32 for k in range(12)]
