@@ -77,11 +77,10 @@ most 64 groups (128 tiles at ``LANES`` = 2, or four a primitive). Larger blocks 
 the difference.
 
 Rows below the region never reach the walk. The first block after a region change can hold primitives
-taken while a taller region was open, or before a smaller size was carried to the core, but its rows are
-cut to the region in which it is granted before the stage ahead of the walk reads them. The ahead stage's
-own test of the region's bottom edge therefore never decides which rows are walked, and no port can show
-whether that test is right. Such a block is still run, the first of a 64 x 2 region that follows a
-64 x 32 one, and its tile lists are checked.
+taken while a taller region was open, or before a smaller size was carried to the core. Its rows are cut
+to the region in which it is granted, but the walk's first row is taken in the cycle that the walk
+starts, before the cut reaches it, so the stage ahead of the walk tests that row against the region's
+bottom edge itself.
 
 Append lanes and tile-state banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -153,7 +152,9 @@ over four SRAMs the same lines are limited by the port alone.
 
 The AXI master takes tile-list lines first, because a line left waiting keeps its SRAM from reading
 out the next and so holds the queue and the walk behind it. Block lines go first only while the vertex
-buffers alone hold back the next close, and block and header lines otherwise take turns. Every line is
+buffers alone hold back the next close, and block and header lines otherwise take turns. The order
+moves a tile-list line by a cycle or two and never leaves the port idle while a line waits, so no rate
+or latency that the specification gives depends on the vertex buffers' part of that choice. Every line is
 one address and one data beat (``axi_awlen`` 0) with a single ID, and a beat is offered only after its
 address has been accepted, so the master sends one line a cycle when the fabric accepts it. Header lines come from the
 allocator in the middle of the die and reach the master through a second slice of the same kind,
