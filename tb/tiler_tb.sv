@@ -1620,15 +1620,7 @@ module tiler_tb;
         $display("an AXI valid stayed high in %0d cycles of the reset, the last at edge %0d", reset_valid_cycles,
                  reset_valid_last - reset_fall_cycle + 1);
     end
-    epoch++;
-    regions_decoded = 0;
-    regions_fenced = 0;
-    next_start = 0;
-    live_start.delete();
-    live_length.delete();
-    live_end.delete();
-    live_number.delete();
-    region_header_chunk.delete();
+    core_reset_left();
     repeat (9) @(core_tick);
     hold_b = 1'b0;
     reset_phase = 0;
