@@ -127,7 +127,7 @@ endef
 # a stage that fails leaves no output behind that could pass for a finished one
 .DELETE_ON_ERROR:
 
-.PHONY: all test test-function test-flow synth floorplan place chains cts route final scan-shift scan-shift-fault reset-x reset-x-fault check-layout-fault port-skew port-skew-fault own-checks signoff-run signoff own-verdict-fault final-image grid-drc congestion clean ci-flow ci-flow-fault check-floorplan check-floorplan-fault openroad FORCE
+.PHONY: all test test-function test-lanes bench-lanes test-flow synth floorplan place chains cts route final scan-shift scan-shift-fault reset-x reset-x-fault check-layout-fault port-skew port-skew-fault own-checks signoff-run signoff own-verdict-fault final-image grid-drc congestion clean ci-flow ci-flow-fault check-floorplan check-floorplan-fault openroad FORCE
 all: place
 
 FORCE:
@@ -621,10 +621,16 @@ ci-flow-fault:
 # after legalization, so the flow goes on past global placement to the detailed placement.
 SIGNOFF_CORES ?= 6
 
-test: test-function test-flow
+test: test-function test-lanes test-flow
 
 test-function:
 	signoff run signoff/tiler.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci-function
+
+# every bench run again at the largest lane count, since sign-off builds the default of two
+BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(r.split()[0][len('+test='):] for r in json.load(open('design.json'))['bench']['plusargs']))")
+
+test-lanes:
+	$(MAKE) --no-print-directory bench-lanes LANES=6 TESTS="$(BENCH_RUNS)"
 
 # The floorplan check may miss only the items that rows floorplan/ITEM of signoff/pending hold
 # open, and must have run to its count line (scripts/own_verdict.py covered).

@@ -79,17 +79,27 @@ Closure-8's first route read setup +0.2 ps and hold +3.6 ps on extraction
 (closure-7 -17.3 and -4.9 ps), and the repair after it changed 102 nets
 (closure-7 1,144).
 
-Since RTL freeze (commit a194e93) the RTL changed four times, each for a
-reason from a report or a failing test (`runs/closure.rst`): register slices
+Since RTL freeze (commit a194e93) the RTL changed five times, each for a
+reason from a report or a failing test (`runs/closure.rst`, `runs/mends.rst`): register slices
 on the block-line and header-line runs to the AXI master and a shorter
 assembler count (run signoff-4cfdbb6), a first combiner read in the cycle its
 read-out starts (bench window `spread`), an AXI data register that
 `axi_awready` no longer enables (run closure-2, commit 7b9d5fd), and two
 copies of that register with a registered select, so that `axi_wready` no
 longer enables it either, with two changes that let sign-off match every
-register to the RTL (run signoff-closure-4, commit c6b551d).
+register to the RTL (run signoff-closure-4, commit c6b551d), and the mends of
+five defects that simulation showed (commit 8582b29): the continuation of a
+region closed partial, the AXI master in a reset of both domains, a
+configuration write early in a core reset, the vertex buffer's use of SRAM
+read data after the read, and the append rate over a dense screen window.
 
-The table holds the latest result of each check at each level.
+The table holds the latest result of each check at each level, for the RTL
+of commit c6b551d that closure-7 laid out. On HEAD's RTL, run function-b69635b
+(`signoff run signoff/tiler.toml --only lock,design,bench,coverage,mutants`)
+passes every check that it runs: all twelve bench runs, window `spread`
+included, 99.75% of lines and 99.19% of branches, 28 of 30 mutants and 20 of
+20 in control. Gate-level simulation and the layout checks wait for the
+layout of that RTL.
 
 | check | frozen (closure-7, run signoff-c7) | ECO (eco-c7, run signoff-eco-c7) |
 |---|---|---|
@@ -100,7 +110,7 @@ The table holds the latest result of each check at each level.
 | slack | pass: setup +12.1 ps at SS, hold +3.6 ps at FF | fail: hold -4.6 ps at FF on one endpoint (`scan_in[5]` to its chain's first register); setup +5.5 ps at SS |
 | drc | pass on 98 of the die's 486 windows; 88,983 markers in 14 rules that stock blocks break too, not judged | pass on the same windows |
 | ir | pass: 1.08% (VDD), 0.86% (VSS) | pass: 1.08% (VDD), 0.86% (VSS) |
-| electrical | pass: worst slew 302.7 ps at SS | open: 2 pins at 321.3 ps at SS, the append lanes' clock gate SE pins |
+| electrical | pass: worst slew 302.7 ps at SS | open under the rows of items slew/func/SS and slew/shift/SS: 2 pins at 321.3 ps at SS, the append lanes' clock gate SE pins |
 | clocks | pass: clock slew worst 27.1 ps, port-register skew 43.3 ps (band 46.9 ps) | pass in every item (clock slew 29.0 ps, port skew 44.3 ps); failed on two rows with nothing under them, now removed |
 | bench | open: every run but `binning`, which misses window `spread` | open, the same |
 | coverage, mutants | open: cannot run while `binning` fails; 99.75% of lines, 99.18% of branches, 29 of 30 mutants (19 of 20 in control) on a copy without window `spread` (run function-c473033-nospread) | open, the same |
@@ -117,16 +127,13 @@ neither database.
 
 Known misses and weaknesses:
 
-- Window `spread` of bench run `binning` puts one entry a line in two of the
-  four combiner SRAMs. The busier SRAM needs 64 and the AXI port 67 of a
-  block's 68 cycles at the required rate, so the window fails at 2,331 cycles
-  against 1,972 (plan, combiner section). A simulated combiner with no cost of
-  its own still took 2,126.
-- While that window fails, signoff cannot measure coverage or mutants in the
-  repository. Both were measured on a copy with only that window left out.
+- Rate margins are thin on HEAD's RTL: the mesh window of run `bigring`
+  takes 5,975 cycles against 6,142 at LANES = 2 (1.946 a primitive), and
+  window `spread` 1,970 against 1,972 at LANES = 5 (`runs/mends.rst`).
 - Two mutants survive: the ring's configuration request held one ring cycle,
-  and the binner's test of a row below the region. The plan explains why no
-  port can see either.
+  and the vertex buffers' term of the AXI master's line order, which moves a
+  tile-list line by a cycle or two. The plan explains why no port, and no
+  bound that the specification gives, can see either.
 - The router's first three passes of an incremental route still visit the
   whole die, so a route of a few changed nets costs about as long a pass as a
   full route (run incr-c6, closure-7).
@@ -156,8 +163,6 @@ Known misses and weaknesses:
 - The own port-register skew check takes only the functional ports'
   registers; signoff also counts each scan chain's first and last register,
   which the clock stage now holds with them.
-- The project's model of the register file keeps its read data over an idle
-  read cycle, where the kit's model drives X.
 - The scan port budgets (40% of the chain's period) are the project's own
   choice. The specification gives none.
 - The phase of the reserved M7 stripes (12k + 4 um to 12k + 8 um from the die
@@ -171,16 +176,16 @@ Known misses and weaknesses:
 | target | specification | frozen (closure-5m) | ECO (eco-c5r, on closure-5r) |
 |---|---|---|---|
 | clock | 0.9375 ns | met: setup +10.1 ps at SS, hold +1.2 ps at FF (signoff-closure-5m) | met: setup +8.9 ps at SS, hold +1.8 ps at SS and +5.1 ps at FF (signoff-eco-c5r) |
-| cycles per primitive | at most 2.0 | 1.22 (3,758 / 3,072), bench workload, run function-b079ae6 | unchanged: equiv passes against the frozen synthesis |
-| cycles per new vertex | at most 2.0 | 1.15 (3,758 / 3,271), same run | unchanged: equiv passes against the frozen synthesis |
+| cycles per primitive | at most 2.0 | 1.22 (3,758 / 3,072), bench workload, run function-b079ae6; on HEAD's RTL 1.19 (3,669 / 3,072), and 1.946 on the mesh window, run function-b69635b | unchanged: equiv passes against the frozen synthesis |
+| cycles per new vertex | at most 2.0 | 1.15 (3,758 / 3,271), same run; on HEAD's RTL 1.12 (3,669 / 3,271), and 1.832 on the mesh window | unchanged: equiv passes against the frozen synthesis |
 | instances | about 50,000 | 122,186 synthesised; 129,012 cells on the final database | 129,036 cells |
 | outline | 260.874 um x 174.690 um die | met (45,572.1 um2) | met, as frozen |
 | utilization | 52% at start | 56.2% at floorplan, 58.1% placed on the final database | 56.2%, 58.9% |
 | SLVT share | at most 35% | 1.5% (1,962 cells) | 1.7% (2,235 cells) |
 | signal layers | M1 to M7, a third of M7 reserved | met: 1,550 M7 shapes, none in the 22 reserved stripes | met: 2,696 M7 shapes, none in the stripes |
 | port registers | within 30 ps of the mean arrival | +17.2 ps at SS, +14.9 ps at FF (own check, functional ports); 26.3 ps with the chain heads and tails (signoff) | +18.5 ps, +14.6 ps (own check) |
-| lines and branches covered | 90% | 99.75%, 99.18% (copy without window `spread`, run function-c473033-nospread) | the same RTL |
-| mutants caught | 85%, 70% in control | 97%, 95% (same copy) | the same RTL |
+| lines and branches covered | 90% | 99.75%, 99.18% (copy without window `spread`, run function-c473033-nospread); on HEAD's RTL 99.75%, 99.19% (run function-b69635b) | the same RTL |
+| mutants caught | 85%, 70% in control | 97%, 95% (same copy); on HEAD's RTL 93%, 100% (same run) | the same RTL |
 | static IR drop | at most 3% per rail | 1.08% (VDD), 0.86% (VSS) | 1.08% (VDD), 0.86% (VSS) |
 | power at the workload | no limit; reported | 152.8 mW (signoff) | 153.7 mW (signoff); 107.3 mW at TT in the hand-off table, before the macros' 46.0 mW allowance |
 | banned cells after the kit update | none | not applicable | 0 of 12,757 |
@@ -200,7 +205,7 @@ The test that CI runs is
     make test
 
 It runs `signoff run signoff/tiler.toml --only lock,design,bench,coverage,mutants`,
-the flow through detailed placement with its own checks and their planted
+every bench run again at LANES = 6 (`make test-lanes`), the flow through detailed placement with its own checks and their planted
 faults, and `signoff run signoff/tiler.toml --early` on the placed database.
 The goals wait for `make signoff`, since the die area among them is measured
 on the final database. The floorplan check on the placed database may miss
@@ -240,6 +245,7 @@ when the content of their inputs changes.
 |---|---|
 | `make synth`, `floorplan`, `place` | netlist, floorplan with grid and pins, placed database |
 | `make chains`, `cts`, `route`, `final` | scan chains, clock tree with repair, routed database, final database, DEF, netlist, SPEF and GDS |
+| `make bench-lanes LANES=N TESTS="..."` | the named bench runs built at another lane count, failing unless each ends with BENCH PASS |
 | `make scan-shift` | a shift through all 17 chains of the final netlist in Icarus |
 | `make reset-x` | a four-state simulation in which no control output is unknown after both resets |
 | `make check-floorplan` | macros, pins, utilization, M7 reserve, SLVT share and scan flops of a database |
