@@ -238,38 +238,29 @@ The timing views' port arcs pass through no macro, since every port is registere
 Open items
 ----------
 
-The items below are open for the frozen database (closure-5m) and for the kit ECO's database of
-record (eco-c5r, made on closure-5r, the frozen database before the mend stages). Each names the run
-that gave its figure; every one has its row in ``signoff/pending``.
+The RTL of commit 8582b29 mends five defects of the RTL that the earlier layouts hold. Its layout,
+closure-9, is not yet signed off, so the views of this RTL are not yet built. The items below are open
+for the latest signed-off layouts of the earlier RTL: the frozen database of closure-7 and the kit
+ECO's database eco-c7 made on it. Each names the run that gave its figure; every one has its row in
+``signoff/pending`` or is an own check that missed.
 
 ==============================  ===================================================  ==============================
 item                            last figure                                          run
 ==============================  ===================================================  ==============================
-sign-off, frozen                SIGNOFF FAIL on clocks and electrical, each only     signoff-closure-5m
-                                on a row with nothing left under it (rows since
-                                removed); bench, coverage, mutants and gatesim OPEN
-sign-off, ECO                   SIGNOFF FAIL on gatesim, clocks and electrical,      signoff-eco-c5r,
-                                whose rows came during the run; all three then       eco-c5r-rows
-                                OPEN under them; bench, coverage and mutants OPEN;
-                                the ECO on closure-5m not yet signed off
-slew                            ECO: 32 pins over 320 ps at SS, 44 at FF (386.6      signoff-eco-c5r
-                                ps), all on the block slice's enable net; frozen:
-                                none (signoff-closure-5m)
-clock slew                      ECO: 2 clock pins over 60 ps at TT (92.5 ps);        signoff-eco-c5r
-                                frozen: worst 35.4 ps
-port-register skew              ECO: the first register of scan chain 14 at          signoff-eco-c5r
-                                +74.9 ps from the mean at SS (limit 46.9 ps);
-                                frozen: every port register within 26.3 ps
-utilization                     56.2% at floorplan against the own check's 56%,      closure-5m, eco-c5r
+sign-off, frozen                SIGNOFF OPEN, open only under the rows of bench      signoff-c7
+                                window ``spread``, which the RTL of commit 8582b29
+                                meets (rows since removed)
+sign-off, ECO                   SIGNOFF FAIL on hold, -4.6 ps at FF from             signoff-eco-c7
+                                ``scan_in[5]`` into its chain's first register
+slew                            ECO: 2 pins at 321.3 ps at SS, the append lanes'     signoff-eco-c7
+                                clock gate SE pins; frozen: worst 302.7 ps
+port-register skew              own check: +36.7 ps at SS against 30 ps (stream      signoff-c7
+                                input registers); signoff's band passed at 43.3 ps
+utilization                     56.2% at floorplan against the own check's 56%,      signoff-c7
                                 outline frozen
-bench window ``spread``         2,331 cycles against 1,972 allowed                   function-b079ae6
 release                         no clean ``make signoff`` of both levels has run
-                                (over 10 hours from an empty build folder)
 ==============================  ===================================================  ==============================
 
-Setup and hold meet their limits at both levels: the frozen database has +10.1 ps of setup at SS and
-+1.2 ps of hold at FF (signoff-closure-5m), and the ECO's +8.9 ps of setup at SS and +1.8 ps of hold
-at SS (+5.1 ps at FF) (signoff-eco-c5r). The thinnest hold margins are on scan-shift paths: the chain
-link into ``assembler/cam.entry[97]`` in the frozen database, and ``scan_in[11]`` into its chain's
-first register in the ECO's. Hold inside the block is measured alone; the top's flat timing may read
-it a few picoseconds worse, so the top should keep its scan input holds with that margin.
+Setup and hold meet their limits at the frozen level: +12.1 ps of setup at SS and +3.6 ps of hold at FF
+(signoff-c7), the thinnest hold from ``axi_awready`` into the AXI master. Hold inside the block is
+measured alone; the top's flat timing may read it a few picoseconds worse.
