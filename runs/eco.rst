@@ -341,3 +341,27 @@ fault on the 119,512 routed nets, and flagged the one wire that a test run left 
 route reaches no marker, but its passes still visit the whole die and it saved only 14% of the CPU
 time, so the change does not bring the kit ECO near its hour and is not in the flow; the wires of the
 twins that must move, and of the 1,501 dropped Y pins, are what is left to route.
+
+The ECO on closure-9, eco-c9
+----------------------------
+
+``make signoff`` of commit 8582b29 ran the kit ECO on closure-9's final database with the flow of
+eco-c7, at 8 threads beside the frozen level's sign-off. It took 2,882 s in all, within the hour:
+
+.. code-block:: text
+
+   eco_extract 83 s, eco_repair 424 s, eco_route 1,958 s, eco_route_extract 67 s, eco_vt 137 s, eco 213 s
+
+   banned before   12744        cells resized   12890
+   cells swapped   12744        nets rerouted   22214
+   cells added        53        banned after        0
+
+   route   53,043 -> 2,802 -> 1,206 -> 17 -> 3 -> 3 -> 0 violations
+
+The swaps read -44.6 ps of setup at SS on the frozen wires with the updated rules; the repair took
+that to +15.3 ps with 172 cells resized, 45 slew buffers and 7 hold buffers. After the route and the
+Vt stage (381 cells to SLVT on 184 endpoints under its margin), the flow's report reads setup -2.4 ps
+at SS on the same ``axi_wdata`` outputs as the frozen database, and hold +8.6 ps at FF. The route of
+about as many nets as eco-c7's used 3 h 11 min of CPU against 7 h 43 min, with pin access in 5.2
+minutes and its first four passes in 12.0, 8.7, 3.5 and 1.4 minutes (eco-c7: 15.7, then 30.1, 25.3,
+15.3 and 4.7). Why it needed so much less was not studied.

@@ -252,3 +252,36 @@ the worst of the slow and fast corners.
      - 0 after the first route
      - 17,669.9 placed
      - ``closure.rst``
+   * - function-858d8b1-models
+     - bench of 8582b29 on the RTL of 858d8b1
+     - 2
+     - bench: 9 of 16 items; the continuation, both-resets, early-write and mesh runs fail
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``mends.rst``
+   * - function-b69635b
+     - b69635b (the five mends and their tests)
+     - 2
+     - lock, design, bench, coverage, mutants all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16,377.7 synthesised
+     - ``mends.rst``
+   * - closure-9
+     - 8582b29 (the five mends)
+     - 2
+     - final database and GDS; frozen sign-off (signoff-closure-9)
+     - -7.0 global route, -17.7 first route, -2.5 final (flow's extraction)
+     - -7.6 final
+     - +9.7 (FF) global route, +7.0 (FF) final
+     - 0, 33.77% used
+     - 0 after the first and the incremental route
+     - 18,051.3 with scan flops at floorplan
+     - ``mends.rst``
