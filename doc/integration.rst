@@ -238,29 +238,27 @@ The timing views' port arcs pass through no macro, since every port is registere
 Open items
 ----------
 
-The RTL of commit 8582b29 mends five defects of the RTL that the earlier layouts hold. Its layout,
-closure-9, is not yet signed off, so the views of this RTL are not yet built. The items below are open
-for the latest signed-off layouts of the earlier RTL: the frozen database of closure-7 and the kit
-ECO's database eco-c7 made on it. Each names the run that gave its figure; every one has its row in
-``signoff/pending`` or is an own check that missed.
+The items below are open for the frozen database of closure-9 (RTL of commit 8582b29) and for the kit
+ECO's database eco-c9 made on it. Each names the run that gave its figure; every one has its row in
+``signoff/pending``. The views of closure-9 are not yet built.
 
 ==============================  ===================================================  ==============================
 item                            last figure                                          run
 ==============================  ===================================================  ==============================
-sign-off, frozen                SIGNOFF OPEN, open only under the rows of bench      signoff-c7
-                                window ``spread``, which the RTL of commit 8582b29
-                                meets (rows since removed)
-sign-off, ECO                   SIGNOFF FAIL on hold, -4.6 ps at FF from             signoff-eco-c7
-                                ``scan_in[5]`` into its chain's first register
-slew                            ECO: 2 pins at 321.3 ps at SS, the append lanes'     signoff-eco-c7
-                                clock gate SE pins; frozen: worst 302.7 ps
-port-register skew              own check: +36.7 ps at SS against 30 ps (stream      signoff-c7
-                                input registers); signoff's band passed at 43.3 ps
-utilization                     56.2% at floorplan against the own check's 56%,      signoff-c7
+sign-off, frozen                SIGNOFF OPEN, open only under the port skew row      signoff-closure-9
+sign-off, ECO                   SIGNOFF FAIL on slack, clocks and electrical; the    signoff-eco-c9
+                                slack and clocks items now have rows, and the two
+                                electrical rows with nothing under them are removed
+output setup                    ECO: 38 ``axi_wdata`` outputs miss at SS by up to    signoff-eco-c9
+                                22.1 ps; frozen: +4.9 ps
+port-register skew              the last register of scan chain 6, behind an         signoff-closure-9,
+                                append lane's clock gate, 51.4 ps from the mean at   signoff-eco-c9
+                                SS (ECO 54.3 ps) against 46.9 ps; own check of the
+                                functional ports +31.7 ps (ECO +33.8 ps) against 30
+utilization                     57.4% at floorplan against the own check's 56%,      signoff-closure-9
                                 outline frozen
-release                         no clean ``make signoff`` of both levels has run
+release                         no clean ``make signoff`` of both levels has passed
 ==============================  ===================================================  ==============================
 
-Setup and hold meet their limits at the frozen level: +12.1 ps of setup at SS and +3.6 ps of hold at FF
-(signoff-c7), the thinnest hold from ``axi_awready`` into the AXI master. Hold inside the block is
-measured alone; the top's flat timing may read it a few picoseconds worse.
+Hold meets its limit at both levels: +7.0 ps at FF on the frozen database and +8.6 ps on the ECO's.
+Hold inside the block is measured alone; the top's flat timing may read it a few picoseconds worse.

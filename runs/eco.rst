@@ -365,3 +365,30 @@ at SS on the same ``axi_wdata`` outputs as the frozen database, and hold +8.6 ps
 about as many nets as eco-c7's used 3 h 11 min of CPU against 7 h 43 min, with pin access in 5.2
 minutes and its first four passes in 12.0, 8.7, 3.5 and 1.4 minutes (eco-c7: 15.7, then 30.1, 25.3,
 15.3 and 4.7). Why it needed so much less was not studied.
+
+Run signoff-eco-c9 is ``make signoff-level LEVEL=eco`` with ``--record`` on eco-c9 (7 cores, beside the
+frozen level's second run), since the record moved with the RTL:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 15 items passed
+           fail pending/slew/func/SS: nothing fails under the pending row tiler_eco:electrical:slew/func/SS
+           fail pending/slew/shift/SS: nothing fails under the pending row tiler_eco:electrical:slew/shift/SS
+   FAIL  slack        35 of 36 items passed
+           fail output_setup/func/SS: -0.022054 ns (at least 0), write_master/w_select$_SDFFE_PP0P_/QN
+                to axi_wdata[306]; 38 of 664 endpoints miss, by 0.3387 ns in all
+   FAIL  clocks       14 of 16 items passed
+           fail port_skew/func/SS/clk_core: 0.054256 ns (at most 0.046875),
+                lanes[1].append_lane.spare_chunk[1][11]$_DFFE_PP_/CLK at 0.3781, mean 0.3239
+           fail port_skew/func/TT/clk_core: 0.04911 ns (at most 0.046875), the same register
+   SIGNOFF FAIL tiler_eco (not signed off): 26 passed; failed: slack, clocks, electrical
+
+Gate simulation passed 24 of 24, hold +8.6 ps, 157.9 mW. The append lanes' clock gate SE pins that
+eco-c7 missed by 1.3 ps now pass, so the two slew rows are removed. The same ``axi_wdata`` path read
++4.9 ps on the frozen database; the ECO's repair read it at +15 ps on its own estimate and the flow's
+report after the route at -2.4 ps, so the 27 ps that the updated kit and the swaps cost on the data
+select's buffer tree were not all repaired, and the 20 ps between the flow's report and signoff's was
+not traced. The port skew register is the frozen level's (``runs/mends.rst``). Both now stand in rows
+of ``signoff/pending``. Own checks: scan shift, reset simulation and banned cells (0 of 12,744 left)
+pass, utilization at floorplan is open under its row, and port-register skew misses at +33.8 ps and
+stands in its row.

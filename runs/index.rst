@@ -277,11 +277,22 @@ the worst of the slow and fast corners.
    * - closure-9
      - 8582b29 (the five mends)
      - 2
-     - final database and GDS; frozen sign-off (signoff-closure-9)
-     - -7.0 global route, -17.7 first route, -2.5 final (flow's extraction)
+     - final database and GDS; frozen sign-off SIGNOFF OPEN (signoff-closure-9, port skew row)
+     - -7.0 global route, -17.7 first route, -2.5 final (flow's extraction), +4.9 sign-off
      - -7.6 final
      - +9.7 (FF) global route, +7.0 (FF) final
      - 0, 33.77% used
      - 0 after the first and the incremental route
      - 18,051.3 with scan flops at floorplan
      - ``mends.rst``
+   * - eco-c9
+     - 8582b29
+     - 2
+     - kit ECO on closure-9 in 2,882 s; sign-off SIGNOFF FAIL (signoff-eco-c9: slack, clocks, stale slew rows)
+     - -2.4 (flow's extraction), -22.1 sign-off (``axi_wdata`` outputs)
+     - -4.6 (flow)
+     - +8.6 (FF) sign-off
+     - 
+     - 0 after the route
+     - 19,307.2
+     - ``eco.rst``

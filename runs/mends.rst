@@ -227,8 +227,8 @@ The picture of the final database is ``images/final_closure-9_floorplan.png`` (w
 Sign-off of closure-9
 ---------------------
 
-Run signoff-closure-9 is the frozen level's ``signoff run`` of ``make signoff`` (6 cores, beside the kit
-ECO's build), 2,798 s to its last check. 27 checks passed. The main figures:
+Run signoff-closure-9a is the frozen level's ``signoff run`` of ``make signoff`` (6 cores, beside the
+kit ECO's build), 2,798 s to its last check. 27 checks passed. The main figures:
 
 .. code-block:: text
 
@@ -245,7 +245,14 @@ The register over the band is the last of scan chain 6, which the append lane's 
 (``clknet_leaf_8`` of ``lanes[1].append_lane.gate``); every other of the 1,834 port registers is
 within the band. It stands in its row of ``signoff/pending`` with that cause; the mend, a chain end on
 an ungated register or an ECO that moves it to an earlier leaf, is not made. The record moved because
-the RTL did, and run signoff-closure-9-record renews it (``--record``).
+the RTL did. Run signoff-closure-9 is the same ``signoff run`` again with ``--record`` (8 cores, 2,907
+s), with the port skew row in place:
+
+.. code-block:: text
+
+   OPEN  clocks  port_skew/func/SS/clk_core: 0.051353 ns (at most 0.046875) [open: ...]
+   SIGNOFF OPEN tiler (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
 
 Own checks beside it: scan shift and reset simulation pass; the floorplan check is open under its
 utilization row (57.4%); port-register skew misses by 1.7 ps (+31.7 ps at SS on the ``axi_awaddr``

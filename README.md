@@ -11,58 +11,61 @@ specification is in `doc/plan.rst` and `doc/interface.rst`, the review of the
 plan in `doc/design_review.rst`, and the guide for the top level in
 `doc/integration.rst`.
 
-![Final tiler, run closure-7](runs/images/final_closure-7_floorplan.png)
+![Final tiler, run closure-9](runs/images/final_closure-9_floorplan.png)
 
-The picture is the final database of run closure-7 (RTL of commit c6b551d,
-flow of commit 1aef553) without its wires, drawn by `make final-image`
+The picture is the final database of run closure-9 (RTL and flow of commit
+8582b29) without its wires, drawn by `flow/final_image.tcl`, the script of `make final-image`
 (`flow/final_image.tcl`, which also reduces it to 1,000 pixels and 256 colours
 with ImageMagick): vertex buffers at the west edge, tile-state banks in the
 middle third, combiner SRAMs in the east third, the reserved M7 stripes shaded,
 and the narrow box of the block-line slice in the middle of the die. The routed
-block is in `runs/images/final_closure-7.png`.
+block is in `runs/images/final_closure-9.png`.
 
 ## Status
 
-The block is not signed off, and release 1.0 has not been made. The latest
-whole runs of both levels are `make signoff` of commit 1aef553 in closure-7's
-build folder, not from a clean checkout (`runs/closure.rst`, closure-8;
-`runs/eco.rst`, eco-c7):
+The block is not signed off, and release 1.0 has not been made. HEAD's RTL
+mends five defects that simulation showed in the RTL that closure-7 and
+closure-8 laid out (`runs/mends.rst`). Run closure-9 is `make signoff` of that
+RTL and flow (commit 8582b29) from an empty build folder, with both levels'
+sign-off run again to renew the record (`runs/mends.rst`, `runs/eco.rst`):
 
-- Frozen level, run signoff-c7: SIGNOFF OPEN, the first whole run to show it.
-  24 checks pass, and nothing fails outside the rows of bench window
-  `spread` (bench, coverage, mutants, gatesim). Setup +12.1 ps at SS, hold
-  +3.6 ps at FF, 152.9 mW. Two own checks miss: utilization at floorplan
-  (open under its row) and port-register skew, +36.7 ps at SS against the
-  own 30 ps (signoff's band of 46.9 ps passed at 43.3 ps).
-- ECO level, run signoff-eco-c7, on the kit ECO eco-c7: SIGNOFF FAIL. Hold
-  misses by 4.6 ps at FF on one endpoint, from `scan_in[5]` into its chain's
-  first register (+15.8 ps at SS on the frozen database). Slew is open under
-  its row (2 pins at 321.3 ps). Clocks failed only because nothing failed
-  under its two rows any more, and those rows are removed. The own port skew
-  check missed as at the frozen level.
-
-Closure-7's grid has the supply stacks on the track grid with the SRAM vias
-that break M4.W.3; signoff's drc ran on 98 of the die's 486 windows and met
-none of them. HEAD (commit ddc08c8 on) draws those vias with one cut.
+- Frozen build, synthesis to GDS, in 6,871 s (1 h 55 min) on a lightly
+  loaded machine, and the kit ECO on it (eco-c9) in 2,882 s (48 min).
+- Frozen level, run signoff-closure-9: SIGNOFF OPEN. 27 checks pass, among
+  them bench, coverage, mutants and gatesim (24 of 24). Setup +4.9 ps at SS,
+  hold +7.0 ps at FF, 156.7 mW. Open under its row: one port register 51.4
+  ps from the clock's mean against signoff's band of 46.9 ps, the last
+  register of scan chain 6, which the append lane's clock gate clocks.
+- ECO level, run signoff-eco-c9: SIGNOFF FAIL, on three checks. Slack: 38
+  `axi_wdata` outputs miss setup at SS by up to 22.1 ps, from the write
+  master's data select (+4.9 ps on the frozen database). Clocks: the same
+  port register at 54.3 ps (SS) and 49.1 ps (TT). Electrical: only the two
+  slew rows, which nothing failed under any more and which are removed. The
+  slack and clocks items now stand in their rows.
+- Own checks at both levels: scan shift, reset simulation and banned cells
+  pass; utilization at floorplan (57.4%) is open under its row; port-register
+  skew misses the own 30 ps by 1.7 ps (+31.7 ps at SS, frozen) and 3.8 ps
+  (+33.8 ps, ECO), on the `axi_awaddr` registers, and stands in its rows.
 
 Release 1.0 needs `make signoff` from a clean checkout of its commit within
 5 h 30 min: the frozen build within 3 h 30 min and the kit ECO within 1 h.
 The flow is changed at the causes of its length, stage by stage
 (`runs/closure.rst`, closure-7 and closure-8). Stage times in seconds, 14
-threads (the kit ECO 8), each beside other runs:
+threads (the kit ECO 8), each beside other runs (closure-9 on a machine
+that was far less loaded):
 
-| stage | closure-7 (1aef553) | closure-8 (02ea8e0) |
-|---|---|---|
-| synthesis, floorplan | 207 + 44 | 212 + 33 |
-| global placement | 3,110 | 1,100 |
-| repair, detailed placement, chains | 515 + 132 + 58 | 306 + 92 + 76 |
-| clock tree, its repair | 473 + 963 | 487 + 873 |
-| global route and its repair | 3,065 | 1,700 |
-| first detailed route | 4,496 | 5,073, beside a 6-thread route |
-| extraction, repair, incremental route, extraction, Vt, final | 171 + 612 + 1,957 + 99 + 297 + 497 | 157 + 536, then stopped |
-| frozen build | 16,700 (4 h 38 min) | |
-| kit ECO | 8,103 (2 h 15 min) | |
-| sign-off, frozen and ECO levels (6 cores each) | 6,682 and 5,493 | |
+| stage | closure-7 (1aef553) | closure-8 (02ea8e0) | closure-9 (8582b29) |
+|---|---|---|---|
+| synthesis, floorplan | 207 + 44 | 212 + 33 | 97 + 23 |
+| global placement | 3,110 | 1,100 | 694 |
+| repair, detailed placement, chains | 515 + 132 + 58 | 306 + 92 + 76 | 195 + 42 + 21 |
+| clock tree, its repair | 473 + 963 | 487 + 873 | 250 + 351 |
+| global route and its repair | 3,065 | 1,700 | 1,063 |
+| first detailed route | 4,496 | 5,073, beside a 6-thread route | 2,216, beside CI |
+| extraction, repair, incremental route, extraction, Vt, final | 171 + 612 + 1,957 + 99 + 297 + 497 | 157 + 536, then stopped | 82 + 374 + 908 + 83 + 171 + 270 |
+| frozen build | 16,700 (4 h 38 min) | | 6,871 (1 h 55 min) |
+| kit ECO | 8,103 (2 h 15 min) | | 2,882 (48 min), beside the frozen sign-off |
+| sign-off, frozen and ECO levels (6 cores each) | 6,682 and 5,493 | | 2,798 for the frozen level, then 2,907 and about 2,910 with `--record` (8 and 7 cores, side by side) |
 
 Closure-8's changes: the synthesis buffer trees are removed before global
 placement, whose first timing-driven pass spent 26 minutes of one thread
@@ -70,14 +73,21 @@ taking them apart; the clock stage orders the scan chains by clock leaf once
 the tree is built and gives each SRAM a clock buffer of its own; the clock
 repair keeps 15 ps of hold, so the global route's repair finds 334 hold
 endpoints instead of 1,041; the supply stacks sit on the track grid again.
-The kit ECO's length is its route: its swaps touch 24,015 nets over the
-whole die. Keeping the wires of twins that widen in place halves those
+The kit ECO's length in eco-c7 was its route: its swaps touch 24,015 nets
+over the whole die. Keeping the wires of twins that widen in place halves those
 nets (12,229); that route ran to no marker in 6,658 s on 6 threads beside
 closure-8's first route (6 h 38 min of CPU against eco-c7's 7 h 43 min), so it
 does not yet bring the ECO near its hour, and the change is not in the flow.
 Closure-8's first route read setup +0.2 ps and hold +3.6 ps on extraction
 (closure-7 -17.3 and -4.9 ps), and the repair after it changed 102 nets
 (closure-7 1,144).
+
+Closure-9, on a machine far less loaded, built the frozen database in 1 h
+55 min and the kit ECO in 48 min, both within their budgets. Its `make
+signoff` did not end in both verdicts in one pass: each level's sign-off ran
+again with `--record`, because the main figures had moved with the RTL, so
+the whole took about 3 h 40 min. The budgets are not yet shown on a loaded
+machine or in one clean run.
 
 Since RTL freeze (commit a194e93) the RTL changed five times, each for a
 reason from a report or a failing test (`runs/closure.rst`, `runs/mends.rst`): register slices
@@ -93,37 +103,33 @@ region closed partial, the AXI master in a reset of both domains, a
 configuration write early in a core reset, the vertex buffer's use of SRAM
 read data after the read, and the append rate over a dense screen window.
 
-The table holds the latest result of each check at each level, for the RTL
-of commit c6b551d that closure-7 laid out. On HEAD's RTL, run function-b69635b
-(`signoff run signoff/tiler.toml --only lock,design,bench,coverage,mutants`)
-passes every check that it runs: all twelve bench runs, window `spread`
-included, 99.75% of lines and 99.19% of branches, 28 of 30 mutants and 20 of
-20 in control. Gate-level simulation and the layout checks wait for the
-layout of that RTL.
+The table holds the latest result of each check at each level, from run
+closure-9 (RTL and flow of commit 8582b29). Runs signoff-closure-9 and
+signoff-eco-c9 are the second `signoff run` of each level on its database,
+with `--record`, since the figures of the first moved with the RTL.
 
-| check | frozen (closure-7, run signoff-c7) | ECO (eco-c7, run signoff-eco-c7) |
+| check | frozen (closure-9, run signoff-closure-9) | ECO (eco-c9, run signoff-eco-c9) |
 |---|---|---|
 | size, design, structure, equiv, placement, grid, lvs, macros, power, parasitics, corners, rtl | pass | pass |
-| lock | not applicable: the run's worktree has no lock beside it (passed in run signoff-closure-5m) | the same |
+| lock | pass | pass |
 | frozen (outline, pins, pin order, logic against the frozen database) | not applicable | pass |
 | crossings, exceptions, constrained, sdc, routing, goals | pass | pass |
-| slack | pass: setup +12.1 ps at SS, hold +3.6 ps at FF | fail: hold -4.6 ps at FF on one endpoint (`scan_in[5]` to its chain's first register); setup +5.5 ps at SS |
-| drc | pass on 98 of the die's 486 windows; 88,983 markers in 14 rules that stock blocks break too, not judged | pass on the same windows |
-| ir | pass: 1.08% (VDD), 0.86% (VSS) | pass: 1.08% (VDD), 0.86% (VSS) |
-| electrical | pass: worst slew 302.7 ps at SS | open under the rows of items slew/func/SS and slew/shift/SS: 2 pins at 321.3 ps at SS, the append lanes' clock gate SE pins |
-| clocks | pass: clock slew worst 27.1 ps, port-register skew 43.3 ps (band 46.9 ps) | pass in every item (clock slew 29.0 ps, port skew 44.3 ps); failed on two rows with nothing under them, now removed |
-| bench | open: every run but `binning`, which misses window `spread` | open, the same |
-| coverage, mutants | open: cannot run while `binning` fails; 99.75% of lines, 99.18% of branches, 29 of 30 mutants (19 of 20 in control) on a copy without window `spread` (run function-c473033-nospread) | open, the same |
-| gatesim | open: 22 of 24, `binning` fails on both netlists | open, the same |
+| bench, coverage, mutants | pass: 99.75% of lines, 99.19% of branches, 28 of 30 mutants, 20 of 20 in control | pass |
+| gatesim | pass: 24 of 24 | pass: 24 of 24 |
+| slack | pass: setup +4.9 ps at SS, hold +7.0 ps at FF | fail: setup -22.1 ps at SS on 38 `axi_wdata` outputs, now under its row |
+| drc | pass on 98 of the die's 486 windows; 89,750 markers in 14 rules that stock blocks break too, not judged | pass on the same windows |
+| ir | pass: 1.17% (VDD), 0.95% (VSS) | pass: the same |
+| electrical | pass | pass in every item; failed only on the two slew rows with nothing under them, now removed |
+| clocks | open under its row: port skew 51.4 ps at SS (band 46.9 ps), one register behind an append lane's clock gate; clock slew 31.0 ps | fail: the same register at 54.3 ps (SS) and 49.1 ps (TT), now under their rows |
+| record | renewed (`runs/signoff.csv`) | renewed |
 | scan shift, reset simulation | pass | pass |
-| port-register skew (own, 30 ps) | fail: +36.7 ps at SS, +33.9 ps at FF, stream input registers | fail, as at the frozen level |
-| floorplan checks (own) | open: utilization at floorplan 56.2% | open: the same |
-| banned cells (own) | not applicable | pass: 0 of 13,972 left |
-| verdict | SIGNOFF OPEN; own checks fail on port skew | SIGNOFF FAIL (slack; clocks on the stale rows) |
+| port-register skew (own, 30 ps) | open under its row: +31.7 ps at SS, +25.4 ps at FF, `axi_awaddr` registers | open under its row: +33.8 ps at SS, +26.8 ps at FF |
+| floorplan checks (own) | open: utilization at floorplan 57.4% | open: the same |
+| banned cells (own) | not applicable | pass: 0 of 12,744 left |
+| verdict | SIGNOFF OPEN; own checks pass or open | SIGNOFF FAIL (slack, clocks, electrical on stale rows); own checks pass or open |
 
-Runs signoff-c7 and signoff-eco-c7 are one `make signoff` of commit 1aef553
-in closure-7's build folder, from its Vt stage on; HEAD's flow rebuilds
-neither database.
+Runs signoff-c7 and signoff-eco-c7 on closure-7, the RTL of commit c6b551d,
+are in `runs/closure.rst` and `runs/eco.rst`.
 
 Known misses and weaknesses:
 
@@ -137,8 +143,9 @@ Known misses and weaknesses:
 - The router's first three passes of an incremental route still visit the
   whole die, so a route of a few changed nets costs about as long a pass as a
   full route (run incr-c6, closure-7).
-- The kit ECO's swaps to BUFx4 touch 24,015 nets over the whole die, so its
-  route takes as long as a full route (5,766 s of its 8,103 s, eco-c7).
+- The kit ECO's swaps to BUFx4 touch over 22,000 nets over the whole die.
+  Its route took 5,766 s of eco-c7's 8,103 s and 1,958 s of eco-c9's 2,882 s,
+  and why the second needed less than half the CPU was not studied.
 - Without the synthesis buffer trees, a 2-round global route of the placement
   leaves 2 gcells one track over at the block slice's west edge; the flow's
   50 rounds leave none (closure-8).
@@ -152,14 +159,17 @@ Known misses and weaknesses:
   router could not join the guides around a removed one.
 - The clock stage's clean-up removes any buffer left without loads, not only
   clock buffers.
-- Hold is thin at the frozen level (+3.6 ps at FF, `axi_awready` into the
-  AXI master) and misses at the ECO level (-4.6 ps at FF from `scan_in[5]`,
-  +15.8 ps at SS on the frozen database; the ECO swaps every BUFx2 hold
-  buffer for a BUFx4, and the cause was not traced further). Flat timing at
-  the top can read hold a few picoseconds worse than the block alone.
-- The own port-register skew check (30 ps) misses on closure-7 by 6.7 ps: its
-  clock stage aimed the port leaves at a mean 10 ps later than a fresh
-  session reads on the same database, for a reason not found.
+- Hold is +7.0 ps at FF at the frozen level and +8.6 ps at the ECO level
+  (closure-9). Flat timing at the top can read hold a few picoseconds worse
+  than the block alone.
+- The kit ECO's repair reads the `axi_wdata` outputs at +15 ps on its own
+  estimate and the flow's report after its route at -2.4 ps, while signoff
+  reads -22.1 ps (eco-c9). The difference was not traced.
+- The own port-register skew check (30 ps) misses by 1.7 ps on closure-9 and
+  3.8 ps on eco-c9, on the `axi_awaddr` registers (6.7 ps on closure-7), for
+  a reason not found in the clock stage.
+- Scan chain 6 ends on a register behind an append lane's clock gate, which
+  signoff counts as a port register and finds 51.4 ps from the mean.
 - The own port-register skew check takes only the functional ports'
   registers; signoff also counts each scan chain's first and last register,
   which the clock stage now holds with them.
@@ -173,28 +183,27 @@ Known misses and weaknesses:
 
 ## Targets and results
 
-| target | specification | frozen (closure-5m) | ECO (eco-c5r, on closure-5r) |
+| target | specification | frozen (closure-9) | ECO (eco-c9, on closure-9) |
 |---|---|---|---|
-| clock | 0.9375 ns | met: setup +10.1 ps at SS, hold +1.2 ps at FF (signoff-closure-5m) | met: setup +8.9 ps at SS, hold +1.8 ps at SS and +5.1 ps at FF (signoff-eco-c5r) |
-| cycles per primitive | at most 2.0 | 1.22 (3,758 / 3,072), bench workload, run function-b079ae6; on HEAD's RTL 1.19 (3,669 / 3,072), and 1.946 on the mesh window, run function-b69635b | unchanged: equiv passes against the frozen synthesis |
-| cycles per new vertex | at most 2.0 | 1.15 (3,758 / 3,271), same run; on HEAD's RTL 1.12 (3,669 / 3,271), and 1.832 on the mesh window | unchanged: equiv passes against the frozen synthesis |
-| instances | about 50,000 | 122,186 synthesised; 129,012 cells on the final database | 129,036 cells |
+| clock | 0.9375 ns | met: setup +4.9 ps at SS, hold +7.0 ps at FF (signoff-closure-9) | missed: setup -22.1 ps at SS on 38 `axi_wdata` outputs; hold +8.6 ps (signoff-eco-c9) |
+| cycles per primitive | at most 2.0 | 1.19 (3,669 / 3,072), bench workload; 1.946 on the mesh window at LANES = 2 (run function-b69635b, and signoff-closure-9 for the workload) | unchanged: equiv passes against the frozen synthesis |
+| cycles per new vertex | at most 2.0 | 1.12 (3,669 / 3,271); 1.832 on the mesh window | unchanged: equiv passes against the frozen synthesis |
+| instances | about 50,000 | 126,584 synthesised; 132,401 cells on the final database | 132,454 cells |
 | outline | 260.874 um x 174.690 um die | met (45,572.1 um2) | met, as frozen |
-| utilization | 52% at start | 56.2% at floorplan, 58.1% placed on the final database | 56.2%, 58.9% |
-| SLVT share | at most 35% | 1.5% (1,962 cells) | 1.7% (2,235 cells) |
-| signal layers | M1 to M7, a third of M7 reserved | met: 1,550 M7 shapes, none in the 22 reserved stripes | met: 2,696 M7 shapes, none in the stripes |
-| port registers | within 30 ps of the mean arrival | +17.2 ps at SS, +14.9 ps at FF (own check, functional ports); 26.3 ps with the chain heads and tails (signoff) | +18.5 ps, +14.6 ps (own check) |
-| lines and branches covered | 90% | 99.75%, 99.18% (copy without window `spread`, run function-c473033-nospread); on HEAD's RTL 99.75%, 99.19% (run function-b69635b) | the same RTL |
-| mutants caught | 85%, 70% in control | 97%, 95% (same copy); on HEAD's RTL 93%, 100% (same run) | the same RTL |
-| static IR drop | at most 3% per rail | 1.08% (VDD), 0.86% (VSS) | 1.08% (VDD), 0.86% (VSS) |
-| power at the workload | no limit; reported | 152.8 mW (signoff) | 153.7 mW (signoff); 107.3 mW at TT in the hand-off table, before the macros' 46.0 mW allowance |
-| banned cells after the kit update | none | not applicable | 0 of 12,757 |
+| utilization | 52% at start | 57.4% at floorplan, 59.0% placed on the final database | 57.4%, 59.9% |
+| SLVT share | at most 35% | 1.6% (2,065 cells) | 1.9% (2,573 cells) |
+| signal layers | M1 to M7, a third of M7 reserved | met: 1,349 M7 shapes, none in the 22 reserved stripes | met: 2,052 M7 shapes, none in the stripes |
+| port registers | within 30 ps of the mean arrival | +31.7 ps at SS, +25.4 ps at FF (own check, functional ports); 51.4 ps with the chain heads and tails against signoff's band of 46.9 ps | +33.8 ps, +26.8 ps (own check); 54.3 ps (signoff) |
+| lines and branches covered | 90% | 99.75%, 99.19% | the same RTL |
+| mutants caught | 85%, 70% in control | 93%, 100% | the same RTL |
+| static IR drop | at most 3% per rail | 1.17% (VDD), 0.95% (VSS) | 1.17% (VDD), 0.95% (VSS) |
+| power at the workload | no limit; reported | 156.7 mW (signoff) | 157.9 mW (signoff) |
+| banned cells after the kit update | none | not applicable | 0 of 12,744 |
 
-The frozen figures are from run signoff-closure-5m and the own checks beside
-it. `make handoff` built every view of closure-5m with its checks passing;
-its power table gives 106.4 mW at TT before the macros' 46.0 mW allowance,
-the same as closure-5r's to the digit, which was not traced
-(`runs/closure.rst`).
+The figures are from runs signoff-closure-9 and signoff-eco-c9 and the own
+checks beside them. Hand-off views of closure-9 are not yet built; `make
+handoff` last built every view of closure-5m, the RTL of commit c6b551d,
+with its checks passing (`runs/closure.rst`).
 
 ## Running
 
