@@ -1568,14 +1568,7 @@ module tiler_tb;
     $display("rst_core_n falls at cycle %0d: aw %0d w %0d b %0d, %0d responses outstanding", cycle, aw_count,
              w_count, b_count, writes_done - b_count);
     @(core_tick);
-    reset_fall_cycle = cycle;
-    reset_phase = 1;
-    abort_stream = 1'b1;
-    source_reset = 1'b1;
-    stream_hold = 1'b1;
-    poll_enable = 1'b0;
-    vertex_resume = resume_vertex;
-    vertex_limit = next_limit;
+    core_reset_entered(resume_vertex, next_limit);
     repeat (2) @(core_tick);
     w_valid_at_grace = axi_wvalid;
     w_grace_beat_seen = 1'b0;
