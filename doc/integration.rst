@@ -246,9 +246,9 @@ ECO's database eco-c9 made on it. Each names the run that gave its figure; every
 item                            last figure                                          run
 ==============================  ===================================================  ==============================
 sign-off, frozen                SIGNOFF OPEN, open only under the port skew row      signoff-closure-9
-sign-off, ECO                   SIGNOFF FAIL on slack, clocks and electrical; the    signoff-eco-c9
-                                slack and clocks items now have rows, and the two
-                                electrical rows with nothing under them are removed
+sign-off, ECO                   SIGNOFF FAIL on slack, clocks and electrical; the    signoff-eco-c9,
+                                slack and clocks items now have rows and read OPEN,  eco-c9-rows
+                                and electrical passes without its two old rows
 output setup                    ECO: 38 ``axi_wdata`` outputs miss at SS by up to    signoff-eco-c9
                                 22.1 ps; frozen: +4.9 ps
 port-register skew              the last register of scan chain 6, behind an         signoff-closure-9,

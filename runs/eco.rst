@@ -392,3 +392,12 @@ not traced. The port skew register is the frozen level's (``runs/mends.rst``). B
 of ``signoff/pending``. Own checks: scan shift, reset simulation and banned cells (0 of 12,744 left)
 pass, utilization at floorplan is open under its row, and port-register skew misses at +33.8 ps and
 stands in its row.
+
+Run eco-c9-rows is ``signoff run signoff/tiler_eco.toml --only slack,electrical,clocks`` on the same
+database with the rows in place (12 cores, 1,520 s):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   OPEN  slack        35 of 36 items passed
+   OPEN  clocks       14 of 16 items passed

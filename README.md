@@ -41,7 +41,9 @@ sign-off run again to renew the record (`runs/mends.rst`, `runs/eco.rst`):
   master's data select (+4.9 ps on the frozen database). Clocks: the same
   port register at 54.3 ps (SS) and 49.1 ps (TT). Electrical: only the two
   slew rows, which nothing failed under any more and which are removed. The
-  slack and clocks items now stand in their rows.
+  slack and clocks items now stand in their rows, and run eco-c9-rows
+  (`--only slack,electrical,clocks` with the rows in place) reads slack and
+  clocks OPEN and electrical PASS.
 - Own checks at both levels: scan shift, reset simulation and banned cells
   pass; utilization at floorplan (57.4%) is open under its row; port-register
   skew misses the own 30 ps by 1.7 ps (+31.7 ps at SS, frozen) and 3.8 ps
@@ -126,7 +128,7 @@ with `--record`, since the figures of the first moved with the RTL.
 | port-register skew (own, 30 ps) | open under its row: +31.7 ps at SS, +25.4 ps at FF, `axi_awaddr` registers | open under its row: +33.8 ps at SS, +26.8 ps at FF |
 | floorplan checks (own) | open: utilization at floorplan 57.4% | open: the same |
 | banned cells (own) | not applicable | pass: 0 of 12,744 left |
-| verdict | SIGNOFF OPEN; own checks pass or open | SIGNOFF FAIL (slack, clocks, electrical on stale rows); own checks pass or open |
+| verdict | SIGNOFF OPEN; own checks pass or open | SIGNOFF FAIL (slack, clocks, electrical on stale rows); with the rows, slack and clocks OPEN and electrical PASS (run eco-c9-rows); own checks pass or open |
 
 Runs signoff-c7 and signoff-eco-c7 on closure-7, the RTL of commit c6b551d,
 are in `runs/closure.rst` and `runs/eco.rst`.
