@@ -240,7 +240,8 @@ Open items
 
 The items below are open for the frozen database of closure-9 (RTL of commit 8582b29) and for the kit
 ECO's database eco-c9 made on it. Each names the run that gave its figure; every one has its row in
-``signoff/pending``. The views of closure-9 are not yet built.
+``signoff/pending``. The views of closure-9's frozen database are built (``make handoff``); those of
+eco-c9 are not yet built.
 
 ==============================  ===================================================  ==============================
 item                            last figure                                          run

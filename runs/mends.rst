@@ -258,3 +258,11 @@ Own checks beside it: scan shift and reset simulation pass; the floorplan check 
 utilization row (57.4%); port-register skew misses by 1.7 ps (+31.7 ps at SS on the ``axi_awaddr``
 registers that ``axi_awready`` enables, +25.4 ps at FF) and stands in its row. Its cause was not
 traced.
+
+Hand-off
+--------
+
+``make handoff`` built every view of closure-9's frozen database in 1,754 s, beside run eco-c9-rows:
+the LEF and Liberty checks met every item, and the power table reads 108.3 mW at TT (99.0 mW at SS,
+125.1 mW at FF) from the workload's activity on the final netlist, before the macros' 46.0 mW
+allowance. The kit ECO's views were not built.
