@@ -165,12 +165,12 @@ the cells, with the workload's power and the macros at their full-rate figures (
 =====  ==========================  ===============================
 rail   drop in the block           left for the levels above
 =====  ==========================  ===============================
-VDD    1.08% (7.6 mV)              1.92% (13.4 mV)
-VSS    0.86% (6.0 mV)              2.14% (15.0 mV)
+VDD    1.17% (8.2 mV)              1.83% (12.8 mV)
+VSS    0.95% (6.6 mV)              2.05% (14.4 mV)
 =====  ==========================  ===============================
 
-The drops are from run signoff-closure-5m, the frozen database of closure-5m, at a power of 152.8 mW
-(closure-5r's and closure-4's gave the same percentages).
+The drops are from run signoff-closure-9, the frozen database of closure-9, at a power of 156.7 mW
+(1.17% and 0.95% again on eco-c9).
 Each hand-off set is taken with the drop of its own sign-off run.
 
 Hand-off views
