@@ -567,8 +567,10 @@ restarts at offset 0. The first beat on either stream can transfer at the
 fifth rising edge of ``clk_core`` after ``rst_core_n`` rises, and no earlier.
 
 A configuration transfer that is under way when the core reset starts is
-lost. A configuration write made while ``rst_core_n`` is low is carried to the
-core when the reset ends.
+lost. A configuration write made less than 16 ``clk_ring`` cycles before
+``rst_core_n`` falls may be lost or carried when the reset ends. A
+configuration write made while ``rst_core_n`` is low is carried to the core
+when the reset ends.
 
 The geometry pipe is reset with the core. It drops every beat that has not
 transferred, clears its copy of the assembler's vertex slots, and starts both

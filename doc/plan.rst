@@ -312,9 +312,10 @@ The core holds its acknowledge high while it is in reset and until its request s
 A transfer that is under way when the core is reset therefore completes without loading its words, which
 keeps the configuration at 0, and the ring side never waits on a core in reset. A write that comes during
 the core reset waits for the acknowledge to fall and is loaded after the reset. A request that the node
-raises in the reset before the acknowledge has reached it is answered at once as well, and the core,
-whose request synchroniser is reset only with both domains, loads its words once it has settled. The
-node holds those words until the acknowledge falls.
+raises in the reset from the second rising edge of ``clk_core`` at which ``rst_core_n`` is low, before
+the acknowledge has reached it, is answered at once as well, and the core, whose request synchroniser is
+reset only with both domains, loads its words once it has settled. An earlier request is lost, as a
+transfer under way is. The node holds those words until the acknowledge falls.
 
 A request held for only one ``clk_ring`` cycle is still loaded. It stays high for 10 ns, which spans ten
 or eleven rising edges of ``clk_core`` whatever the phase, and the first synchroniser flop needs one.
