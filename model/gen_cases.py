@@ -553,6 +553,34 @@ def mesh(c, base_page, first_index):
     c.wait(c.machine.pushed)
     c.check(tm.STATUS, 0x1F3E)
     c.fence_all()
+    two_sram(c, first_index + count + 2000)
+
+
+# One-entry lines in combiner SRAMs 0 and 1 only, on the mesh's ring and fabric. Block b takes tile columns
+# 0, 32, 4 and 36 in turn over eight rows, and each row has two boxes over two tiles and two over one, so a
+# block covers 48 tiles, 32 of them in SRAM 0 with the four of a row in one line slot and 16 in SRAM 1 with
+# the two of a row in one slot. Each tile's line holds a single entry when the next block evicts it. A block
+# has 34 vertices, so the rate allows it 68 cycles.
+def two_sram(c, first_index):
+    blocks = 35
+    for b in range(blocks):
+        if b == 3:
+            c.add("rate", RATE_OPEN, 10, "twosram")
+        if b == blocks - 3:
+            c.add("rate", RATE_CLOSE, 10, "twosram")
+        x = (0, 32, 4, 36)[b % 4]
+        top = 8 * (b // 4 % 4)
+        n = first_index + 40 * b
+        for p in range(32):
+            y = top + p // 4
+            left, right = ((x, x + 1), (x + 8, x + 9), (x + 16, x + 16), (x + 24, x + 24))[p % 4]
+            indices = (n + p + 1, n + p, n + p + 2) if p % 2 else (n + p, n + p + 1, n + p + 2)
+            c.prim(indices, box(32 * left + 3, 32 * y + 3, 32 * right + 20, 32 * y + 20))
+    n = first_index + 40 * blocks
+    c.prim((n, n + 1, n + 2), box(3, 3, 20, 20), last=True)
+    c.wait(c.machine.pushed)
+    c.check(tm.STATUS, 0x1F3E)
+    c.fence_all()
 
 
 # sixteen fences outstanding, and a region close that waits for the seventeenth
