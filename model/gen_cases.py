@@ -12,7 +12,7 @@ STAMP = "// made by model/gen_cases.py\n"
 OP = {"prim": 0x01, "delay": 0x02, "write": 0x03, "fence": 0x04, "stray": 0x05,
       "wait": 0x06, "check": 0x07, "error": 0x08, "core_reset": 0x09, "resume": 0x0A,
       "ring_reset": 0x0B, "latency": 0x0C, "forward": 0x0D, "mode": 0x0E, "lanes": 0x0F,
-      "ring_pulse": 0x10, "test_reset": 0x11, "rate": 0x12, "drain": 0x13, "end": 0xFF}
+      "ring_pulse": 0x10, "test_reset": 0x11, "rate": 0x12, "drain": 0x13, "fences": 0x14, "end": 0xFF}
 
 RATE_OPEN = 1
 RATE_CLOSE = 2
@@ -105,6 +105,10 @@ class Case:
         self.add("fence")
         self.fenced += 1
 
+    def fences(self, count):
+        self.add("fences", count)
+        self.fenced += count
+
     def fence_all(self):
         while self.fenced < self.machine.pushed:
             self.fence()
@@ -180,7 +184,7 @@ class Case:
             word = OP[kind] << 120
             if kind == "prim":
                 word |= event[1] | int(event[2]) << 96
-            elif kind in ("delay", "wait", "error", "resume", "lanes"):
+            elif kind in ("delay", "wait", "error", "resume", "lanes", "fences"):
                 word |= event[1]
             elif kind == "write":
                 word |= event[1] << 64 | event[2]

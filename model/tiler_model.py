@@ -387,10 +387,11 @@ class Machine:
         elif kind == "write":
             self.ring_write(event[1], event[2])
             self.flush_pending()
-        elif kind == "fence":
-            if not self.queue:
-                raise StimulusError("fence with no region pushed")
-            self.fence()
+        elif kind in ("fence", "fences"):
+            for _ in range(event[1] if kind == "fences" else 1):
+                if not self.queue:
+                    raise StimulusError("fence with no region pushed")
+                self.fence()
             self.flush_pending()
         elif kind == "stray":
             if self.queue or self.closing is not None:

@@ -30,6 +30,7 @@ module tiler_tb;
   localparam [7:0] OP_TEST_RESET = 8'h11;
   localparam [7:0] OP_RATE = 8'h12;
   localparam [7:0] OP_DRAIN = 8'h13;
+  localparam [7:0] OP_FENCES = 8'h14;
   localparam [7:0] OP_END = 8'hFF;
 
   localparam [15:0] REG_CONTROL = 16'h00;
@@ -1237,6 +1238,14 @@ module tiler_tb;
     @(core_tick);
   endtask
 
+  task automatic head_check(input [21:0] end_offset);
+    reg [31:0] head;
+    wait_ring(6);
+    ring_access(1'b0, REG_HEAD, 32'd0, head);
+    if (head[21:0] != end_offset && head[21:0] != 22'd0)
+      fail($sformatf("HEAD reads %0d after a fence, the fenced region ends at %0d", head[21:0], end_offset));
+  endtask
+
   task automatic register_write(input [15:0] offset, input [31:0] value);
     reg [31:0] back;
     if (offset == REG_RING_BASE)
@@ -1813,7 +1822,6 @@ module tiler_tb;
   initial begin : sequencer
     reg [127:0] op;
     reg [31:0] value;
-    reg [31:0] head;
     int resume;
     int seed;
     if (!$value$plusargs("seed=%d", seed))
@@ -1888,10 +1896,25 @@ module tiler_tb;
           value = 32'(live_end.pop_front());
           void'(live_number.pop_front());
           regions_fenced++;
-          wait_ring(6);
-          ring_access(1'b0, REG_HEAD, 32'd0, head);
-          if (head[21:0] != value[21:0] && head[21:0] != 22'd0)
-            fail($sformatf("HEAD reads %0d after a fence, the fenced region ends at %0d", head[21:0], value[21:0]));
+          head_check(value[21:0]);
+        end
+        // fences in consecutive cycles from the next edge, and the streams go on while HEAD is read
+        OP_FENCES: begin
+          while (regions_decoded < regions_fenced + int'(op[7:0]))
+            @(core_tick);
+          fence_valid = 1'b1;
+          repeat (int'(op[7:0])) begin
+            @(core_tick);
+            void'(live_start.pop_front());
+            void'(live_length.pop_front());
+            value = 32'(live_end.pop_front());
+            void'(live_number.pop_front());
+            regions_fenced++;
+          end
+          fence_valid = 1'b0;
+          fork
+            head_check(value[21:0]);
+          join_none
         end
         OP_STRAY: pulse_fence();
         OP_WAIT: begin
