@@ -66,6 +66,7 @@
       "+test=regions",
       "+test=smallring",
       "+test=fences16",
+      "+test=fencegrant",
       "+test=axierror",
       "+test=binning",
       "+test=rst_core_w",

@@ -384,6 +384,46 @@ def smallring(lanes):
     return c
 
 
+# Fences taken while grants run back to back. Three one-primitive regions are pushed and held, and a region P
+# of 44 primitives with three new vertices each follows on a ring of five pages. The threshold lies one chunk
+# above what P's first block grant leaves, so P closes partial after block 0 and its continuation C starts
+# with its region grant and 3 x LANES spare grants in consecutive cycles. The threshold depends on the lane
+# count, so it is written once the bench has learnt that count from TAIL. The stream holds before primitive
+# 42, which closes C's first block, so that the three fences come in consecutive cycles at C's region grant
+# and the primitive 14 cycles after them. That block's grant must count the fenced chunks, so C is whole.
+# With six lanes the spare grants run on up to that block grant.
+def fencegrant(lanes):
+    name = "fencegrant" if lanes == DEFAULT_LANES else "fencegrant.lanes%d" % lanes
+    c = Case(name, 13, lanes=lanes)
+    c.mode(0, 0, 0, 2, FIXED_RESPONSE)
+    width, height = 2, 1
+    pages = 5
+    c.configure(0x00500, pages, 159, width, height)
+    c.add("lanes", tm.region_chunks(width, height))
+    spares = tm.SPARES_PER_LANE * lanes
+    single = tm.region_chunks(width, height) + spares + tm.block_chunks(3)
+    first = tm.region_chunks(width, height) + spares + tm.block_chunks(63)
+    c.add("write", tm.FENCE_THRESHOLD, pages * tm.CHUNKS_PER_PAGE - 3 * single - first + 1)
+    rect = box(3, 3, 32 + 20, 20)
+    for k in range(3):
+        c.prim((3 * k, 3 * k + 1, 3 * k + 2), rect, last=True)
+    c.wait(3)
+    for k in range(44):
+        if k == 42:
+            c.delay(26)
+            c.fences(3)
+            c.delay(13)
+        a = 100 + 3 * k
+        c.prim((a, a + 1, a + 2), rect, last=(k == 43))
+    c.wait(c.machine.pushed)
+    shape = [(r.partial, len(r.blocks)) for r in c.machine.regions]
+    if shape != [(False, 1)] * 3 + [(True, 1), (False, 2)]:
+        raise tm.StimulusError("%s: regions close as %s" % (name, shape))
+    c.check(tm.STATUS, 0x1F3F)
+    c.fence_all()
+    return c
+
+
 # One region of many blocks on the smallest ring for its size, so that the threshold closes it partial
 # again and again. Each block holds 31 primitives of a strip with two new vertices each, 63 vertices and 34
 # chunks, and every fourth primitive covers the whole region. Each push is fenced 200 to 600 cycles after
@@ -1069,6 +1109,7 @@ def main():
     names = sys.argv[1:]
     makers = [("workload", workload), ("regions", regions)]
     makers += [("smallring", lambda lanes=lanes: smallring(lanes)) for lanes in tm.LANE_COUNTS]
+    makers += [("fencegrant", lambda lanes=lanes: fencegrant(lanes)) for lanes in tm.LANE_COUNTS]
     makers += [("fences16", fences16), ("axierror", axierror), ("binning", binning),
                ("rst_core_w", lambda: reset_case("rst_core_w", 7, 1)),
                ("rst_core_b", lambda: reset_case("rst_core_b", 8, 2)),
