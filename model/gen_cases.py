@@ -603,8 +603,8 @@ def mesh(c, base_page, first_index):
 # One-entry lines in combiner SRAMs 0 and 1 only, on the mesh's ring and fabric. Block b takes tile columns
 # 0, 32, 4 and 36 in turn over eight rows, and each row has two boxes over two tiles and two over one, so a
 # block covers 48 tiles, 32 of them in SRAM 0 with the four of a row in one line slot and 16 in SRAM 1 with
-# the two of a row in one slot. Each tile's line holds a single entry when the next block evicts it. A block
-# has 34 vertices, so the rate allows it 68 cycles.
+# the two of a row in one slot, so every entry evicts a line that holds one entry. A block has 34 vertices,
+# so the rate allows it 68 cycles.
 def two_sram(c, first_index):
     blocks = 35
     for b in range(blocks):
