@@ -386,8 +386,10 @@ Fences and the fence threshold
 Each closed region leaves one entry in the fence queue (16 entries) once every
 write of the region has its response. Each ``fence_valid`` pulse pops the
 oldest entry and frees the region's chunks: the head moves to the region's end
-offset. A fence with the queue empty is dropped and sets the sticky status
-bit ``stray_fence``. A region close waits while the queue is full.
+offset. The freed chunks count as free for every grant made from the third
+rising edge of ``clk_core`` after the edge that samples the pulse. A fence with
+the queue empty is dropped and sets the sticky status bit ``stray_fence``. A
+region close waits while the queue is full.
 
 When a block grant leaves fewer free chunks than the fence threshold, the
 region is closed after that block and marked partial, unless the block holds

@@ -128,10 +128,10 @@ which offers it to the AXI master with strobes for the written words and holds i
 write to a slot under read-out waits until the read-out ends.
 
 When the entry at the head of a queue needs its slot's line read out, and the read port is idle and the
-line buffer empty, the first word is read in the cycle that the read-out starts, with its address taken
-from the head's copy of the tag. The entry writes in the next cycle. A one-entry line therefore costs its
-SRAM two cycles, and the buffer, whose last word waits until it is empty, also takes a one-word line every
-second cycle. A line of seven entries and a link takes eight cycles on each port. The AXI port carries one
+line buffer empty or its line taken in that cycle, the first word is read in the cycle that the read-out
+starts, with its address taken from the head's copy of the tag. The entry writes in the next cycle. A
+one-entry line therefore costs its SRAM two cycles, and the buffer takes a one-word line every second
+cycle. A line of seven entries and a link takes eight cycles on each port. The AXI port carries one
 line a cycle for block, tile-list and header lines together.
 
 =================================  ===============  ======================  ==================  ========
@@ -143,12 +143,14 @@ one entry a line, four SRAMs       2                2                       1   
 one entry a line, two SRAMs        2                1                       1                   combiner
 =================================  ===============  ======================  ==================  ========
 
-With one-entry lines in two SRAMs the combiner has no capacity beyond the port's, so every cycle in which
-the port takes a block line instead, or the other SRAM's line, is lost to the busier SRAM. A block of 19
-block lines and 48 one-entry lines, 32 of them in one SRAM, needs 67 port cycles and 64 cycles of that
-SRAM, which leaves one cycle of its 68 at the required rate. In simulation the port is idle in 31 of
-1,960 cycles over 29 such blocks (``LANES`` = 2), in stretches where that SRAM alone has lines. Spread
-over four SRAMs the same lines are limited by the port alone.
+With one-entry lines in two SRAMs the combiner has no capacity beyond the port's. A one-entry line that
+waits one cycle for the output register, behind a block line or the other SRAM's line, costs its SRAM
+nothing, because the next eviction reads in the cycle that the line is taken. A block of 19 block lines
+and 48 one-entry lines, 32 of them in one SRAM, needs 67 port cycles and 64 cycles of that SRAM, which
+leaves one cycle of its 68 at the required rate. In simulation 29 such blocks take 1,931 cycles at every
+``LANES`` from 2 to 6, against 1,972 at the required rate (bench window ``twosram``). With each
+block's tiles in two SRAMs and the walk near its limit (window ``spread``), the same number of blocks
+takes 1,946 to 1,970 cycles. Spread over four SRAMs the same lines are limited by the port alone.
 
 The AXI master takes tile-list lines first, because a line left waiting keeps its SRAM from reading
 out the next and so holds the queue and the walk behind it. Block lines go first only while the vertex

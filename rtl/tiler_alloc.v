@@ -126,21 +126,19 @@ module tiler_alloc #(
   wire grant_fit = spare_any ? spare_fits : big_fits;
   wire grant_any = grant_spare | grant_big;
 
-  // Released chunks wait in pending and join the free count in a cycle without a grant,
-  // which keeps the three-input sum out of the grant loop.
-  reg  [22:0] pending;
+  // Released chunks join the free count at the edge after the release, whatever is granted.
+  // Both outcomes of a grant are summed ahead of it, so only the select waits for the grant.
   wire [22:0] release_amount = release_valid ? release_chunks : 23'd0;
   wire [22:0] n = spare_any ? 23'd1 : {11'd0, big_chunks};
 
   wire [22:0] tail_fit = tail + n;
   wire [22:0] room_fit = room - n;
   wire [22:0] room_wrap = size - n;
-  wire [22:0] free_none = free + pending;
-  wire [22:0] free_fit = free - n;
-  wire [23:0] free_wrap = avail - {1'b0, n};
-  wire [23:0] avail_none = avail + {1'b0, pending};
-  wire [23:0] avail_wrap = avail - {1'b0, size};
-  wire [22:0] pending_kept = pending + release_amount;
+  wire [22:0] free_none = free + release_amount;
+  wire [22:0] free_fit = free - n + release_amount;
+  wire [23:0] free_wrap = avail - {1'b0, n} + {1'b0, release_amount};
+  wire [23:0] avail_none = avail + {1'b0, release_amount};
+  wire [23:0] avail_wrap = avail - {1'b0, size} + {1'b0, release_amount};
 
   always @(posedge clk) begin
     if (rst) begin
@@ -149,7 +147,6 @@ module tiler_alloc #(
       room <= 23'd0;
       free <= 23'd0;
       avail <= 24'd0;
-      pending <= 23'd0;
       ring_base <= 28'd0;
       status_head <= 22'd0;
     end else if (restart) begin
@@ -158,7 +155,6 @@ module tiler_alloc #(
       room <= {config_ring_size, 6'd0};
       free <= {config_ring_size, 6'd0};
       avail <= 24'd0;
-      pending <= 23'd0;
       ring_base <= config_ring_base;
       status_head <= 22'd0;
     end else begin
@@ -166,17 +162,15 @@ module tiler_alloc #(
         tail <= tail_fit;
         room <= room_fit;
         free <= free_fit;
-        pending <= pending_kept;
+        avail <= avail_none;
       end else if (grant_any) begin
         tail <= n;
         room <= room_wrap;
         free <= free_wrap[22:0];
         avail <= avail_wrap;
-        pending <= pending_kept;
       end else begin
         free <= free_none;
         avail <= avail_none;
-        pending <= release_amount;
       end
       if (release_valid)
         status_head <= release_end;

@@ -254,10 +254,12 @@ module tiler_comb_line #(
     end
   end
 
-  // An eviction that finds the read port idle and the buffer empty reads
-  // its first word in the cycle it starts, so the head writes in the next
-  // cycle. Only the read enable waits for the chunk compare.
-  wire        direct_ready = ~readout_busy & ~line_valid;
+  // An eviction that finds the read port idle and the buffer empty, or its
+  // line being taken, reads its first word in the cycle it starts, so the
+  // head writes in the next cycle. Only the read enable waits for the chunk
+  // compare. Waiting for an empty buffer would cost a one-entry line a cycle
+  // each time the output register takes another line first.
+  wire        direct_ready = ~readout_busy & (~line_valid | line_taken);
   wire        direct = evict & direct_ready;
   wire [7:0]  head_first = head_tag_mask & ~(head_tag_mask - 8'd1);
   wire        head_single = (head_tag_mask == head_first);
@@ -287,8 +289,7 @@ module tiler_comb_line #(
 
   // The SRAM's output is not kept after an idle read cycle, so a word is
   // read only when the buffer can store it in the next cycle. The last word
-  // of a line also waits for an empty buffer, which keeps the AXI master's
-  // ready out of the tag logic at the cost of a cycle between one-word lines.
+  // of a read-out also waits for an empty buffer.
   reg         line_full;
   // Kept in binary: synthesis would recode it one-hot, and a one-hot copy with no reset
   // has no start state that sign-off's register comparison can match to the RTL.
