@@ -66,7 +66,6 @@
       "+test=regions",
       "+test=smallring",
       "+test=fences16",
-      "+test=fencegrant",
       "+test=axierror",
       "+test=binning",
       "+test=rst_core_w",

@@ -325,7 +325,8 @@ def regions():
 
 # Partial regions on a small ring that laps, with a block granted at its end. The lane count moves the
 # tail by three spares a region, so which block trips the threshold depends on it: the bench learns the
-# lane count from TAIL after the first region start and continues with that count's files.
+# lane count from TAIL after the first region start and continues with that count's files. Once enable
+# is cleared and every region fenced, a ring of its own takes fences while a continuation's grants run.
 def smallring(lanes):
     name = "smallring" if lanes == DEFAULT_LANES else "smallring.lanes%d" % lanes
     c = Case(name, 3, serialized=True, lanes=lanes)
@@ -381,33 +382,31 @@ def smallring(lanes):
     c.wait(c.machine.pushed)
     c.check(tm.STATUS, 0x1F3E)
     c.fence_all()
+    settle(c, index)
+    fence_grant(c)
     return c
 
 
 # Fences taken while grants run back to back. Three one-primitive regions are pushed and held, and a region P
 # of 44 primitives with three new vertices each follows on a ring of five pages. The threshold lies one chunk
 # above what P's first block grant leaves, so P closes partial after block 0 and its continuation C starts
-# with its region grant and 3 x LANES spare grants in consecutive cycles. The threshold depends on the lane
-# count, so it is written once the bench has learnt that count from TAIL. The stream holds before primitive
+# with its region grant and 3 x LANES spare grants in consecutive cycles. The stream holds before primitive
 # 42, which closes C's first block, so that the three fences come in consecutive cycles at C's region grant
 # and the primitive 14 cycles after them. That block's grant must count the fenced chunks, so C is whole.
-# With six lanes the spare grants run on up to that block grant.
-def fencegrant(lanes):
-    name = "fencegrant" if lanes == DEFAULT_LANES else "fencegrant.lanes%d" % lanes
-    c = Case(name, 13, lanes=lanes)
+# With six lanes the spare grants run on up to that block grant. The block must be idle with no fence
+# outstanding, so that the new ring is taken and the allocator starts again.
+def fence_grant(c):
     c.mode(0, 0, 0, 2, FIXED_RESPONSE)
     width, height = 2, 1
     pages = 5
-    c.configure(0x00500, pages, 159, width, height)
-    c.add("lanes", tm.region_chunks(width, height))
-    spares = tm.SPARES_PER_LANE * lanes
+    spares = tm.SPARES_PER_LANE * c.lanes
     single = tm.region_chunks(width, height) + spares + tm.block_chunks(3)
     first = tm.region_chunks(width, height) + spares + tm.block_chunks(63)
-    c.add("write", tm.FENCE_THRESHOLD, pages * tm.CHUNKS_PER_PAGE - 3 * single - first + 1)
+    c.configure(0x00500, pages, pages * tm.CHUNKS_PER_PAGE - 3 * single - first + 1, width, height)
     rect = box(3, 3, 32 + 20, 20)
     for k in range(3):
         c.prim((3 * k, 3 * k + 1, 3 * k + 2), rect, last=True)
-    c.wait(3)
+    c.wait(c.machine.pushed)
     for k in range(44):
         if k == 42:
             c.delay(26)
@@ -416,12 +415,11 @@ def fencegrant(lanes):
         a = 100 + 3 * k
         c.prim((a, a + 1, a + 2), rect, last=(k == 43))
     c.wait(c.machine.pushed)
-    shape = [(r.partial, len(r.blocks)) for r in c.machine.regions]
+    shape = [(r.partial, len(r.blocks)) for r in c.machine.regions[-5:]]
     if shape != [(False, 1)] * 3 + [(True, 1), (False, 2)]:
-        raise tm.StimulusError("%s: regions close as %s" % (name, shape))
+        raise tm.StimulusError("%s: regions close as %s" % (c.name, shape))
     c.check(tm.STATUS, 0x1F3F)
     c.fence_all()
-    return c
 
 
 # One region of many blocks on the smallest ring for its size, so that the threshold closes it partial
@@ -1109,7 +1107,6 @@ def main():
     names = sys.argv[1:]
     makers = [("workload", workload), ("regions", regions)]
     makers += [("smallring", lambda lanes=lanes: smallring(lanes)) for lanes in tm.LANE_COUNTS]
-    makers += [("fencegrant", lambda lanes=lanes: fencegrant(lanes)) for lanes in tm.LANE_COUNTS]
     makers += [("fences16", fences16), ("axierror", axierror), ("binning", binning),
                ("rst_core_w", lambda: reset_case("rst_core_w", 7, 1)),
                ("rst_core_b", lambda: reset_case("rst_core_b", 8, 2)),
