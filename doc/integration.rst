@@ -169,8 +169,8 @@ VDD    1.17% (8.2 mV)              1.83% (12.8 mV)
 VSS    0.95% (6.6 mV)              2.05% (14.4 mV)
 =====  ==========================  ===============================
 
-The drops are from run signoff-closure-9, the frozen database of closure-9, at a power of 156.7 mW
-(1.17% and 0.95% again on eco-c9).
+The drops are from run signoff-closure-10, the frozen database of closure-10, at a power of 156.6 mW
+(1.17% and 0.95% again on eco-c10).
 Each hand-off set is taken with the drop of its own sign-off run.
 
 Hand-off views
@@ -238,28 +238,30 @@ The timing views' port arcs pass through no macro, since every port is registere
 Open items
 ----------
 
-The items below are open for the frozen database of closure-9 (RTL of commit 8582b29) and for the kit
-ECO's database eco-c9 made on it. Each names the run that gave its figure; every one has its row in
-``signoff/pending``. The views of closure-9's frozen database are built (``make handoff``); those of
-eco-c9 are not yet built.
+The items below are open for the frozen database of closure-10 (RTL of commit d0c7b1c) and for the
+kit ECO's database eco-c10 made on it. Each names the run that gave its figure; every one has its row
+in ``signoff/pending``. The views of closure-10 and eco-c10 are not built.
 
 ==============================  ===================================================  ==============================
 item                            last figure                                          run
 ==============================  ===================================================  ==============================
-sign-off, frozen                SIGNOFF OPEN, open only under the port skew row      signoff-closure-9
-sign-off, ECO                   SIGNOFF FAIL on slack, clocks and electrical; the    signoff-eco-c9,
-                                slack and clocks items now have rows and read OPEN,  eco-c9-rows
-                                and electrical passes without its two old rows
-output setup                    ECO: 38 ``axi_wdata`` outputs miss at SS by up to    signoff-eco-c9
-                                22.1 ps; frozen: +4.9 ps
-port-register skew              the last register of scan chain 6, behind an         signoff-closure-9,
-                                append lane's clock gate, 51.4 ps from the mean at   signoff-eco-c9
-                                SS (ECO 54.3 ps) against 46.9 ps; own check of the
-                                functional ports +31.7 ps (ECO +33.8 ps) against 30
-utilization                     57.4% at floorplan against the own check's 56%,      signoff-closure-9
+sign-off, frozen                SIGNOFF FAIL on slack, rtl and a stale clocks row;   signoff-closure-10,
+                                with the rows slack and rtl read OPEN and clocks     closure-10-rows
+                                passes
+sign-off, ECO                   SIGNOFF FAIL on electrical, rtl and a stale slack    signoff-eco-c10,
+                                row; with the rows electrical and rtl read OPEN      eco-c10-rows
+                                and slack passes
+hold on two scan inputs         frozen: -2.2 ps at FF to the first registers of      signoff-closure-10
+                                two chains; ECO: mended, +9.0 ps
+rtl random runs                 7 differences in cycle 0 on ``axi_wstrb[32]`` to     signoff-closure-10,
+                                ``[38]`` at both levels                              signoff-eco-c10
+slew                            ECO: 11 assembler pins up to 342.9 ps against 320    signoff-eco-c10
+port-register skew              own check of the functional ports +33.8 ps (ECO      signoff-closure-10,
+                                +35.2 ps) against 30; signoff's band holds           signoff-eco-c10
+utilization                     57.3% at floorplan against the own check's 56%,      signoff-closure-10
                                 outline frozen
-release                         no clean ``make signoff`` of both levels has passed
+release                         no ``make signoff`` of both levels has passed
 ==============================  ===================================================  ==============================
 
-Hold meets its limit at both levels: +7.0 ps at FF on the frozen database and +8.6 ps on the ECO's.
+Hold is -2.2 ps at FF on the frozen database (two scan inputs) and +9.0 ps on the ECO's.
 Hold inside the block is measured alone; the top's flat timing may read it a few picoseconds worse.

@@ -401,3 +401,59 @@ database with the rows in place (12 cores, 1,520 s):
    PASS  electrical   13 of 13 items passed
    OPEN  slack        35 of 36 items passed
    OPEN  clocks       14 of 16 items passed
+
+The ECO on closure-10, eco-c10
+------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` of commit 4b97d77 ran the kit ECO on closure-10's final
+database with the same flow, at 8 threads beside the frozen level's sign-off, in 2,910 s:
+
+.. code-block:: text
+
+   eco_extract 68 s, eco_repair 368 s, eco_route 2,042 s, eco_route_extract 65 s, eco_vt 146 s, eco 221 s
+
+   banned before   12346        cells resized   12443
+   cells swapped   12346        nets rerouted   21414
+   cells added        42        banned after        0
+
+   route   52,822 -> 2,760 -> 1,285 -> 35 -> 8 -> 8 -> 0 violations
+
+The swaps read -33.8 ps of setup at SS and -11.0 ps of hold on the frozen wires with the updated
+rules, the hold on the scan input path to ``combiner/sram[1].unit.tag_mask[74]`` that the frozen
+level misses at sign-off. The repair took them to +15.3 ps and +10.3 ps with 117 cells resized (106
+of them to another Vt), 34 slew buffers and 8 hold buffers. After the route the Vt stage read -58.3
+ps and swapped 68 cells on 14 endpoints, and the flow's report reads setup +1.1 ps at SS and hold
++6.7 ps at FF, with 11 assembler pins over the slew limit of 320 ps (up to 342.9 ps).
+
+Run signoff-eco-c10 is ``make signoff-level LEVEL=eco`` with ``--record`` on eco-c10 (6 cores, after
+the frozen level's run), about 2,480 s:
+
+.. code-block:: text
+
+   slack      setup +7.4 ps at SS, hold +9.0 ps at FF
+   power      157.8 mW, IR drop 1.17%
+   clocks     port skew 37.4 ps at SS against the band of 46.9 ps
+   FAIL  electrical  slew/func/SS: 11 pins over; worst assembler/_21492_/B 0.3427 ns (at most 0.32),
+                     and the same pins in every mode and corner (9 at TT)
+   FAIL  slack       nothing fails under the pending row tiler_eco:slack:output_setup/func/SS
+   FAIL  rtl         random: 7 differences, axi_wstrb[32] to axi_wstrb[38], each in cycle 0
+   SIGNOFF FAIL tiler_eco (not signed off): 26 passed; failed: rtl, slack, electrical
+
+Gate simulation passed 24 of 24. The ``axi_wdata`` outputs that eco-c9 missed pass (+8.7 ps), so
+their row is removed, and the port register of eco-c9's clocks rows is within the band. The slew
+misses are the pins that the flow's own report lists, on assembler nets whose load rose with the
+updated capacitance, which the ECO's repair did not take below the limit; no stage repairs them
+after the route yet. The rtl misses are the frozen level's (``runs/mends_fences.rst``). Both stand
+in rows of ``signoff/pending``. Own checks: scan shift, reset simulation and banned cells (0 of
+12,346 left) pass, utilization at floorplan (57.3%) is open under its row, and port-register skew
+misses at +35.2 ps on the ``axi_wdata[7]`` data registers and stands in its row.
+
+Run eco-c10-rows is ``signoff run signoff/tiler_eco.toml --only slack,electrical,rtl`` on the same
+database with the rows in place (8 cores, 758 s):
+
+.. code-block:: text
+
+   OPEN  rtl          6 of 7 items passed
+   OPEN  electrical   7 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   SIGNOFF PARTIAL tiler_eco (not signed off): 1 passed; open: rtl, electrical

@@ -296,3 +296,36 @@ the worst of the slow and fast corners.
      - 0 after the route
      - 19,307.2
      - ``eco.rst``
+   * - function-4b97d77
+     - 4b97d77 (the fence and read-out mends and their tests)
+     - 2
+     - lock, design, bench, coverage, mutants all pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 16,351.0 synthesised
+     - ``mends_fences.rst``
+   * - closure-10
+     - 4b97d77
+     - 2
+     - final database and GDS; frozen sign-off SIGNOFF FAIL (signoff-closure-10: hold on two scan inputs, rtl's first cycle, a stale row), OPEN with the rows (closure-10-rows)
+     - -3.8 placement, +9.0 global route, +3.8 first route, +14.4 final (flow's extraction), +11.0 sign-off
+     - 0 final
+     - +10.1 (FF) global route, +10.2 (FF) final, -2.2 (FF) sign-off
+     - 0, 33.45% used
+     - 0 after the first and the incremental route
+     - 18,022.9 with scan flops at floorplan
+     - ``mends_fences.rst``
+   * - eco-c10
+     - 4b97d77
+     - 2
+     - kit ECO on closure-10 in 2,910 s; sign-off SIGNOFF FAIL (signoff-eco-c10: assembler slew, rtl's first cycle, the stale ``axi_wdata`` row)
+     - +1.1 (flow's extraction), +7.4 sign-off
+     - 0 (flow)
+     - +9.0 (FF) sign-off
+     - 
+     - 0 after the route
+     - 19,194.1
+     - ``eco.rst``

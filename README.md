@@ -11,63 +11,72 @@ specification is in `doc/plan.rst` and `doc/interface.rst`, the review of the
 plan in `doc/design_review.rst`, and the guide for the top level in
 `doc/integration.rst`.
 
-![Final tiler, run closure-9](runs/images/final_closure-9_floorplan.png)
+![Final tiler, run closure-10](runs/images/final_closure-10_floorplan.png)
 
-The picture is the final database of run closure-9 (RTL and flow of commit
-8582b29) without its wires, drawn by `flow/final_image.tcl`, the script of `make final-image`
+The picture is the final database of run closure-10 (RTL and flow of commit
+4b97d77) without its wires, drawn by `flow/final_image.tcl`, the script of `make final-image`
 (`flow/final_image.tcl`, which also reduces it to 1,000 pixels and 256 colours
 with ImageMagick): vertex buffers at the west edge, tile-state banks in the
 middle third, combiner SRAMs in the east third, the reserved M7 stripes shaded,
 and the narrow box of the block-line slice in the middle of the die. The routed
-block is in `runs/images/final_closure-9.png`.
+block is in `runs/images/final_closure-10.png`.
 
 ## Status
 
 The block is not signed off, and release 1.0 has not been made. HEAD's RTL
-mends five defects that simulation showed in the RTL that closure-7 and
-closure-8 laid out (`runs/mends.rst`). Run closure-9 is `make signoff` of that
-RTL and flow (commit 8582b29) from an empty build folder, with both levels'
-sign-off run again to renew the record (`runs/mends.rst`, `runs/eco.rst`):
+mends two more defects that simulation showed in the RTL that closure-9 laid
+out: chunks freed by fences were left out of the threshold check while grants
+ran back to back, and a one-entry read-out waited for an empty line buffer,
+which missed the rate with one-entry lines in two combiner SRAMs
+(`runs/mends_fences.rst`). Run closure-10 is `make signoff SIGNOFF_FLAGS=--record`
+of that RTL and flow (commit 4b97d77) from an empty build folder:
 
-- Frozen build, synthesis to GDS, in 6,871 s (1 h 55 min) on a lightly
-  loaded machine, and the kit ECO on it (eco-c9) in 2,882 s (48 min).
-- Frozen level, run signoff-closure-9: SIGNOFF OPEN. 27 checks pass, among
-  them bench, coverage, mutants and gatesim (24 of 24). Setup +4.9 ps at SS,
-  hold +7.0 ps at FF, 156.7 mW. Open under its row: one port register 51.4
-  ps from the clock's mean against signoff's band of 46.9 ps, the last
-  register of scan chain 6, which the append lane's clock gate clocks.
-- ECO level, run signoff-eco-c9: SIGNOFF FAIL, on three checks. Slack: 38
-  `axi_wdata` outputs miss setup at SS by up to 22.1 ps, from the write
-  master's data select (+4.9 ps on the frozen database). Clocks: the same
-  port register at 54.3 ps (SS) and 49.1 ps (TT). Electrical: only the two
-  slew rows, which nothing failed under any more and which are removed. The
-  slack and clocks items now stand in their rows, and run eco-c9-rows
-  (`--only slack,electrical,clocks` with the rows in place) reads slack and
-  clocks OPEN and electrical PASS.
+- Frozen build, synthesis to GDS, in 6,884 s (1 h 55 min), and the kit ECO
+  on it (eco-c10) in 2,910 s (49 min), beside the frozen level's sign-off.
+- Frozen level, run signoff-closure-10: SIGNOFF FAIL, on three checks. 25
+  pass, among them bench, coverage, mutants, gatesim (24 of 24), drc, ir and
+  power (156.6 mW). Setup +11.0 ps at SS. Slack: hold -2.2 ps at FF and -2.0
+  ps at SS on two paths from scan inputs to the first registers of their
+  chains. Rtl: seven differences in the first cycle of a random run on
+  `axi_wstrb[32]` to `[38]`, whose strobe registers have no reset and are
+  merged by synthesis, with every output and register proved equal. Clocks:
+  only the port skew row of closure-9, under which nothing fails any more
+  (port skew 36.2 ps, band 46.9 ps), now removed. The slack and rtl items
+  now stand in their rows, and run closure-10-rows (`--only slack,rtl,clocks`
+  with the rows in place) reads slack and rtl OPEN and clocks PASS.
+- ECO level, run signoff-eco-c10: SIGNOFF FAIL, on three checks. 26 pass.
+  Setup +7.4 ps at SS and hold +9.0 ps at FF: the kit ECO's repair mended the
+  scan-input hold, and the `axi_wdata` outputs that eco-c9 missed pass, so
+  slack failed only on their row, now removed. Electrical: 11 assembler pins
+  over the 320 ps slew limit, up to 342.9 ps, which the updated kit's
+  capacitance raised. Rtl: the frozen level's seven differences. Both now
+  stand in their rows, and run eco-c10-rows (`--only slack,electrical,rtl`
+  with the rows in place) reads rtl and electrical OPEN and slack PASS.
 - Own checks at both levels: scan shift, reset simulation and banned cells
-  pass; utilization at floorplan (57.4%) is open under its row; port-register
-  skew misses the own 30 ps by 1.7 ps (+31.7 ps at SS, frozen) and 3.8 ps
-  (+33.8 ps, ECO), on the `axi_awaddr` registers, and stands in its rows.
+  pass; utilization at floorplan (57.3%) is open under its row; port-register
+  skew misses the own 30 ps (+33.8 ps at SS, frozen; +35.2 ps at the ECO
+  level) on the `axi_wdata[6]` and `[7]` data registers and the `axi_awaddr`
+  registers, and stands in its rows.
 
 Release 1.0 needs `make signoff` from a clean checkout of its commit within
 5 h 30 min: the frozen build within 3 h 30 min and the kit ECO within 1 h.
 The flow is changed at the causes of its length, stage by stage
 (`runs/closure.rst`, closure-7 and closure-8). Stage times in seconds, 14
-threads (the kit ECO 8), each beside other runs (closure-9 on a machine
-that was far less loaded):
+threads (the kit ECO 8), each beside other runs (closure-9 and closure-10
+on a machine that was far less loaded):
 
-| stage | closure-7 (1aef553) | closure-8 (02ea8e0) | closure-9 (8582b29) |
-|---|---|---|---|
-| synthesis, floorplan | 207 + 44 | 212 + 33 | 97 + 23 |
-| global placement | 3,110 | 1,100 | 694 |
-| repair, detailed placement, chains | 515 + 132 + 58 | 306 + 92 + 76 | 195 + 42 + 21 |
-| clock tree, its repair | 473 + 963 | 487 + 873 | 250 + 351 |
-| global route and its repair | 3,065 | 1,700 | 1,063 |
-| first detailed route | 4,496 | 5,073, beside a 6-thread route | 2,216, beside CI |
-| extraction, repair, incremental route, extraction, Vt, final | 171 + 612 + 1,957 + 99 + 297 + 497 | 157 + 536, then stopped | 82 + 374 + 908 + 83 + 171 + 270 |
-| frozen build | 16,700 (4 h 38 min) | | 6,871 (1 h 55 min) |
-| kit ECO | 8,103 (2 h 15 min) | | 2,882 (48 min), beside the frozen sign-off |
-| sign-off, frozen and ECO levels (6 cores each) | 6,682 and 5,493 | | 2,798 for the frozen level, then 2,907 and about 2,910 with `--record` (8 and 7 cores, side by side) |
+| stage | closure-7 (1aef553) | closure-8 (02ea8e0) | closure-9 (8582b29) | closure-10 (4b97d77) |
+|---|---|---|---|---|
+| synthesis, floorplan | 207 + 44 | 212 + 33 | 97 + 23 | 119 + 27 |
+| global placement | 3,110 | 1,100 | 694 | 726 |
+| repair, detailed placement, chains | 515 + 132 + 58 | 306 + 92 + 76 | 195 + 42 + 21 | 132 + 52 + 28 |
+| clock tree, its repair | 473 + 963 | 487 + 873 | 250 + 351 | 273 + 424 |
+| global route and its repair | 3,065 | 1,700 | 1,063 | 858 |
+| first detailed route | 4,496 | 5,073, beside a 6-thread route | 2,216, beside CI | 2,364, beside CI |
+| extraction, repair, incremental route, extraction, Vt, final | 171 + 612 + 1,957 + 99 + 297 + 497 | 157 + 536, then stopped | 82 + 374 + 908 + 83 + 171 + 270 | 101 + 346 + 874 + 72 + 171 + 246 |
+| frozen build | 16,700 (4 h 38 min) | | 6,871 (1 h 55 min) | 6,884 (1 h 55 min) |
+| kit ECO | 8,103 (2 h 15 min) | | 2,882 (48 min), beside the frozen sign-off | 2,910 (49 min), beside the frozen sign-off |
+| sign-off, frozen and ECO levels (6 cores each) | 6,682 and 5,493 | | 2,798 for the frozen level, then 2,907 and about 2,910 with `--record` (8 and 7 cores, side by side) | 2,690 and about 2,480, with `--record` |
 
 Closure-8's changes: the synthesis buffer trees are removed before global
 placement, whose first timing-driven pass spent 26 minutes of one thread
@@ -88,11 +97,14 @@ Closure-9, on a machine far less loaded, built the frozen database in 1 h
 55 min and the kit ECO in 48 min, both within their budgets. Its `make
 signoff` did not end in both verdicts in one pass: each level's sign-off ran
 again with `--record`, because the main figures had moved with the RTL, so
-the whole took about 3 h 40 min. The budgets are not yet shown on a loaded
-machine or in one clean run.
+the whole took about 3 h 40 min. Closure-10's `make signoff`, with
+`--record` given from the start, ended in both verdicts in one pass, in
+3 h 22 min from the restart, but both levels failed, so the run is not a release. The
+budgets are not yet shown on a loaded machine.
 
-Since RTL freeze (commit a194e93) the RTL changed five times, each for a
-reason from a report or a failing test (`runs/closure.rst`, `runs/mends.rst`): register slices
+Since RTL freeze (commit a194e93) the RTL changed six times, each for a
+reason from a report or a failing test (`runs/closure.rst`, `runs/mends.rst`,
+`runs/mends_fences.rst`): register slices
 on the block-line and header-line runs to the AXI master and a shorter
 assembler count (run signoff-4cfdbb6), a first combiner read in the cycle its
 read-out starts (bench window `spread`), an AXI data register that
@@ -103,41 +115,43 @@ register to the RTL (run signoff-closure-4, commit c6b551d), and the mends of
 five defects that simulation showed (commit 8582b29): the continuation of a
 region closed partial, the AXI master in a reset of both domains, a
 configuration write early in a core reset, the vertex buffer's use of SRAM
-read data after the read, and the append rate over a dense screen window.
+read data after the read, and the append rate over a dense screen window, and
+the mends of two more (commit d0c7b1c): chunks freed by fences left out of the
+threshold check while grants ran back to back, and a one-entry read-out that
+waited for an empty line buffer, which missed the rate with one-entry lines in
+two combiner SRAMs (bench window `twosram`).
 
 The table holds the latest result of each check at each level, from run
-closure-9 (RTL and flow of commit 8582b29). Runs signoff-closure-9 and
-signoff-eco-c9 are the second `signoff run` of each level on its database,
-with `--record`, since the figures of the first moved with the RTL.
+closure-10 (RTL and flow of commit 4b97d77). Runs signoff-closure-10 and
+signoff-eco-c10 are each level's `signoff run` with `--record`, and runs
+closure-10-rows and eco-c10-rows the failing checks again with their rows.
 
-| check | frozen (closure-9, run signoff-closure-9) | ECO (eco-c9, run signoff-eco-c9) |
+| check | frozen (closure-10, run signoff-closure-10) | ECO (eco-c10, run signoff-eco-c10) |
 |---|---|---|
-| size, design, structure, equiv, placement, grid, lvs, macros, power, parasitics, corners, rtl | pass | pass |
-| lock | pass | pass |
+| size, design, structure, equiv, placement, grid, lvs, macros, power, parasitics, corners, ir, drc, gatesim | pass | pass |
+| lock, crossings, exceptions, constrained, sdc, routing, goals | pass | pass |
 | frozen (outline, pins, pin order, logic against the frozen database) | not applicable | pass |
-| crossings, exceptions, constrained, sdc, routing, goals | pass | pass |
 | bench, coverage, mutants | pass: 99.75% of lines, 99.19% of branches, 28 of 30 mutants, 20 of 20 in control | pass |
-| gatesim | pass: 24 of 24 | pass: 24 of 24 |
-| slack | pass: setup +4.9 ps at SS, hold +7.0 ps at FF | fail: setup -22.1 ps at SS on 38 `axi_wdata` outputs, now under its row |
-| drc | pass on 98 of the die's 486 windows; 89,750 markers in 14 rules that stock blocks break too, not judged | pass on the same windows |
-| ir | pass: 1.17% (VDD), 0.95% (VSS) | pass: the same |
-| electrical | pass | pass in every item; failed only on the two slew rows with nothing under them, now removed |
-| clocks | open under its row: port skew 51.4 ps at SS (band 46.9 ps), one register behind an append lane's clock gate; clock slew 31.0 ps | fail: the same register at 54.3 ps (SS) and 49.1 ps (TT), now under their rows |
+| slack | fail: setup +11.0 ps at SS; hold -2.2 ps at FF on two scan inputs to the first registers of their chains; open under its rows (closure-10-rows) | setup +7.4 ps at SS, hold +9.0 ps at FF; failed only on the `axi_wdata` row of eco-c9, now removed |
+| rtl | fail: 7 differences in cycle 0 on `axi_wstrb[32]` to `[38]`, every output and register proved equal; open under its row | fail: the same; open under its row |
+| electrical | pass | fail: 11 assembler pins over the 320 ps slew limit (up to 342.9 ps); open under its rows |
+| clocks | failed only on closure-9's port skew row, now removed; passes without it (closure-10-rows), port skew 36.2 ps against 46.9 ps | pass: port skew 37.4 ps |
 | record | renewed (`runs/signoff.csv`) | renewed |
 | scan shift, reset simulation | pass | pass |
-| port-register skew (own, 30 ps) | open under its row: +31.7 ps at SS, +25.4 ps at FF, `axi_awaddr` registers | open under its row: +33.8 ps at SS, +26.8 ps at FF |
-| floorplan checks (own) | open: utilization at floorplan 57.4% | open: the same |
-| banned cells (own) | not applicable | pass: 0 of 12,744 left |
-| verdict | SIGNOFF OPEN; own checks pass or open | SIGNOFF FAIL (slack, clocks, electrical on stale rows); with the rows, slack and clocks OPEN and electrical PASS (run eco-c9-rows); own checks pass or open |
+| port-register skew (own, 30 ps) | open under its row: +33.8 ps at SS, +28.6 ps at FF | open under its row: +35.2 ps at SS |
+| floorplan checks (own) | open: utilization at floorplan 57.3% | open: the same |
+| banned cells (own) | not applicable | pass: 0 of 12,346 left |
+| verdict | SIGNOFF FAIL (slack, rtl, stale clocks row); with the rows, slack and rtl OPEN and clocks PASS | SIGNOFF FAIL (rtl, electrical, stale slack row); with the rows, rtl and electrical OPEN and slack PASS |
 
-Runs signoff-c7 and signoff-eco-c7 on closure-7, the RTL of commit c6b551d,
+Runs signoff-closure-9 and signoff-eco-c9 on closure-9 are in `runs/mends.rst`
+and `runs/eco.rst`. Runs signoff-c7 and signoff-eco-c7 on closure-7, the RTL of commit c6b551d,
 are in `runs/closure.rst` and `runs/eco.rst`.
 
 Known misses and weaknesses:
 
 - Rate margins are thin on HEAD's RTL: the mesh window of run `bigring`
-  takes 5,975 cycles against 6,142 at LANES = 2 (1.946 a primitive), and
-  window `spread` 1,970 against 1,972 at LANES = 5 (`runs/mends.rst`).
+  takes 5,968 cycles against 6,142 at LANES = 2 (1.943 a primitive), and
+  window `spread` 1,970 against 1,972 at LANES = 2 and 4 (`runs/mends_fences.rst`).
 - Two mutants survive: the ring's configuration request held one ring cycle,
   and the vertex buffers' term of the AXI master's line order, which moves a
   tile-list line by a cycle or two. The plan explains why no port, and no
@@ -161,17 +175,24 @@ Known misses and weaknesses:
   router could not join the guides around a removed one.
 - The clock stage's clean-up removes any buffer left without loads, not only
   clock buffers.
-- Hold is +7.0 ps at FF at the frozen level and +8.6 ps at the ECO level
-  (closure-9). Flat timing at the top can read hold a few picoseconds worse
+- Hold misses by 2.2 ps at FF at the frozen level on two scan inputs to the
+  first registers of their chains, which the flow's repair read at +10.2 ps;
+  the kit ECO's repair mended them, and the ECO level reads +9.0 ps
+  (closure-10). Flat timing at the top can read hold a few picoseconds worse
   than the block alone.
-- The kit ECO's repair reads the `axi_wdata` outputs at +15 ps on its own
-  estimate and the flow's report after its route at -2.4 ps, while signoff
-  reads -22.1 ps (eco-c9). The difference was not traced.
-- The own port-register skew check (30 ps) misses by 1.7 ps on closure-9 and
-  3.8 ps on eco-c9, on the `axi_awaddr` registers (6.7 ps on closure-7), for
-  a reason not found in the clock stage.
-- Scan chain 6 ends on a register behind an append lane's clock gate, which
-  signoff counts as a port register and finds 51.4 ps from the mean.
+- Signoff's rtl check finds seven differences in the first cycle of a random
+  run on `axi_wstrb[32]` to `[38]` at both levels of closure-10, whose strobe
+  registers have no reset and are merged eight to a word by synthesis; the
+  same check passed on closure-9's netlist, and the cause was not traced.
+- The kit ECO leaves 11 assembler pins over the 320 ps slew limit (eco-c10),
+  which the flow's own report lists; no stage repairs them after the route.
+- The kit ECO's repair reads setup at +15.3 ps on its own estimate, the Vt
+  stage after the route at -58.3 ps before its swaps, and signoff +7.4 ps
+  (eco-c10; -22.1 ps on eco-c9). The differences were not traced.
+- The own port-register skew check (30 ps) misses by 3.8 ps on closure-10 and
+  5.2 ps on eco-c10, on the `axi_wdata[7]` data registers (1.7 ps on
+  closure-9, on the `axi_awaddr` registers), for a reason not found in the
+  clock stage.
 - The own port-register skew check takes only the functional ports'
   registers; signoff also counts each scan chain's first and last register,
   which the clock stage now holds with them.
@@ -185,28 +206,28 @@ Known misses and weaknesses:
 
 ## Targets and results
 
-| target | specification | frozen (closure-9) | ECO (eco-c9, on closure-9) |
+| target | specification | frozen (closure-10) | ECO (eco-c10, on closure-10) |
 |---|---|---|---|
-| clock | 0.9375 ns | met: setup +4.9 ps at SS, hold +7.0 ps at FF (signoff-closure-9) | missed: setup -22.1 ps at SS on 38 `axi_wdata` outputs; hold +8.6 ps (signoff-eco-c9) |
-| cycles per primitive | at most 2.0 | 1.19 (3,669 / 3,072), bench workload; 1.946 on the mesh window at LANES = 2 (run function-b69635b, and signoff-closure-9 for the workload) | unchanged: equiv passes against the frozen synthesis |
-| cycles per new vertex | at most 2.0 | 1.12 (3,669 / 3,271); 1.832 on the mesh window | unchanged: equiv passes against the frozen synthesis |
-| instances | about 50,000 | 126,584 synthesised; 132,401 cells on the final database | 132,454 cells |
+| clock | 0.9375 ns | setup met at +11.0 ps at SS; hold missed by 2.2 ps at FF on two scan inputs (signoff-closure-10) | met: setup +7.4 ps at SS, hold +9.0 ps at FF (signoff-eco-c10) |
+| cycles per primitive | at most 2.0 | 1.19 (3,669 / 3,072), bench workload; 1.943 on the mesh window and 2.081 on window `twosram` at LANES = 2 (run function-4b97d77, and signoff-closure-10 for the workload) | unchanged: equiv passes against the frozen synthesis |
+| cycles per new vertex | at most 2.0 | 1.12 (3,669 / 3,271); 1.830 on the mesh window, 1.958 on `twosram` | unchanged: equiv passes against the frozen synthesis |
+| instances | about 50,000 | 126,419 synthesised; 131,667 cells on the final database | 131,709 cells |
 | outline | 260.874 um x 174.690 um die | met (45,572.1 um2) | met, as frozen |
-| utilization | 52% at start | 57.4% at floorplan, 59.0% placed on the final database | 57.4%, 59.9% |
-| SLVT share | at most 35% | 1.6% (2,065 cells) | 1.9% (2,573 cells) |
-| signal layers | M1 to M7, a third of M7 reserved | met: 1,349 M7 shapes, none in the 22 reserved stripes | met: 2,052 M7 shapes, none in the stripes |
-| port registers | within 30 ps of the mean arrival | +31.7 ps at SS, +25.4 ps at FF (own check, functional ports); 51.4 ps with the chain heads and tails against signoff's band of 46.9 ps | +33.8 ps, +26.8 ps (own check); 54.3 ps (signoff) |
+| utilization | 52% at start | 57.3% at floorplan, 58.8% placed on the final database | 57.3%, 59.6% |
+| SLVT share | at most 35% | 1.4% (1,868 cells) | 1.5% (2,030 cells) |
+| signal layers | M1 to M7, a third of M7 reserved | met: 1,075 M7 shapes, none in the 22 reserved stripes | met: 1,776 M7 shapes, none in the stripes |
+| port registers | within 30 ps of the mean arrival | +33.8 ps at SS, +28.6 ps at FF (own check, functional ports); 36.2 ps with the chain heads and tails against signoff's band of 46.9 ps | +35.2 ps (own check); 37.4 ps (signoff) |
 | lines and branches covered | 90% | 99.75%, 99.19% | the same RTL |
 | mutants caught | 85%, 70% in control | 93%, 100% | the same RTL |
 | static IR drop | at most 3% per rail | 1.17% (VDD), 0.95% (VSS) | 1.17% (VDD), 0.95% (VSS) |
-| power at the workload | no limit; reported | 156.7 mW (signoff) | 157.9 mW (signoff) |
-| banned cells after the kit update | none | not applicable | 0 of 12,744 |
+| power at the workload | no limit; reported | 156.6 mW (signoff) | 157.8 mW (signoff) |
+| banned cells after the kit update | none | not applicable | 0 of 12,346 |
 
-The figures are from runs signoff-closure-9 and signoff-eco-c9 and the own
-checks beside them. `make handoff` built every view of closure-9's frozen
-database in 1,754 s, with its LEF and Liberty checks passing; its power table
-gives 108.3 mW at TT before the macros' 46.0 mW allowance. The ECO's views
-(`make handoff-eco`) are not yet built.
+The figures are from runs signoff-closure-10 and signoff-eco-c10 and the own
+checks beside them. The hand-off views of closure-10 and eco-c10 are not
+built (`make handoff`, `make handoff-eco`); those of closure-9's frozen
+database were built in 1,754 s, with 108.3 mW at TT before the macros' 46.0
+mW allowance (`runs/mends.rst`).
 
 ## Running
 
