@@ -132,7 +132,7 @@ closure-10-rows and eco-c10-rows the failing checks again with their rows.
 | lock, crossings, exceptions, constrained, sdc, routing, goals | pass | pass |
 | frozen (outline, pins, pin order, logic against the frozen database) | not applicable | pass |
 | bench, coverage, mutants | pass: 99.75% of lines, 99.19% of branches, 28 of 30 mutants, 20 of 20 in control | pass |
-| slack | fail: setup +11.0 ps at SS; hold -2.2 ps at FF on two scan inputs to the first registers of their chains; open under its rows (closure-10-rows) | setup +7.4 ps at SS, hold +9.0 ps at FF; failed only on the `axi_wdata` row of eco-c9, now removed |
+| slack | fail: hold -2.2 ps at FF on two scan inputs to the first registers of their chains, open under its rows (closure-10-rows); setup +11.0 ps at SS | setup +7.4 ps at SS, hold +9.0 ps at FF; failed only on the `axi_wdata` row of eco-c9, now removed |
 | rtl | fail: 7 differences in cycle 0 on `axi_wstrb[32]` to `[38]`, every output and register proved equal; open under its row | fail: the same; open under its row |
 | electrical | pass | fail: 11 assembler pins over the 320 ps slew limit (up to 342.9 ps); open under its rows |
 | clocks | failed only on closure-9's port skew row, now removed; passes without it (closure-10-rows), port skew 36.2 ps against 46.9 ps | pass: port skew 37.4 ps |
